@@ -1,0 +1,547 @@
+.. ===========================================================================
+.. specification.rst : Orthosie-IMC functional and physical specification
+.. ===========================================================================
+
+==========================================
+Orthosie-IMC interference canceller
+==========================================
+
+Orthosie-IMC removes interference from the beat spectra of a 16-channel
+automotive imaging radar. It sits between the range FFT and the radar-cube
+writer, takes one 256-bit beat per cycle at 1.0 GHz, replaces bins that are
+corrupted by interference with a prediction from the previous chirp, and
+reports a per-chirp mask of the replaced bins. It is built in ASAP7 as four
+hardened slices under one top level. This document is the specification.
+The ports, registers and word formats are given in the Orthosie-IMC
+interface description, which is part of it.
+
+1 Data flow
+===========
+
+1.1 Beats and bins
+------------------
+
+A data beat carries one bin of eight channels, each as a 16-bit signed I
+sample and a 16-bit signed Q sample. A bin of all 16 channels takes two
+beats. The even beat of a bin carries channels 0 to 7 and the odd beat
+carries channels 8 to 15. Channel ``j`` of a beat is in bits
+``[32j+31:32j]``, with I in the lower half and Q in the upper half.
+
+A chirp starts with the data beat that has ``fft_sof`` set. That beat is
+the even beat of bin 0. The beats of a chirp then alternate between even
+and odd, bin by bin, whatever gaps the stream holds. Beat parity is
+therefore counted from the start of chirp and is never signalled.
+
+1.2 Chirp end
+-------------
+
+The number of bins of a chirp is set by the register ``CHIRP_BINS``
+(16 to 512, reset value 512). A chirp ends at the first of these events:
+
+* the odd beat of bin ``CHIRP_BINS - 1`` is accepted (end by count);
+* a data beat with ``fft_sof`` set is accepted (end by start of chirp).
+
+A chirp that is shorter than ``CHIRP_BINS`` and is followed by a gap
+therefore stays open until the next start of chirp. A chirp must hold at
+least 16 bins. For a chirp of fewer bins, the predictions and flags of the
+next chirp's first 16 bins are not specified. Framing, latency and the
+mask port still behave as specified.
+
+1.3 Discarded beats
+-------------------
+
+A data beat is discarded when it arrives after a core reset and before the
+first start of chirp, when it lies beyond bin ``CHIRP_BINS - 1`` of the
+open chirp, when it arrives after the chirp has ended by count and before
+the next start of chirp, or when it is a lone even beat. A lone even beat
+is the even beat of a bin whose next accepted data beat, in the very next
+cycle, has ``fft_sof`` set. It is discarded because the lanes of slices 0
+and 1 would need two cycles for it while the new chirp's first beat
+already needs them in the second cycle. A discarded beat produces no
+output, touches no state and raises the discard count in the chirp's
+status word. A lone even beat followed by at least one cycle without a
+beat before the start of chirp is not discarded. Its bin then has
+channels 0 to 7 only. A configuration beat is never discarded.
+
+1.4 Distribution and slices
+---------------------------
+
+Slice ``s`` serves channels ``4s`` to ``4s+3``. Slices 0 and 1 take the
+even beats (data bits ``[127:0]`` and ``[255:128]``), and slices 2 and 3
+the odd beats. Each slice has ``LANES`` lanes (two as built). At two lanes
+each lane owns two channels. A lane receives both of its bins in one cycle
+and processes them in consecutive cycles, so it works at one bin per cycle
+at full load. At one lane, a single lane serves all four channels of its
+slice, and the block carries a half-rate stream of at most one beat in two
+cycles. At one lane an ``fft_sof`` beat must also follow a lone even beat by
+at least four cycles. The block's behaviour when either rule is broken at
+one lane is not specified.
+
+The cleaned output carries every accepted data beat, in order, exactly 13
+cycles after it entered (section 6). It has the same layout as the input,
+with one replace flag for each of its eight channels.
+
+2 Lane function
+===============
+
+2.1 Number formats
+------------------
+
+The following table gives the number formats that the reference model and
+the RTL share. All arithmetic is two's complement.
+
+============================  ==========================================  ==========================
+Quantity                      Format                                      Home
+============================  ==========================================  ==========================
+Input bin x                   signed 16-bit I and Q                       stream
+Magnitude m                   unsigned 16-bit                             computed
+Threshold T[b]                unsigned 16-bit, 12 fraction bits           top 256x32, two bins a word
+Reference R[b]                unsigned 16-bit integer                     lane 256x32, two bins a word
+Previous value P[b]           signed 16-bit I and Q                       lane 256x128
+Weight W[b]                   signed 16-bit I and Q, 14 fraction bits     lane 256x128
+LMS shift k                   unsigned 4-bit, 0 to 15                     register
+Reference shift r             unsigned 4-bit, 0 to 15                     register
+Reference floor F             unsigned 16-bit, 1 to 65535                 register
+============================  ==========================================  ==========================
+
+2.2 Magnitude
+-------------
+
+The magnitude uses alpha-max-plus-beta-min with alpha = 1 and beta = 3/8::
+
+    a = max(|I|, |Q|)
+    b = min(|I|, |Q|)
+    m = a + ((3 * b) >> 3)
+
+``|I|`` of -32768 is 32768. The largest m is 45056, so m fits 16 bits
+unsigned with no saturation. The shift truncates.
+
+2.3 Corruption test
+-------------------
+
+A bin is corrupted when ``m * 4096 > T[b] * R[b]``. Both sides are exact
+unsigned integers of at most 32 bits, so the test has no rounding.
+
+2.4 Prediction
+--------------
+
+The prediction is ``p = W[b] * P[b]``, a complex product::
+
+    pi_full = Wi * Pi - Wq * Pq
+    pq_full = Wi * Pq + Wq * Pi
+    pi = sat16((pi_full + 8192) >>> 14)
+    pq = sat16((pq_full + 8192) >>> 14)
+
+``>>>`` is an arithmetic shift, so the rounding is half up. ``sat16``
+limits to -32768 and 32767. The full sums need 33 bits.
+
+2.5 Output and flags
+--------------------
+
+A corrupted bin that is not a priming bin leaves as ``p`` with its replace
+flag set. Every other bin leaves as its input ``x`` with the flag clear.
+The flag is also the bin's bit in the mask and the event that the
+channel's counter counts.
+
+2.6 Weight update
+-----------------
+
+A clean bin that is not a priming bin updates its weight by the complex
+sign-error rule ``W += 2^-k csgn(x - p) conj(P)``, in the weight's own
+units::
+
+    ei = x.I - pi                       (17-bit signed)
+    eq = x.Q - pq
+    si = sgn(ei)                        (-1, 0 or +1)
+    sq = sgn(eq)
+    vi = si * Pi + sq * Pq              (18-bit signed)
+    vq = sq * Pi - si * Pq
+    di = (k == 0) ? vi : (vi + 2^(k-1)) >>> k
+    dq = (k == 0) ? vq : (vq + 2^(k-1)) >>> k
+    Wi' = sat16(Wi + di)
+    Wq' = sat16(Wq + dq)
+
+A corrupted bin leaves its weight unchanged.
+
+2.7 Reference update
+--------------------
+
+A clean bin that is not a priming bin moves its reference towards its
+magnitude::
+
+    d  = m - R                          (17-bit signed)
+    s  = d >>> r
+    s  = (d > 0 and s == 0) ? 1 : s
+    R' = max(R + s, F)
+
+The step of at least one upwards lets a reference that is small against
+``2^r`` rise again, and the clamp to the floor keeps a bin from locking
+into the corrupted state through a zero reference. A corrupted bin leaves
+its reference unchanged.
+
+2.8 Previous value
+------------------
+
+``P[b]`` always takes the bin's output value: ``p`` for a replaced bin and
+``x`` for every other bin.
+
+2.9 Priming
+-----------
+
+State is invalid after a core reset, after a clear packet and after a slice
+is enabled. Each slice therefore keeps a primed length ``L``, in bin pairs,
+from 0 to 256. Bin ``b`` of a chirp is a priming bin when ``b >= 2L``,
+with ``L`` as it stood when the chirp started in that slice. A priming bin
+raises no flag, leaves as its input, reads no state, and writes ``P = x``,
+``W = 1.0`` (Wi = 16384, Wq = 0) and ``R = max(m, F)``.
+
+``L`` changes only at chirp boundaries:
+
+* a core reset sets ``L`` to 0;
+* a chirp that starts after a clear packet, or that is the first chirp
+  after the slice was enabled, starts with ``L = 0``;
+* when a chirp ends, ``L`` becomes ``max(L, n)``, where ``n`` is the
+  number of whole bin pairs (both bins, all four of the slice's
+  channels) that the chirp wrote in that slice. A clear packet or a slice
+  enable that arrives while the chirp is open cancels this raise, so a
+  chirp never marks as primed a bin that was written before the event.
+
+A chirp whose last pair holds only bin ``2k`` (an odd ``CHIRP_BINS``, or an
+early end) writes bin ``2k`` when the chirp ends. That pair is not whole and
+does not raise ``L``.
+
+3 Configuration
+===============
+
+A configuration packet is a beat with ``fft_valid`` and ``fft_cfg`` set. It
+carries no bin, produces no output and does not count as a beat of the
+chirp for parity. ``fft_sof`` is ignored on it. Its opcodes are register
+write, threshold write and clear, with the layouts that the interface
+description gives.
+
+A register write goes to a staged copy of the register. The staged values
+become active for the chirp whose start-of-chirp beat is the first data
+beat after the packet, and each pipeline stage switches to them as that
+beat passes. Bins of the open chirp keep the values that they started
+with. A clear also waits for the next start of chirp (section 2.9).
+
+A threshold write changes the threshold word at once. It applies to every
+bin pair whose first data beat is accepted after the packet, and never to
+a pair whose first beat came before it.
+
+4 Mask port
+===========
+
+4.1 Words of a chirp
+--------------------
+
+For each chirp the mask port sends 133 words: 128 mask words, four
+counter words and one status word, in that order, with ``msk_last`` on
+the status word. Mask word ``j`` holds the flags of bins ``4j`` to
+``4j+3`` of all 16 channels. Mask words that cover no bin of the chirp are
+sent as zero, and a bin of the chirp with only its even beat has zero
+flags for channels 8 to 15. The counter words give, for each channel, the
+number of replaced bins of the chirp. A disabled slice's channels report
+zero. The status word gives the chirp's sequence number, bin count, slice
+enables, discard count and the overrun and dropped bits.
+
+4.2 Read-out
+------------
+
+The read-out of a chirp starts after the chirp's last beat has passed the
+merge and its last mask word has been written. The mask of chirp ``n`` is
+read from one half of the mask memory while chirp ``n+1`` is written to
+the other. A word presented on the port is held, with ``msk_last``, until it
+is accepted. Mask writes have priority over read-out reads. The read-out
+pauses in a write cycle behind a two-word buffer, so a chirp's 133 words
+take at most 152 cycles while ``msk_ready`` stays high.
+
+4.3 Overrun and dropped chirps
+------------------------------
+
+When chirp ``n+1`` ends before chirp ``n`` has presented its status word,
+chirp ``n`` is cut short. The word that is presented stays presented
+until it is accepted, no further mask or counter word of chirp ``n`` is
+sent, and chirp ``n``'s status word follows with the overrun bit set.
+The received words of a cut chirp are therefore a prefix of its 132 mask
+and counter words, followed by its status word.
+
+When a chirp ends while an older ended chirp has not started its read-out,
+the older chirp is dropped without any word, and the newer chirp's status
+word has the dropped bit set. The sequence numbers in the status words
+show which chirps were dropped. No stall of the mask port ever reaches
+the FFT stream or the cleaned output.
+
+5 Counters
+==========
+
+There are 16 per-channel counters of replaced bins. They are cleared at
+each start of chirp at the merge and copied at the chirp's end into a
+read-out set, from which the counter words are sent.
+
+6 Pipeline and latency
+======================
+
+The latency from the input port to the cleaned output port is 13 cycles
+for every bin: a beat sampled at rising edge ``n`` of ``core_clk`` is
+presented on ``cln_*`` after edge ``n+12`` and sampled by the receiver at
+edge ``n+13``. The limit is 15. The following table gives the stages.
+Edge e1 is the edge at which the top input register captures a beat.
+
+==================  ======  ================================================================
+Stage               Cycles  Content
+==================  ======  ================================================================
+Top input           1       e1: beat register, packet decode, wake, threshold read
+Top distribution    1       e2: beat half to the slices, slice wake flop captures the wake
+Slice input         1       e3: boundary register on the opened slice clock, state read
+Slice datapath      7       magnitude, T times R, W times P, compare, select, updates
+Slice output        1       boundary register, first channel of each lane held one cycle
+Top merge           1       slice pair by beat parity, counters, mask packing
+Top output          1       output register
+==================  ======  ================================================================
+
+The threshold word of pair ``k`` reaches the slices one cycle after the
+first beat half of that pair. Each lane latches it with ``P``, ``W`` and
+``R`` at its state-data stage for bin ``2k`` and keeps it for bin
+``2k+1``. The two spare cycles against the limit are the margin for later
+pipeline changes.
+
+7 Memories
+==========
+
+The design holds 34 single-port macros of the kit. Each word holds two
+adjacent bins, so one read and one write serve a bin pair. The following
+table gives them.
+
+================  ===========  =====  =====================================  ======================================
+Macro             Size (um)    Count  Word k                                 Accesses
+================  ===========  =====  =====================================  ======================================
+fakeram_256x128   16.72 x 84   16     P and W of bins 2k and 2k+1            one read, one write a pair
+fakeram7_256x32   8.36 x 42    16     R of bins 2k and 2k+1                  one read, one write a pair
+fakeram7_256x32   8.36 x 42    1      T of bins 2k and 2k+1                  one read a pair for all channels
+fakeram_256x64    16.72 x 42   1      mask of 4 bins, buffer in address 7    one write a 4 bins, one read a word sent
+================  ===========  =====  =====================================  ======================================
+
+In a state word, bin ``2k`` is in bits ``[63:0]`` as ``{Wq, Wi, Pq, Pi}``
+from high to low, and bin ``2k+1`` in bits ``[127:64]`` alike. In a
+reference or threshold word, bin ``2k`` is in bits ``[15:0]`` and bin
+``2k+1`` in bits ``[31:16]``.
+
+A lane reads word ``k`` when bin ``2k`` arrives and writes it back after bin
+``2k+1``. On a lane macro reads have priority. A write that meets a read
+waits in a one-word write buffer, which is always empty before the next
+write, because one channel's macro is read at most once in four cycles. A
+priming pair is not read. On the mask macro writes have priority. A macro
+is enabled only in a cycle in which it is read or written, and no read is
+issued during priming or in a disabled slice. The macros' contents are not
+initialized by reset. The threshold profile must be written after power-up
+and is kept through a core reset.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The following table gives the clocks. They are asynchronous to each
+other, and no data crosses between them, because the pass-through lies
+wholly in the cube domain.
+
+===========  ==========  ========  ========  ===============  ==========
+Clock        Port        Function  Shift     Setup, hold      Reset port
+===========  ==========  ========  ========  ===============  ==========
+Core         core_clk    1.000 ns  10 ns     30 ps, 8 ps      core_rst_n
+Cube fabric  cube_clk    1.250 ns  10 ns     38 ps, 8 ps      cube_rst_n
+===========  ==========  ========  ========  ===============  ==========
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously at its port, active low, and
+released through a two-flop synchronizer of its own domain. All flops use
+synchronous reset from that synchronizer, because the kit's scan flops
+have no reset pin. Every clock gate, the slice root gates included, is
+held open while its domain's synchronized reset is asserted, so that the
+reset reaches every flop.
+
+The minimum reset length is 16 cycles of the domain's clock. It covers the
+two synchronizer stages, the reset register at each slice boundary, the
+gate enable flops and the deepest pipeline.
+
+A core reset returns every core register to its reset value, empties the
+pipeline, stops the mask read-out without a closing word, sets every
+primed length to 0 and the chirp sequence number to 0. While the core
+domain is in reset, ``cln_valid`` and ``msk_valid`` are low and input beats
+and ``msk_ready`` are ignored. A data or configuration beat is accepted
+from the third rising edge of ``core_clk`` after ``core_rst_n`` rises,
+when the release does not fall within setup or hold of an edge.
+
+A cube reset clears the pass-through's valid bits. While the cube domain is
+in reset, ``cube_out_valid`` is low and ``cube_in_valid`` is ignored. A
+transfer is accepted from the third rising edge of ``cube_clk`` after
+``cube_rst_n`` rises.
+
+A reset of one domain alone leaves the other domain running unchanged.
+
+8.3 Pass-through
+----------------
+
+``cube_out_valid`` and ``cube_out_data`` repeat ``cube_in_valid`` and
+``cube_in_data`` two cycles of ``cube_clk`` later. The data bits are not
+reset and have no defined value while ``cube_out_valid`` is low.
+
+8.4 Modes
+---------
+
+The modes are func and shift. In shift mode ``scan_en`` is 1, both clocks
+run at 10 ns and the resets are held inactive. Scan flops are swapped in
+after the floorplan and stitched by location after global placement. The
+following table gives the chains. A chain never mixes clocks and never
+ends on a synchronizer's first stage.
+
+=======  ======  ==========================  ==================
+Chains   Domain  Where                       Approximate length
+=======  ======  ==========================  ==================
+0 to 15  core    four in each slice          1,300
+16 to 18 core    top                         1,000
+19       cube    top, pass-through           1,030
+=======  ======  ==========================  ==================
+
+9 Clock gating and power modes
+==============================
+
+Clock gating has two levels. Each slice has one gate at its clock root.
+Its enable is the OR of two ungated flops inside the slice and the slice's
+reset. The wake flop registers only the top's look-ahead wake, which the
+top input stage raises one cycle before it sends a beat half to that
+slice. The busy flop registers whether any stage of the slice pipeline,
+its write buffers or its held words still has work. The enable flops never
+feed back into their own inputs, so the root gate closes once the last
+bin has left. Below the root gate, every register bank that has a valid
+or write enable sits behind its own gate. The kit's gate cell has its test
+enable tied to ``scan_en``. At least 95% of core flops must be gated. The
+ungated flops are the synchronizers, the wake and busy flops, the slice
+reset registers and the valid tracking of the top input stage.
+
+The block is idle between frames once the last beat has left the pipeline
+and the last chirp's read-out has been accepted. Every slice gate and every
+bank gate is then closed and no macro is enabled.
+
+In short-range mode slices 0 and 1 are enabled. A disabled slice receives
+no wake and no beat. Its channels leave as zero with the replace flag
+clear, and its mask bits and counts are zero. Slice enables change only at
+a start of chirp.
+
+The following table gives the power workloads. Power is core-domain
+standard-cell power with the pass-through excluded, at the typical corner,
+on the routed netlists of both levels.
+
+===========  =================================================  =======================
+Workload     Stimulus                                           Target
+===========  =================================================  =======================
+Full load    back-to-back chirps on all 16 channels, with       reference
+             interference
+Short range  the same stream, slices 0 and 1 enabled            at most 58% of full load
+Idle         a gap between frames, clocks running, no beats     at most 15% of full load
+===========  =================================================  =======================
+
+10 Hierarchy
+============
+
+The top is ``orthosie``. Its four instances ``u_slice0`` to ``u_slice3`` of
+``orthosie_slice`` are hardened as one block. The parameter ``LANES`` (one
+or two, default two) changes neither ports nor macros. All slice inputs
+and outputs are registered at the slice boundary. The slice ports are
+listed in the interface description.
+
+11 Floorplan
+============
+
+The die is a rectangle of 2.5:1. The four slices sit in a row along the
+north edge in the order ``u_slice0``, ``u_slice2``, ``u_slice1``,
+``u_slice3`` from west to east, so that each half of the beat runs only as
+far as its own pair of slices. The channels between slices are 10 um wide,
+below the 12 um limit. The top logic and its two macros sit in a strip
+along the south edge. The threshold macro stands at the centre of the
+strip, the mask macro and the mask port logic at its east end.
+
+A slice's four 256x128 macros stand along its north edge as two facing
+pairs, one pair for each lane. The outer macros are flush with the west
+and east edges, and the inner two stand back to back at the centre. Each
+pair's pin edges face a channel that leads south to that lane's logic.
+Each lane's two 256x32 macros form a facing pair in that lane's southern
+corner. All slice signal pins are on the south edge.
+
+The 512-bit pass-through enters on the west edge and leaves on the east
+edge at the height of the slice row, on M6 over the slices. Its first
+register stage is placed in the channel between the first and second
+slice and its second stage in the channel between the third and fourth.
+
+The sizes follow from the cell count of the first synthesis and the 53%
+slice utilization. They are derived in the floorplan section of the
+integration notes.
+
+12 Power grid and IR drop
+=========================
+
+Slices route signals on M1 to M5, and the top on M1 to M7. M8 and M9
+carry only supply. A slice has M1 and M2 rails and vertical M5 straps,
+which cross its macros' M4 supply stripes and are its supply pins. Over
+the slices the top owns M6 and M7. Its horizontal M6 straps land on the
+slice's M5 pins, and its M7, M8 and M9 straps carry the current up to the
+bumps. The strap pitch on M6 leaves at least 1,500 free M6 tracks in the
+slice row for the pass-through and the streams.
+
+The bumps lie on one 50 um array over the whole block, VDD and VSS
+alternating in a checkerboard. The sign-off power sources are the M9 strap
+points under each bump of that rail.
+
+The limit is 3% static drop per rail at 1.25 times full-load power, which
+is 2.4% at full-load power, because static drop is linear in current.
+The drops of the two levels add. The budget is 0.8% inside the slice,
+measured at the slice level from its own pins, and 1.6% in the top grid
+down to the slice pins. For the drop analysis each enabled 256x128 takes
+6 mW and each enabled 256x32 or 256x64 takes 3 mW. Every macro is in use at
+full load, so all 34 count, 150 mW in all.
+
+13 Timing
+=========
+
+Every path is closed at SS, 0.63 V and 100 C, with 5% OCV derates on cells
+and nets and a 10% derate on the macros, which have typical views only.
+Hold is closed at SS and FF. Setup uncertainty is 30 ps on ``core_clk``
+and 38 ps on ``cube_clk``, and hold uncertainty is 8 ps on both. The
+following table gives the port budgets, counted from the mean clock
+arrival at the registers.
+
+=====================  ======================  =========  =========
+Ports                  Clock                   Input      Output
+=====================  ======================  =========  =========
+fft_*                  core_clk                400 ps
+cln_*                  core_clk                           450 ps
+msk_*                  core_clk                550 ps     550 ps
+cube_in_*              cube_clk                625 ps
+cube_out_*             cube_clk                           625 ps
+scan_* (func)          core_clk or cube_clk    500 ps     500 ps
+every port (shift)     core_clk or cube_clk    3.0 ns     3.0 ns
+=====================  ======================  =========  =========
+
+Every top port meets its flop within one register stage, and the clock
+arrival at port registers stays within 5% of the period or 30 ps of the
+mean. The kit's macros present 218 ps clock-to-output and 50 ps setup and
+hold, so macro pins connect to flops with no logic between. The macros'
+clock pins hang on the register tree about 60 ps earlier than the flops
+that drive them, which covers their hold.
+
+14 Size
+=======
+
+The following table gives the planned size, as placed.
+
+=====================  ===========  ======
+Level                  Instances    Macros
+=====================  ===========  ======
+Slice, two lanes       25,000 each  8 each
+Top, with pass-through 14,000       2
+Whole block            114,000      34
+=====================  ===========  ======
