@@ -368,8 +368,10 @@ The minimum reset length is 16 cycles of the domain's clock. It covers the
 two synchronizer stages, the reset register at each slice boundary, the
 gate enable flops and the deepest pipeline.
 
-A core reset returns every core register to its reset value, empties the
-pipeline, stops the mask read-out without a closing word, sets every
+A core reset takes effect at the first rising edge of ``core_clk`` after
+``core_rst_n`` falls. At that edge every core register takes its reset
+value. A cleaned beat or mask word that was presented before that edge is
+still sampled at it. A core reset empties the pipeline, stops the mask read-out without a closing word, sets every
 primed length to 0 and the chirp sequence number to 0. While the core
 domain is in reset, ``cln_valid`` and ``msk_valid`` are low and input beats
 and ``msk_ready`` are ignored. A data or configuration beat is accepted
