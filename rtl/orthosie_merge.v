@@ -165,6 +165,38 @@ module orthosie_merge (
 
   wire [15:0] channel_flag = tail_odd ? {beat_repl, 8'd0} : {8'd0, beat_repl};
 
+  // The counters run one cycle behind the merge, from registered flags,
+  // because the slice outputs arrive late over the long wires to the strip.
+  reg  [15:0] count_flag;
+  reg         count_valid;
+  reg         count_sof;
+  reg         count_end_after;
+  reg         count_end;
+
+  wire count_stage_clk;
+  orthosie_clock_gate u_count_stage_gate (
+    .clk         (core_clk),
+    .enable      (tail_valid | count_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_stage_clk)
+  );
+
+  always @(posedge count_stage_clk) begin
+    if (!rst_n) begin
+      count_valid     <= 1'b0;
+      count_end       <= 1'b0;
+    end else begin
+      count_valid     <= tail_valid;
+      count_end       <= chirp_end;
+    end
+  end
+
+  always @(posedge count_stage_clk) begin
+    count_flag      <= channel_flag;
+    count_sof       <= tail_sof;
+    count_end_after <= tail_end_after;
+  end
+
   reg  [9:0] count          [0:15];
   reg  [9:0] count_readout  [0:15];
   wire [9:0] count_next     [0:15];
@@ -172,7 +204,7 @@ module orthosie_merge (
   genvar channel;
   generate
     for (channel = 0; channel < 16; channel = channel + 1) begin : g_count
-      assign count_next[channel] = (tail_sof ? 10'd0 : count[channel]) + {9'd0, channel_flag[channel]};
+      assign count_next[channel] = (count_sof ? 10'd0 : count[channel]) + {9'd0, count_flag[channel]};
       assign count_words[16*channel +: 16] = {6'd0, count_readout[channel]};
     end
   endgenerate
@@ -231,6 +263,17 @@ module orthosie_merge (
     if (tail_sof) begin
       chirp_enable <= tail_enable;
     end
+  end
+
+  wire count_clk;
+  orthosie_clock_gate u_count_gate (
+    .clk         (core_clk),
+    .enable      (count_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk) begin
     for (index = 0; index < 16; index = index + 1) begin
       count[index] <= count_next[index];
     end
@@ -245,14 +288,14 @@ module orthosie_merge (
   wire readout_clk;
   orthosie_clock_gate u_readout_gate (
     .clk         (core_clk),
-    .enable      (chirp_end | !rst_n),
+    .enable      (count_end | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (readout_clk)
   );
 
   always @(posedge readout_clk) begin
     for (index = 0; index < 16; index = index + 1) begin
-      count_readout[index] <= tail_end_after ? count_next[index] : count[index];
+      count_readout[index] <= count_end_after ? count_next[index] : count[index];
     end
   end
 
