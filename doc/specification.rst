@@ -416,8 +416,10 @@ Clock gating has two levels. Each slice has one gate at its clock root.
 Its enable is the OR of two ungated flops inside the slice and the slice's
 reset. The wake flop registers only the top's look-ahead wake, which the
 top input stage raises one cycle before it sends a beat half to that
-slice. The busy flop registers whether any stage of the slice pipeline,
-its write buffers or its held words still has work. The enable flops never
+slice. The busy flop registers whether any stage of the slice pipeline
+or any write buffer still has work. A held word that waits for the end of
+its chirp does not count, because the chirp end reaches the slice with a
+wake of its own. The enable flops never
 feed back into their own inputs, so the root gate closes once the last
 bin has left. Below the root gate, every register bank that has a valid
 or write enable sits behind its own gate. The kit's gate cell has its test

@@ -1,0 +1,91 @@
+# ===========================================================================
+# config.mk : orthosie top level, floorplan to detailed placement
+# ===========================================================================
+
+export ORTHOSIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ORTHOSIE_FLOW        := $(ORTHOSIE_ROOT)/flow/orthosie
+COMMON_FLOW          := $(ORTHOSIE_ROOT)/flow/common
+
+export DESIGN_NAME     = orthosie
+export DESIGN_NICKNAME = orthosie
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+# The netlist comes from synthesis and the slice views from the slice flow.
+# Both paths can be given on make's command line.
+TOP_NETLIST        ?= $(ORTHOSIE_ROOT)/build/synth_top/orthosie.v
+SLICE_LEF          ?= $(ORTHOSIE_ROOT)/build/flow_slice/orthosie_slice.lef
+SLICE_LIB          ?= $(ORTHOSIE_ROOT)/build/flow_slice/orthosie_slice_ss.lib
+TOP_SDC            ?= $(ORTHOSIE_ROOT)/constraints/orthosie_func.sdc
+
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_SDC)
+
+export ASAP7_USE_VT        = RVT LVT
+export CORNER              = WC
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                             $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                             $(SLICE_LEF)
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                             $(SLICE_LIB)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline, from a slice of 125.064 x 159.84 um (Orthosie-IMC specification,
+# section 11):
+#   slice pitch   135.216 = 313 x 0.432, the smallest step that keeps every
+#                 slice on both the 0.054 site grid and the 0.048 M5 track
+#                 grid, so the channels are 10.152 um
+#   core width    4 x 125.064 + 3 x 10.152                    = 530.712
+#   core height   781 rows of 0.27, for a die of 2.5:1        = 210.870
+#   strip         210.870 - 159.84                            =  51.030
+#   die           core + 0.864 um in x and 1.08 um in y on each side, so
+#                 that the edge pins clear the M6 and M7 straps
+#                 532.440 x 213.030 (2.499:1)
+# A pass-through stage takes one of the 592 channel rows per bit, and its
+# cells (port buffer, inverters, SDFHx1) fill about 2.5 um of the 7.99 um
+# left between the row halos, so the 10.152 um channels hold it.
+export DIE_AREA            = 0 0 532.440 213.030
+export CORE_AREA           = 0.864 1.080 531.576 211.950
+
+export SLICE_CHANNEL_MAX   = 12.0
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export MACRO_PLACEMENT_TCL = $(ORTHOSIE_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(ORTHOSIE_FLOW)/cube_stage_place.tcl
+export PDN_TCL             = $(ORTHOSIE_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(ORTHOSIE_FLOW)/pin_place.tcl
+export IO_PLACER_H         = M6
+export IO_PLACER_V         = M5
+export POST_GLOBAL_PLACE_TCL = $(ORTHOSIE_FLOW)/global_place_post.tcl
+
+# chains 0 to 15 run inside the slices
+export SCAN_CHAINS         = 16 core_clk 17 core_clk 18 core_clk 19 cube_clk
+
+export PLACE_DENSITY       = 0.50
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export NUM_CORES           = 4
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+# M8 and M9 carry supply only
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7

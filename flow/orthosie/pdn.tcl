@@ -1,0 +1,57 @@
+# ===========================================================================
+# pdn.tcl : top-level supply grid from rails to bumps
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+
+# rails and M5 straps in the strip, cut at the slices
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M6 over the slices lands on their M5 straps. A 0.544 um strap and its
+# spacing cover 11 or 12 of the 0.064 um tracks, so a 5.4 um pitch leaves
+# about 1,830 of the 2,498 tracks in the slice row free for the
+# pass-through and the streams. The drop sets the pitch, not the tracks.
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+
+# M8 and M9 carry no signals. At their widest straps (2 um) and least
+# spacing for that width (1 um) every 16 um bump pad covers two or three
+# straps of its own rail.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 arrays break the cut spacing rule, and the default V8
+# arrays do not stream cleanly.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------------
+# Slices and memories
+# ---------------------------------------------------------------------------
+
+define_pdn_grid -name slice_pins -voltage_domains CORE -macro -cells orthosie_slice -halo {0 0 0 0}
+add_pdn_connect -grid slice_pins -layers {M5 M6}
+
+define_pdn_grid -name ram_pins -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram_256x64} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid ram_pins -layers {M4 M5}
