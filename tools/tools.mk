@@ -1,0 +1,27 @@
+# ===========================================================================
+# tools.mk : commands of the synthesis and layout tools
+# ===========================================================================
+# The Makefile names only the variables and functions below, so a change of
+# tool stays inside this folder.
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+SYNTHESIS_EXE := gatesyn
+
+# $(call synthesize,LEVEL,OUT_DIR,RTL_FILES)
+synthesize = NUM_CORES=$(NUM_CORES) $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3)
+
+# $(call synthesis_summary,LOG): cell count, estimated slack and self-check
+synthesis_summary = grep -E "FLOW-040|PROOF-001" $(1)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+# The router takes OpenROAD's commands and the flow's scripts unchanged.
+ROUTER_EXE := /usr/local/bin/laypnr
+
+# Variables for a run of the OpenROAD flow scripts
+ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER_EXE)
