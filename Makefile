@@ -1,0 +1,181 @@
+# ===========================================================================
+# Makefile : Orthosie-IMC synthesis and layout
+# ===========================================================================
+# Every stage keeps a stamp with the hash of its inputs and is redone only
+# when that hash changes, whatever the files' dates say.
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ROOT)/tools/tools.mk
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD     ?= $(ROOT)/build
+NUM_CORES ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL_FILES := $(sort $(wildcard $(ROOT)/rtl/*.v))
+STAMPS    := $(BUILD)/stamps
+
+SYNTH_SLICE_DIR := $(BUILD)/synth_slice
+SYNTH_TOP_DIR   := $(BUILD)/synth_top
+SLICE_NETLIST   := $(SYNTH_SLICE_DIR)/orthosie_slice.v
+TOP_NETLIST     := $(SYNTH_TOP_DIR)/orthosie.v
+
+SLICE_WORK      := $(BUILD)/flow_slice
+SLICE_RESULTS   := $(SLICE_WORK)/results/asap7/slice/base
+SLICE_LOGS      := $(SLICE_WORK)/logs/asap7/slice/base
+SLICE_LEF       := $(SLICE_WORK)/orthosie_slice.lef
+SLICE_LIB       := $(SLICE_WORK)/orthosie_slice_ss.lib
+SLICE_LIBS      := $(SLICE_LIB) $(SLICE_WORK)/orthosie_slice_tt.lib $(SLICE_WORK)/orthosie_slice_ff.lib
+
+.PHONY: all synth-slice synth-top place-slice slice-views route-slice ci-flow clean-slice
+all: place-slice
+
+# $(call refresh_stamp,STAMP,FILES,WORDS): rewrite STAMP only when the hash
+# of the files' contents and the words differs from the one it holds
+define refresh_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD):
+	mkdir -p $@
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+SYNTH_SCRIPTS := $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+
+synth-slice: $(SLICE_NETLIST)
+synth-top:   $(TOP_NETLIST)
+
+$(STAMPS)/synth-slice: FORCE | $(BUILD)
+	$(call refresh_stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/slice_func.sdc,$(NUM_CORES))
+
+# The top reads the slice's timing view, so the slices stay cells of their
+# own in its netlist.
+$(STAMPS)/synth-top: $(SLICE_LIB) FORCE | $(BUILD)
+	$(call refresh_stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/orthosie_func.sdc $(SLICE_LIB),$(NUM_CORES))
+
+$(SLICE_NETLIST): $(STAMPS)/synth-slice
+	@mkdir -p $(@D)
+	cd $(ROOT) && $(call synthesize,slice,$(@D),$(RTL_FILES)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	mv $(@D)/synth.v $@
+	$(call synthesis_summary,$(@D)/synth.log)
+
+$(TOP_NETLIST): $(STAMPS)/synth-top
+	@mkdir -p $(@D)
+	cd $(ROOT) && SLICE_LIBERTY=$(SLICE_LIB) $(call synthesize,top,$(@D),$(RTL_FILES)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	mv $(@D)/synth.v $@
+	$(call synthesis_summary,$(@D)/synth.log)
+
+# ===========================================================================
+# Slice layout
+# ===========================================================================
+# The OpenROAD flow scripts run in SLICE_WORK. Synthesis is done above, so
+# its netlist is copied in as the flow's own, and make is told with -o not
+# to rebuild it. DFFHQx4 has no scan twin and goes on the command line,
+# because the platform sets DONT_USE_CELLS over the design's value.
+SLICE_CONFIG  := $(ROOT)/flow/slice/config.mk
+
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
+  SLICE_NETLIST=$(SLICE_NETLIST) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
+  $(ROUTER_FLOW_VARS) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# Results of a finished stage are marked old, so that the flow's own make
+# never redoes them because of a date.
+SLICE_FLOORPLAN_DONE := -o $(SLICE_RESULTS)/2_floorplan.odb -o $(SLICE_RESULTS)/2_floorplan.sdc
+SLICE_GLOBAL_DONE    := -o $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_PLACE_DONE     := -o $(SLICE_RESULTS)/3_place.odb -o $(SLICE_RESULTS)/3_place.sdc
+
+SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(ROOT)/constraints/slice_func.sdc $(SLICE_CONFIG) \
+  $(addprefix $(ROOT)/flow/slice/,floorplan.tcl pin_place.tcl macro_place.tcl pdn.tcl) \
+  $(ROOT)/flow/common/scan_swap.tcl
+SLICE_PLACE_INPUTS := $(ROOT)/flow/common/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+$(STAMPS)/slice-floorplan: $(SLICE_NETLIST) FORCE
+	$(call refresh_stamp,$@,$(SLICE_FLOORPLAN_INPUTS),$(NUM_CORES))
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(STAMPS)/slice-floorplan
+	rm -rf $(SLICE_RESULTS) $(SLICE_LOGS) $(SLICE_WORK)/reports/asap7/slice/base
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(ROOT)/constraints/slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) floorplan
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+$(STAMPS)/slice-place: $(STAMPS)/slice-floorplan FORCE
+	$(call refresh_stamp,$@,$(STAMPS)/slice-floorplan $(SLICE_PLACE_INPUTS),)
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(STAMPS)/slice-place
+	rm -f $(SLICE_RESULTS)/3_*
+	$(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $@
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) place
+
+# The placed layout as DEF, with its timing at the slow corner
+$(STAMPS)/slice-report: $(STAMPS)/slice-place FORCE
+	$(call refresh_stamp,$@,$(STAMPS)/slice-place $(ROOT)/flow/slice/report_place.tcl,)
+
+$(SLICE_WORK)/placed.def: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-report
+	$(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE_DONE) run \
+	  RUN_SCRIPT=$(ROOT)/flow/slice/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
+	  SLICE_DEF=$@
+
+place-slice: $(SLICE_WORK)/placed.def
+
+# Abstract and timing views of the placed slice for the top, one corner
+# for each run of the flow's platform corners WC, TC and BC
+$(STAMPS)/slice-views: $(STAMPS)/slice-place FORCE
+	$(call refresh_stamp,$@,$(STAMPS)/slice-place $(ROOT)/flow/slice/write_views.tcl,)
+
+SLICE_VIEWS = $(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE_DONE) run \
+  RUN_SCRIPT=$(ROOT)/flow/slice/write_views.tcl SLICE_VIEWS_FROM=3_place.odb
+
+$(SLICE_LIB): $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-views
+	$(SLICE_VIEWS) CORNER=WC RUN_LOG_NAME_STEM=3_write_views_ss SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$@
+
+$(SLICE_WORK)/orthosie_slice_tt.lib: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-views
+	$(SLICE_VIEWS) CORNER=TC RUN_LOG_NAME_STEM=3_write_views_tt SLICE_LIB=$@
+
+$(SLICE_WORK)/orthosie_slice_ff.lib: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-views
+	$(SLICE_VIEWS) CORNER=BC RUN_LOG_NAME_STEM=3_write_views_ff SLICE_LIB=$@
+
+slice-views: $(SLICE_LIBS)
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+route-slice: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE_DONE) route
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Through global placement, then the checks that stop a landing: an
+# unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply.
+ci-flow: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) run \
+	  RUN_SCRIPT=$(ROOT)/flow/slice/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
+
+clean-slice:
+	rm -rf $(SLICE_WORK) $(STAMPS)/slice-*
