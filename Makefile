@@ -5,7 +5,13 @@
 # when that hash changes, whatever the files' dates say.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+.DEFAULT_GOAL := all
+
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tests/bench.mk
+-include $(ROOT)/tests/checks.mk
+-include $(ROOT)/flow/orthosie/orthosie.mk
+-include $(ROOT)/tests/ci.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
