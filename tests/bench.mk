@@ -25,6 +25,7 @@ bench-build: $(BENCH_DIR)/orthosie_tb
 
 # The clock-gate cell of the RTL comes from the cell library of the PDK.
 $(BENCH_DIR)/orthosie_tb: $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 --Mdir $(BENCH_DIR) \
 	  --top-module orthosie_tb -f tb/orthosie_tb.f -v $(BENCH_CELLS) -o orthosie_tb
 
