@@ -264,7 +264,8 @@ chirp ``n`` is cut short. The word that is presented stays presented
 until it is accepted, no further mask or counter word of chirp ``n`` is
 sent, and chirp ``n``'s status word follows with the overrun bit set.
 The received words of a cut chirp are therefore a prefix of its 132 mask
-and counter words, followed by its status word.
+and counter words, followed by its status word. A cut read-out may already have
+read up to three mask words ahead of the port, which are then not sent.
 
 When a chirp ends while an older ended chirp has not started its read-out,
 the older chirp is dropped without any word, and the newer chirp's status
