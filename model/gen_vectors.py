@@ -25,6 +25,7 @@ NOISE_FLOOR    = 64
 ACCEPT_GAP     = om.ACCEPT_DELAY + 1
 CUBE_RANDOM    = 1
 CUBE_ALWAYS    = 2
+LOW_THRESHOLD  = 0x0100_0100
 
 
 # ---------------------------------------------------------------------------
@@ -334,16 +335,23 @@ def case_config(run):
     run.register(om.REG_REF_SHIFT, 6)
     chirp(72)
 
-    # Threshold writes mid-chirp, ahead of and behind the current pair
-    def thresholds_mid(r, b, odd):
-        if b in (10, 30, 31) and odd == (b != 31):
-            for k in (b // 2, b // 2 + 1, b // 2 + 2, 3):
-                value = rng.randrange(6144, 16385) | rng.randrange(6144, 16385) << 16
-                r.packet(om.OP_THRESHOLD, k, value)
-        if b == 45 and odd:
-            r.packet(om.OP_THRESHOLD, 23, 0x4000_1800)
-    chirp(72, hook=thresholds_mid)
-    chirp(72, hook=thresholds_mid)
+    # Threshold writes mid-chirp, ahead of and behind the current pair. Pair 5
+    # is written between the beats of bin 10, first to T = 1/16 and then to a
+    # normal value, so a second read of the word for the odd beat would change
+    # many flags.
+    def thresholds_mid(low):
+        def hook(r, b, odd):
+            if b in (10, 30, 31) and odd == (b != 31):
+                for k in (b // 2, b // 2 + 1, b // 2 + 2, 3):
+                    value = rng.randrange(6144, 16385) | rng.randrange(6144, 16385) << 16
+                    if low and k == 5:
+                        value = LOW_THRESHOLD
+                    r.packet(om.OP_THRESHOLD, k, value)
+            if b == 45 and odd:
+                r.packet(om.OP_THRESHOLD, 23, 0x4000_1800)
+        return hook
+    chirp(72, hook=thresholds_mid(True))
+    chirp(72, hook=thresholds_mid(False))
 
     # Clear between short chirps
     run.register(om.REG_CHIRP_BINS, 24)
@@ -366,6 +374,25 @@ def case_config(run):
     chirp(512, bins=160)
     run.register(om.REG_CHIRP_BINS, 128)
     chirp(128)
+
+    # Weight steps of P/4 on strong moving targets, then interference over
+    # them, so a small error in any weight shows in the predictions
+    run.register(om.REG_LMS_SHIFT, 2)
+    run.register(om.REG_CHIRP_BINS, 64)
+    run.clear()
+    targets = [[(rng.uniform(4000.0, 9000.0), rng.uniform(0.0, 2.0 * math.pi),
+                 rng.uniform(-0.4, 0.4)) for _ in range(om.CHANNELS)] for _ in range(64)]
+    for n in range(8):
+        values = [[amplitude * cmath.exp(1j * (phase + n * doppler))
+                   + complex(rng.gauss(0.0, 30.0), rng.gauss(0.0, 30.0))
+                   for amplitude, phase, doppler in row] for row in targets]
+        if n == 6:
+            for b in range(8, 56):
+                for c in range(om.CHANNELS):
+                    values[b][c] = complex(rng.choice((-32000, 32000)),
+                                           rng.choice((-32000, 32000)))
+        run.chirp(values)
+        run.idle(40)
 
 
 def case_priming(run):
