@@ -5,6 +5,9 @@
 include = "signoff/orthosie.limits.toml"
 design  = "design.json"
 
+[vars]
+slice_views = "build/flow_slice"
+
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
@@ -43,12 +46,14 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # The slice is hardened once and placed four times. Its power at the top
-# is that of its own run.
+# is that of its own run. Its views are those that the slice flow writes
+# into build/flow_slice, and -D slice_views=FOLDER takes them from another
+# build of it.
 [[macro]]
 name = "orthosie_slice"
-lef  = "build/flow_slice/orthosie_slice.lef"
-gds  = "build/flow_slice/orthosie_slice.gds"
-lib  = { slow = "build/flow_slice/orthosie_slice_ss.lib", typical = "build/flow_slice/orthosie_slice_tt.lib", fast = "build/flow_slice/orthosie_slice_ff.lib" }
+lef  = "$slice_views/orthosie_slice.lef"
+gds  = "$slice_views/orthosie_slice.gds"
+lib  = { slow = "$slice_views/orthosie_slice_ss.lib", typical = "$slice_views/orthosie_slice_tt.lib", fast = "$slice_views/orthosie_slice_ff.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan and resets

@@ -38,18 +38,23 @@ export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline, from a slice of 125.064 x 159.84 um (Orthosie-IMC specification,
+# Outline, from a slice of 125.064 x 166.32 um (Orthosie-IMC specification,
 # section 11):
 #   slice pitch   135.216 = 313 x 0.432, the smallest step that keeps every
 #                 slice on both the 0.054 site grid and the 0.048 M5 track
 #                 grid, so the channels are 10.152 um
 #   core width    4 x 125.064 + 3 x 10.152                    = 530.712
 #   core height   781 rows of 0.27, for a die of 2.5:1        = 210.870
-#   strip         210.870 - 159.84                            =  51.030
+#   strip         210.870 - 166.320                           =  44.550
 #   die           core + 0.864 um in x and 1.08 um in y on each side, so
 #                 that the edge pins clear the M6 and M7 straps
 #                 532.440 x 213.030 (2.499:1)
-# A pass-through stage takes one of the 592 channel rows per bit, and its
+# The die is as wide as the row of slices and channels, so the taller slice
+# leaves the die as it was and takes 6.48 um from the strip. The strip
+# still holds the 42 um memories with their 1.08 um halos (44.16 um) and
+# the top's own cells at well under 10% of its area. Wider channels would
+# buy about 2.2 um more strip before they reach 12 um.
+# A pass-through stage takes one of the 616 channel rows per bit, and its
 # cells (port buffer, inverters, SDFHx1) fill about 2.5 um of the 7.99 um
 # left between the row halos, so the 10.152 um channels hold it.
 export DIE_AREA            = 0 0 532.440 213.030
@@ -73,6 +78,7 @@ export PRE_IO_PLACEMENT_TCL = $(ORTHOSIE_FLOW)/pin_place.tcl
 export IO_PLACER_H         = M6
 export IO_PLACER_V         = M5
 export POST_GLOBAL_PLACE_TCL = $(ORTHOSIE_FLOW)/global_place_post.tcl
+export POST_RESIZE_TCL     = $(ORTHOSIE_FLOW)/resize_post.tcl
 
 # chains 0 to 15 run inside the slices
 export SCAN_CHAINS         = 16 core_clk 17 core_clk 18 core_clk 19 cube_clk

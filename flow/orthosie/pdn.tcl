@@ -23,9 +23,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M6 over the slices lands on their M5 straps. A 0.544 um strap and its
-# spacing cover 11 or 12 of the 0.064 um tracks, so a 5.4 um pitch leaves
-# about 1,830 of the 2,498 tracks in the slice row free for the
+# M6 over the slices crosses every M5 strap pair of the slices (5.376 um
+# pitch) and lands on it through the slice_pins grid below. A 0.544 um
+# strap and its spacing cover 11 or 12 of the 0.064 um tracks, so a 5.4 um
+# pitch leaves 1,904 of the 2,599 tracks in the slice row free for the
 # pass-through and the streams. The drop sets the pitch, not the tracks.
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
