@@ -175,6 +175,19 @@ def read_def(path):
     return design
 
 
+def core_box(design, settings):
+    """Core area from the flow settings, else from the rows.
+
+    The rows are a poor guide where macros stand flush with the core edge
+    and their halos cut every row short of it.
+    """
+    if "CORE_AREA" in settings:
+        return tuple(float(v) for v in settings["CORE_AREA"].split())
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+
+
 def box(component, macros):
     width, height = macros[component["master"]]["size"]
     if component["orient"] in ("W", "E", "FW", "FE"):
@@ -195,7 +208,7 @@ def check_outline(design):
         note(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {ratio:.3f}")
 
 
-def check_slices(design, macros):
+def check_slices(design, macros, core):
     parts = design["components"]
     missing = [name for name in SLICE_ORDER if name not in parts]
     if missing:
@@ -211,7 +224,7 @@ def check_slices(design, macros):
             fail(f"{name} is in orientation {part['orient']}, not N (pins must face the strip)")
         boxes[name] = box(part, macros)
 
-    core_top = max(row[1] for row in design["rows"]) + 0.27
+    core_top = core[3]
     for west, east in zip(SLICE_ORDER, SLICE_ORDER[1:]):
         channel = boxes[east][0] - boxes[west][2]
         if boxes[east][0] <= boxes[west][0]:
@@ -230,10 +243,9 @@ def check_slices(design, macros):
     return boxes
 
 
-def check_strip_macros(design, macros, slice_boxes):
+def check_strip_macros(design, macros, slice_boxes, core):
     parts = design["components"]
-    core_x0 = min(row[0] for row in design["rows"])
-    core_x1 = max(row[2] for row in design["rows"])
+    core_x0, core_x1 = core[0], core[2]
     strip_top = min(b[1] for b in slice_boxes.values())
     found = {"fakeram7_256x32": 0, "fakeram_256x64": 0}
     for name, part in parts.items():
@@ -504,6 +516,49 @@ def check_slice(design, macros):
             fail(f"slice pin {name} is not on the south edge")
 
 
+# State macros stand along the north edge and reference macros in the
+# southern corners. West to east each group is mirrored, plain, mirrored,
+# plain (FN N FN N), so that the pins of each lane's pair face each other.
+SLICE_MACRO_ROWS = {"fakeram_256x128": "north", "fakeram7_256x32": "south"}
+SLICE_MACRO_ORIENTS = ["FN", "N", "FN", "N"]
+
+
+def check_slice_macros(design, macros, core):
+    core_x0, core_y0, core_x1, core_y1 = core
+    middle = (core_x0 + core_x1) / 2
+    for master, edge in SLICE_MACRO_ROWS.items():
+        parts = sorted((part["x"], name, part) for name, part in design["components"].items()
+                       if part["master"] == master and part["status"] != "UNPLACED")
+        if len(parts) != 4:
+            fail(f"expected four {master} in the slice, found {len(parts)}")
+            continue
+        boxes = [box(part, macros) for _, _, part in parts]
+        names = [name for _, name, _ in parts]
+        orients = [part["orient"] for _, _, part in parts]
+        wrong = 0
+        if orients != SLICE_MACRO_ORIENTS:
+            fail(f"{master} orientations west to east are {' '.join(orients)}, not {' '.join(SLICE_MACRO_ORIENTS)}")
+            wrong += 1
+        for name, (x0, y0, x1, y1) in zip(names, boxes):
+            if edge == "north" and core_y1 - y1 > 0.27:
+                fail(f"{name} top edge at {y1:.3f} um is more than a row below the core top at {core_y1:.3f} um")
+                wrong += 1
+            if edge == "south" and y0 - core_y0 > 0.27:
+                fail(f"{name} bottom edge at {y0:.3f} um is more than a row above the core bottom at {core_y0:.3f} um")
+                wrong += 1
+        if abs(boxes[0][0] - core_x0) > 0.01 or abs(boxes[3][2] - core_x1) > 0.01:
+            fail(f"outer {master} are not flush with the west and east core edges")
+            wrong += 1
+        if edge == "north" and (abs(boxes[1][2] - middle) > 0.06 or abs(boxes[2][0] - middle) > 0.06):
+            fail(f"inner {master} do not stand back to back at the centre ({middle:.3f} um)")
+            wrong += 1
+        if edge == "south" and not boxes[1][2] < middle < boxes[2][0]:
+            fail(f"{master} pairs do not stay in their own half of the slice")
+            wrong += 1
+        if wrong == 0:
+            note(f"four {master} along the {edge} edge, " + " ".join(orients))
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -527,13 +582,15 @@ def main():
     check_layers(design, settings)
     if design["name"] == "orthosie_slice":
         check_slice(design, macros)
+        check_slice_macros(design, macros, core_box(design, settings))
         check_keepouts(design, macros)
         check_chains(design, macros, 0, 3)
     else:
         check_outline(design)
-        slice_boxes = check_slices(design, macros)
+        core = core_box(design, settings)
+        slice_boxes = check_slices(design, macros, core)
         if slice_boxes:
-            check_strip_macros(design, macros, slice_boxes)
+            check_strip_macros(design, macros, slice_boxes, core)
             check_pins(design, slice_boxes)
             check_cube_stages(design, slice_boxes)
             check_m6_tracks(design, slice_boxes)
