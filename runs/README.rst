@@ -1,0 +1,38 @@
+.. ===========================================================================
+.. README.rst : table of Orthosie-IMC layout runs
+.. ===========================================================================
+
+=======================
+Orthosie-IMC run table
+=======================
+
+Every layout run of the two levels is listed below, with the commit of
+the sources it ran on. Timing is setup slack at the SS corner with 5% OCV
+derates, the locked uncertainty, scan flops and clock gates, and ideal
+clocks before the clock tree. Hold is the worst hold slack at SS. Area is
+the standard-cell area without taps. A dash marks a figure that the run
+did not reach. The records named in the last column give the cause and
+the fix of each run that decided something.
+
+1 Runs
+======
+
+The following table gives the runs in the order in which they were made.
+
+===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
+No.  Level    Sources                     Stage        WNS (ps)      TNS (ns)    Hold (ps)   Overflow  DRC    Area (um2)  Record
+===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
+1    slice    0bda924                     synthesis    0 (est.)      0           -           -         -      9,983       first cell count, LANES = 2
+2    slice    c956e3a                     placement    +46.6         0           -7.7        -         -      3,980.8     ``slice_placement.rst``
+3    top      0bda924, stand-in slice     placement    -357.7        -63.4       -           0         -      -           ``top_merge_and_scan_enable.rst``
+4    top      0bda924, stand-in slice     placement    -144.3        -5.79       -           0         -      -           ``top_merge_and_scan_enable.rst``
+5    top      0bda924, stand-in slice     placement    cube -524     -           -           -         -      -           ``top_pass_through.rst``
+6    top      0bda924, stand-in slice     placement    cube met      -           -           0         -      -           ``top_pass_through.rst``
+7    top      100f3f3, placed slice       placement    -474          -           -           -         -      -           ``top_on_slice_views.rst``
+8    top      bc2e4d4, placed slice       placement    +124.8        0           +17.4       0         -      -           ``top_on_slice_views.rst``
+===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
+
+Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
+the top's own quick constraints. Run 4 is run 3 with the paths from
+``scan_en`` left out of the report. Runs 5 and 6 judge only the cube clock.
+No run has reached the clock tree or routing at the top.

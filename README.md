@@ -1,0 +1,106 @@
+# Orthosie-IMC
+
+Orthosie-IMC is the frequency-domain interference canceller of a 16-channel
+automotive imaging radar. It sits between the range FFT and the radar-cube
+writer, takes one 256-bit beat of eight channels per cycle at 1.0 GHz,
+flags the bins whose magnitude exceeds a per-bin threshold times a
+recursive reference, replaces them with a one-tap LMS prediction from the
+previous chirp, and reports a per-chirp mask of the replaced bins on a
+64-bit valid/ready port. It also carries the cube memory's 512-bit read
+bus through two register stages at 800 MHz. It is built in ASAP7 as four
+hardened slices of eight SRAM macros under a top level with two more.
+
+![Top level after detailed placement](doc/images/orthosie_placed.png)
+
+The picture shows the top level after detailed placement (run 8 of
+`runs/README.rst`): the four slices in the north row in the order
+u_slice0, u_slice2, u_slice1, u_slice3, the pass-through stages in the
+first and third channels, and the threshold and mask macros in the strip
+below. It and `doc/images/slice_placed.png` are drawn by
+`scripts/place_image.py` from the placed DEF files.
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size on the designed floorplan. The slice's clock tree and routing are in
+progress, the top has no clock tree or routing yet, and no whole sign-off
+run has been made at either level. The figures below come from commit
+`d4a0617` and the runs named in the table.
+
+## Targets and results
+
+The following table gives each target of the specification against the
+figure measured so far.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +46.6 ps, top +124.8 ps after placement, ideal clocks | runs 2 and 8 |
+| Cube clock, setup at SS with 5% OCV | 800 MHz | +129.2 ps after placement, ideal clocks | run 8 |
+| Hold at SS and FF | no violation | top +17.4 ps at SS after placement; slice -7.7 ps before repair; FF not run | runs 2 and 8 (open) |
+| Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes | testbench run `workload` |
+| Latency | at most 15 cycles | 13 cycles in every run | all twelve testbench runs |
+| Slice utilization | 53% | 53.1% | run 2 |
+| Channels between slices | at most 12 um | 10.152 um | run 8 |
+| SLVT share | at most 32% of instances | 0% at both levels | runs 2 and 8 |
+| Clock-gated core flops | at least 95% | slice 6,212 of 6,215, top 2,295 of 2,305 (synthesis) | first synthesis |
+| SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
+| Idle power | at most 15% of full load | not measured: needs routed netlists | open |
+| Short-range power | at most 58% of full load | not measured: needs routed netlists | open |
+| Static IR drop, both levels | 2.4% at full load | top grid 1.42% (VDD) and 1.43% (VSS) at the slice pins; slice below 1.0 mV at 99% of pins. Estimates at the floorplan | `make ir-top` (open) |
+| Size | about 114,000 instances | 107,744 cells and 34 macros (slice 22,758 each, top 16,712), and 19,222 taps and end caps | runs 2 and 8 |
+| Line and branch coverage | 90% | 99.5% and 96.7% | `signoff ... --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
+
+The IR figures for the top come from a solve of the grid's resistor
+network outside the flow. The flow's own drop report prints 3.99% for the
+same grid, because tiny end-cap pin shapes in the slice abstract are
+joined to the nearest rails; this is listed as open below.
+
+## Building and testing
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the project's sign-off command (`signoff`, which the project
+needs installed) on the RTL, testbench, coverage and mutants at both
+levels, the slice flow through global placement with its constraint,
+macro and supply checks, an equivalence proof of that netlist against the
+RTL, the early constraint checks of both levels, the floorplan check and
+the project's own checks. Other targets:
+
+| Target | Does |
+|---|---|
+| `make bench` | the twelve testbench runs in Verilator |
+| `make vectors` | regenerates `tests/cases/` from the reference model |
+| `make check-project` | SRAM enable count, four-state check, idle gates |
+| `make synth-slice`, `make synth-top` | synthesis of each level |
+| `make place-slice`, `make slice-views` | slice layout through detailed placement, and its views |
+| `make floorplan-top`, `make ir-top`, `make place-top` | top layout through detailed placement |
+
+Which tool runs each step, and the tools' versions, are in
+`tools/README.rst`. The build folder is `build/`.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the floorplan and clocking.
+- `doc/interface.rst`: ports, registers, word formats and the outcome of requests that meet.
+- `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
+- `doc/integration.rst`: outline, pins, power grid, clocking, boundary budgets, scan and size, with their derivation.
+- `tests/README.rst`: the testbench runs and the project's own checks.
+- `runs/README.rst`: the table of layout runs and a record of each that decided something.
+
+## Closed
+
+- Specification, interface description and plan review, with every serious finding covered by a testbench run or a project check. A patch that puts each finding's fault back fails its run or check (17 of 17).
+- Bit-accurate reference model, vectors and the self-checking testbench: twelve runs pass on the RTL in Verilator and in the four-state simulator.
+- RTL of both levels at full size, two lanes, latency 13 cycles.
+- Both levels synthesized and placed on the designed floorplan within the placement timing target.
+
+## Open
+
+- Clock trees, hold repair at SS and FF, routing, GDS and routed views of both levels.
+- Whole sign-off runs in both modes at both levels, with every miss listed in `signoff/pending`.
+- The three power figures, the summed IR drop on the sign-off tool, and the IR maps.
+- The slice views ask 440 to 550 ps of setup on their control inputs, though every input is registered at the boundary. It is not explained yet.
+- The flow's drop report on the top reads 3.99% because of end-cap pin shapes in the slice abstract.
+- Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
+- The design is built and tested at two lanes only. The one-lane setting of the specification is not tested.
