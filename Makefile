@@ -10,8 +10,8 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tests/bench.mk
 include $(ROOT)/tests/checks.mk
--include $(ROOT)/flow/orthosie/orthosie.mk
--include $(ROOT)/tests/ci.mk
+include $(ROOT)/flow/orthosie/orthosie.mk
+include $(ROOT)/tests/ci.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -36,7 +36,8 @@ SLICE_LEF       := $(SLICE_WORK)/orthosie_slice.lef
 SLICE_LIB       := $(SLICE_WORK)/orthosie_slice_ss.lib
 SLICE_LIBS      := $(SLICE_LIB) $(SLICE_WORK)/orthosie_slice_tt.lib $(SLICE_WORK)/orthosie_slice_ff.lib
 
-.PHONY: all synth-slice synth-top place-slice slice-views route-slice ci-flow clean-slice
+.PHONY: all synth-slice synth-top place-slice cts-slice route-slice gds-slice slice-views signoff-slice \
+  ci-flow clean-slice
 all: place-slice
 
 # $(call refresh_stamp,STAMP,FILES,WORDS): rewrite STAMP only when the hash
@@ -148,30 +149,99 @@ $(SLICE_WORK)/placed.def: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-report
 
 place-slice: $(SLICE_WORK)/placed.def
 
-# Abstract and timing views of the placed slice for the top, one corner
-# for each run of the flow's platform corners WC, TC and BC
-$(STAMPS)/slice-views: $(STAMPS)/slice-place FORCE
-	$(call refresh_stamp,$@,$(STAMPS)/slice-place $(ROOT)/flow/slice/write_views.tcl,)
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+SLICE_ROUTE_CONFIG := $(ROOT)/flow/slice/route.mk
+SLICE_CTS_DONE     := -o $(SLICE_RESULTS)/4_1_cts.odb -o $(SLICE_RESULTS)/4_cts.odb -o $(SLICE_RESULTS)/4_cts.sdc
+SLICE_GRT_DONE     := -o $(SLICE_RESULTS)/5_1_grt.odb -o $(SLICE_RESULTS)/5_1_grt.sdc
+SLICE_ROUTE_DONE   := -o $(SLICE_RESULTS)/5_2_route.odb -o $(SLICE_RESULTS)/5_3_fillcell.odb \
+  -o $(SLICE_RESULTS)/5_route.odb -o $(SLICE_RESULTS)/5_route.sdc
+SLICE_FINISH_DONE  := -o $(SLICE_RESULTS)/6_1_fill.odb -o $(SLICE_RESULTS)/6_1_fill.sdc \
+  -o $(SLICE_LOGS)/6_report.log -o $(SLICE_RESULTS)/6_final.sdc
+SLICE_AFTER_PLACE   = $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE_DONE)
 
-SLICE_VIEWS = $(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE_DONE) run \
-  RUN_SCRIPT=$(ROOT)/flow/slice/write_views.tcl SLICE_VIEWS_FROM=3_place.odb
+$(STAMPS)/slice-cts: $(STAMPS)/slice-place FORCE
+	$(call refresh_stamp,$@,$(STAMPS)/slice-place $(SLICE_ROUTE_CONFIG) $(ROOT)/constraints/slice_func.sdc \
+	  $(addprefix $(ROOT)/flow/slice/,cts_pre.tcl cts_post.tcl report_route.tcl),)
 
-$(SLICE_LIB): $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-views
-	$(SLICE_VIEWS) CORNER=WC RUN_LOG_NAME_STEM=3_write_views_ss SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$@
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-cts
+	rm -f $(SLICE_RESULTS)/[456]_* $(SLICE_LOGS)/[456]_*
+	$(SLICE_FLOW) $(SLICE_AFTER_PLACE) cts
+	$(SLICE_FLOW) $(SLICE_AFTER_PLACE) $(SLICE_CTS_DONE) run \
+	  RUN_SCRIPT=$(ROOT)/flow/slice/report_route.tcl RUN_LOG_NAME_STEM=4_report_cts \
+	  SLICE_REPORT_FROM=4_cts.odb
 
-$(SLICE_WORK)/orthosie_slice_tt.lib: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-views
-	$(SLICE_VIEWS) CORNER=TC RUN_LOG_NAME_STEM=3_write_views_tt SLICE_LIB=$@
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
 
-$(SLICE_WORK)/orthosie_slice_ff.lib: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-views
-	$(SLICE_VIEWS) CORNER=BC RUN_LOG_NAME_STEM=3_write_views_ff SLICE_LIB=$@
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+$(STAMPS)/slice-route: $(STAMPS)/slice-cts FORCE
+	$(call refresh_stamp,$@,$(STAMPS)/slice-cts,)
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice-route
+	rm -f $(SLICE_RESULTS)/[56]_* $(SLICE_LOGS)/[56]_*
+	$(SLICE_FLOW) $(SLICE_AFTER_PLACE) $(SLICE_CTS_DONE) grt
+	$(SLICE_FLOW) $(SLICE_AFTER_PLACE) $(SLICE_CTS_DONE) $(SLICE_GRT_DONE) run \
+	  RUN_SCRIPT=$(ROOT)/flow/slice/report_route.tcl RUN_LOG_NAME_STEM=5_report_grt \
+	  SLICE_REPORT_FROM=5_1_grt.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) $(SLICE_AFTER_PLACE) $(SLICE_CTS_DONE) $(SLICE_GRT_DONE) route
+
+# Extraction, the final database and DEF, and the GDS merge
+$(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) $(SLICE_AFTER_PLACE) $(SLICE_CTS_DONE) $(SLICE_GRT_DONE) $(SLICE_ROUTE_DONE) finish
+	$(SLICE_FLOW) $(SLICE_AFTER_PLACE) $(SLICE_CTS_DONE) $(SLICE_GRT_DONE) $(SLICE_ROUTE_DONE) \
+	  $(SLICE_FINISH_DONE) run \
+	  RUN_SCRIPT=$(ROOT)/flow/slice/report_route.tcl RUN_LOG_NAME_STEM=6_report_route \
+	  SLICE_REPORT_FROM=6_final.odb
+
+route-slice: $(SLICE_RESULTS)/6_final.def
+
+$(SLICE_WORK)/orthosie_slice.gds: $(SLICE_RESULTS)/6_final.def
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+gds-slice: $(SLICE_WORK)/orthosie_slice.gds
+
+# ---------------------------------------------------------------------------
+# Views for the top
+# ---------------------------------------------------------------------------
+# Abstract and timing views of the routed slice, one corner a session,
+# from the flow's WC, TC and BC libraries
+$(STAMPS)/slice-views: $(STAMPS)/slice-route FORCE
+	$(call refresh_stamp,$@,$(STAMPS)/slice-route $(ROOT)/flow/slice/write_views.tcl,)
+
+SLICE_VIEWS = $(SLICE_FLOW) $(SLICE_AFTER_PLACE) $(SLICE_CTS_DONE) $(SLICE_GRT_DONE) $(SLICE_ROUTE_DONE) \
+  $(SLICE_FINISH_DONE) run RUN_SCRIPT=$(ROOT)/flow/slice/write_views.tcl SLICE_VIEWS_FROM=6_final.odb CORNERS=
+
+$(SLICE_LIB): $(SLICE_RESULTS)/6_final.def $(STAMPS)/slice-views
+	$(SLICE_VIEWS) CORNER=WC RUN_LOG_NAME_STEM=6_write_views_ss SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$@
+
+$(SLICE_WORK)/orthosie_slice_tt.lib: $(SLICE_RESULTS)/6_final.def $(STAMPS)/slice-views
+	$(SLICE_VIEWS) CORNER=TC RUN_LOG_NAME_STEM=6_write_views_tt SLICE_LIB=$@
+
+$(SLICE_WORK)/orthosie_slice_ff.lib: $(SLICE_RESULTS)/6_final.def $(STAMPS)/slice-views
+	$(SLICE_VIEWS) CORNER=BC RUN_LOG_NAME_STEM=6_write_views_ff SLICE_LIB=$@
 
 slice-views: $(SLICE_LIBS)
 
 # ---------------------------------------------------------------------------
-# Clock tree and routing
+# Sign-off
 # ---------------------------------------------------------------------------
-route-slice: $(SLICE_RESULTS)/3_place.odb
-	$(SLICE_FLOW) $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE_DONE) route
+# The whole run on the routed slice. Its files are named in
+# signoff/slice.toml, relative to the default build folder.
+SIGNOFF_SLICE_DIR := $(BUILD)/signoff/slice_full
+
+$(SIGNOFF_SLICE_DIR)/report.json: $(SLICE_WORK)/orthosie_slice.gds $(SLICE_LIBS) \
+    $(ROOT)/signoff/slice.toml $(ROOT)/constraints/slice_func.sdc $(ROOT)/constraints/slice_shift.sdc
+	@mkdir -p $(@D)
+	cd $(ROOT) && signoff run signoff/slice.toml -j $(NUM_CORES) --out $(@D) > $(@D).txt 2>&1 \
+	  || { tail -40 $(@D).txt; exit 1; }
+	tail -40 $(@D).txt
+
+signoff-slice: $(SIGNOFF_SLICE_DIR)/report.json
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -5,9 +5,11 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+# The flow's copy of the synthesis netlist, and the routed slice
 [files]
-synth = "build/synth_slice/orthosie_slice.v"
-def   = "build/slice/placed.def"
+synth = "build/flow_slice/results/asap7/slice/base/1_2_yosys.v"
+def   = "build/flow_slice/results/asap7/slice/base/6_final.def"
+gds   = "build/flow_slice/orthosie_slice.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -71,6 +73,22 @@ output_ns = [0.0, 3.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ---------------------------------------------------------------------------
+# Power and drop
+# ---------------------------------------------------------------------------
+# Full load is the workload run from the second chirp's first cleaned beat
+# to the run's last cleaned beat. The slice is fed at its own M5 strap pins,
+# and its share of the drop is 0.8%, the rest of the 2.4% being the top's.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "full_load_start_ns"
+to_ns    = "full_load_end_ns"
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.8
 
 # ---------------------------------------------------------------------------
 # Scan

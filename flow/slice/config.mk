@@ -21,6 +21,12 @@ export SDC_FILE            = $(ORTHOSIE_ROOT)/constraints/slice_func.sdc
 export ASAP7_USE_VT        = RVT LVT
 export CORNER              = WC
 
+# Setup is repaired at the slow corner and hold at both. The macros have a
+# typical view only, which goes into both lists.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                              $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
@@ -72,3 +78,7 @@ export TNS_END_PERCENT     = 100
 # Slices route signals on M1 to M5 only. The top owns M6 and M7 above them.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
+
+# Clock tree, routing and finishing, kept apart so that a change there
+# restarts the flow after placement
+include $(SLICE_FLOW)/route.mk

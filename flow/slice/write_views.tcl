@@ -16,9 +16,18 @@ foreach line [split $text \n] {
 }
 close $views_sdc
 
+set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SLICE_VIEWS_FROM) views.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# The routed slice's extracted parasitics, or the placed estimate
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 if {[info exists ::env(SLICE_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(SLICE_LEF)
