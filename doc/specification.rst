@@ -456,7 +456,10 @@ Idle         a gap between frames, clocks running, no beats     at most 15% of f
 The top is ``orthosie``. Its four instances ``u_slice0`` to ``u_slice3`` of
 ``orthosie_slice`` are hardened as one block. The parameter ``LANES`` (one
 or two, default two) changes neither ports nor macros. All slice inputs
-and outputs are registered at the slice boundary. The slice ports are
+and outputs are registered at the slice boundary. The inputs that
+validate a boundary register bank (``in_valid``, and ``in_sof`` with
+``in_bin``) also drive that bank's clock-gate enable, so they are timed
+against the gate's clock, which arrives ahead of the registers' clock. The slice ports are
 listed in the interface description.
 
 11 Floorplan

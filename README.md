@@ -19,11 +19,11 @@ first and third channels, and the threshold and mask macros in the strip
 below. It and `doc/images/slice_placed.png` are drawn by
 `scripts/place_image.py` from the placed DEF files.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size on the designed floorplan. The slice's clock tree and routing are in
-progress, the top has no clock tree or routing yet, and no whole sign-off
-run has been made at either level. The figures below come from commit
-`d4a0617` and the runs named in the table.
+**Status: not signed off.** The slice is routed and passed a whole
+sign-off run in both modes (SIGNOFF PASS, run 9 of `runs/README.rst`,
+sources at commit `812ff1d`). The top level is placed on the slice's views
+but has no clock tree or routing yet, so the block as a whole is not
+signed off. The figures below come from the runs named in the table.
 
 ## Targets and results
 
@@ -32,19 +32,19 @@ figure measured so far.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +46.6 ps, top +124.8 ps after placement, ideal clocks | runs 2 and 8 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +33.0 ps routed and signed off; top +124.8 ps after placement, ideal clocks | runs 9 and 8 |
 | Cube clock, setup at SS with 5% OCV | 800 MHz | +129.2 ps after placement, ideal clocks | run 8 |
-| Hold at SS and FF | no violation | top +17.4 ps at SS after placement; slice -7.7 ps before repair; FF not run | runs 2 and 8 (open) |
+| Hold at SS and FF | no violation | slice +22.4 ps at SS and +7.2 ps at FF, routed; top +17.4 ps at SS after placement, FF not run | runs 9 and 8 (top open) |
 | Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes | testbench run `workload` |
 | Latency | at most 15 cycles | 13 cycles in every run | all twelve testbench runs |
-| Slice utilization | 53% | 53.1% | run 2 |
+| Slice utilization | 53% | 53.1% placed, 54.9% routed with the clock tree and 4,149 hold buffers | runs 2 and 9 |
 | Channels between slices | at most 12 um | 10.152 um | run 8 |
 | SLVT share | at most 32% of instances | 0% at both levels | runs 2 and 8 |
 | Clock-gated core flops | at least 95% | slice 6,212 of 6,215, top 2,295 of 2,305 (synthesis) | first synthesis |
 | SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
 | Idle power | at most 15% of full load | not measured: needs routed netlists | open |
 | Short-range power | at most 58% of full load | not measured: needs routed netlists | open |
-| Static IR drop, both levels | 2.4% at full load | top grid 1.42% (VDD) and 1.43% (VSS) at the slice pins; slice below 1.0 mV at 99% of pins. Estimates at the floorplan | `make ir-top` (open) |
+| Static IR drop, both levels | 2.4% at full load | slice 0.52% by the sign-off tool (share 0.8%); top grid 1.42% (VDD) and 1.43% (VSS) at the slice pins, an estimate at the floorplan; sum about 1.95% | run 9, `make ir-top` (top open) |
 | Size | about 114,000 instances | 107,744 cells and 34 macros (slice 22,758 each, top 16,712), and 19,222 taps and end caps | runs 2 and 8 |
 | Line and branch coverage | 90% | 99.5% and 96.7% | `signoff ... --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
@@ -94,13 +94,14 @@ Which tool runs each step, and the tools' versions, are in
 - Bit-accurate reference model, vectors and the self-checking testbench: twelve runs pass on the RTL in Verilator and in the four-state simulator.
 - RTL of both levels at full size, two lanes, latency 13 cycles.
 - Both levels synthesized and placed on the designed floorplan within the placement timing target.
+- The slice: clock tree, routing, GDS, routed views and a whole sign-off run that passed.
 
 ## Open
 
-- Clock trees, hold repair at SS and FF, routing, GDS and routed views of both levels.
-- Whole sign-off runs in both modes at both levels, with every miss listed in `signoff/pending`.
+- The top level's clock tree, hold repair at SS and FF, routing and GDS.
+- A whole sign-off run of the top level in both modes, with every miss listed in `signoff/pending`, and flat timing across the hierarchy.
 - The three power figures, the summed IR drop on the sign-off tool, and the IR maps.
-- The slice views ask 440 to 550 ps of setup on their control inputs, though every input is registered at the boundary. It is not explained yet.
+- The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. The top meets them at placement, and the top's clock tree must keep that margin.
 - The flow's drop report on the top reads 3.99% because of end-cap pin shapes in the slice abstract.
 - Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
 - The design is built and tested at two lanes only. The one-lane setting of the specification is not tested.
