@@ -12,6 +12,7 @@ include $(ROOT)/tests/bench.mk
 include $(ROOT)/tests/checks.mk
 include $(ROOT)/flow/orthosie/orthosie.mk
 include $(ROOT)/tests/ci.mk
+include $(ROOT)/tests/power.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
