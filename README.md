@@ -40,16 +40,19 @@ figure measured so far.
 | Slice utilization | 53% | 53.1% placed, 54.9% routed with the clock tree and 4,149 hold buffers | runs 2 and 9 |
 | Channels between slices | at most 12 um | 10.152 um | run 8 |
 | SLVT share | at most 32% of instances | 0% at both levels | runs 2 and 8 |
-| Clock-gated core flops | at least 95% | slice 6,212 of 6,215, top 2,295 of 2,305 (synthesis) | first synthesis |
+| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power`, routed slice and placed top |
 | SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
-| Idle power | at most 15% of full load | not measured: needs routed netlists | open |
-| Short-range power | at most 58% of full load | not measured: needs routed netlists | open |
+| Full-load power | reference | 57.3 mW core-domain standard cells, run `workload` | `make power` (estimate) |
+| Short-range power | at most 58% of full load | 30.3 mW, 52.8%, run `short_range` | `make power` (estimate) |
+| Idle power | at most 15% of full load | 0.17 mW, 0.3%, run `idle` | `make power` (estimate) |
 | Static IR drop, both levels | 2.4% at full load | slice 0.52% by the sign-off tool (share 0.8%); top grid 1.42% (VDD) and 1.43% (VSS) at the slice pins, an estimate at the floorplan; sum about 1.95% | run 9, `make ir-top` (top open) |
 | Size | about 114,000 instances | 107,744 cells and 34 macros (slice 22,758 each, top 16,712), and 19,222 taps and end caps | runs 2 and 8 |
 | Line and branch coverage | 90% | 99.5% and 96.7% | `signoff ... --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
 
-The IR figures for the top come from a solve of the grid's resistor
+The power figures use the routed slice with its extracted parasitics and
+the placed top with estimated wires and no clock tree, so they are
+estimates until the top is routed. The IR figures for the top come from a solve of the grid's resistor
 network outside the flow. The flow's own drop report prints 3.99% for the
 same grid, because tiny end-cap pin shapes in the slice abstract are
 joined to the nearest rails; this is listed as open below.
@@ -72,6 +75,7 @@ the project's own checks. Other targets:
 | `make bench` | the twelve testbench runs in Verilator |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make check-project` | SRAM enable count, four-state check, idle gates |
+| `make power` | the three power figures and the clock-gated share |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-slice`, `make slice-views` | slice layout through detailed placement, and its views |
 | `make floorplan-top`, `make ir-top`, `make place-top` | top layout through detailed placement |
@@ -100,7 +104,7 @@ Which tool runs each step, and the tools' versions, are in
 
 - The top level's clock tree, hold repair at SS and FF, routing and GDS.
 - A whole sign-off run of the top level in both modes, with every miss listed in `signoff/pending`, and flat timing across the hierarchy.
-- The three power figures, the summed IR drop on the sign-off tool, and the IR maps.
+- The three power figures on the routed top, the summed IR drop on the sign-off tool, and the IR maps.
 - The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. The top meets them at placement, and the top's clock tree must keep that margin.
 - The flow's drop report on the top reads 3.99% because of end-cap pin shapes in the slice abstract.
 - Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
