@@ -13,6 +13,7 @@ include $(ROOT)/tests/checks.mk
 include $(ROOT)/flow/orthosie/orthosie.mk
 include $(ROOT)/tests/ci.mk
 include $(ROOT)/tests/power.mk
+include $(ROOT)/tests/scan.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
