@@ -147,7 +147,7 @@ The following table gives the scan chains of the placed design.
 Chains   Clock     Where                              Length (flops)
 =======  ========  =================================  ======================
 0 to 15  core_clk  four in each slice                 1,555 or 1,556
-16 to 18 core_clk  top                                766, 766, 767
+16 to 18 core_clk  top                                779, 780, 780
 19       cube_clk  top, pass-through                  1,026
 =======  ========  =================================  ======================
 
