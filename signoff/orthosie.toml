@@ -5,7 +5,11 @@
 include = "signoff/orthosie.limits.toml"
 design  = "design.json"
 
+# The build folder and the slice views can be taken from another build
+# by -D top_build=FOLDER and -D slice_views=FOLDER, as the make target
+# signoff-top does.
 [vars]
+top_build   = "build"
 slice_views = "build/flow_slice"
 
 # ---------------------------------------------------------------------------
@@ -13,9 +17,9 @@ slice_views = "build/flow_slice"
 # ---------------------------------------------------------------------------
 
 [files]
-synth = "build/synth_top/orthosie.v"
-def   = "build/flow_top/orthosie_final.def"
-gds   = "build/flow_top/orthosie_final.gds"
+synth = "$top_build/synth_top/orthosie.v"
+def   = "$top_build/flow_top/orthosie_final.def"
+gds   = "$top_build/flow_top/orthosie_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -47,8 +51,7 @@ model = ["tb/models/fakeram_256x64.v"]
 
 # The slice is hardened once and placed four times. Its power at the top
 # is that of its own run. Its views are those that the slice flow writes
-# into build/flow_slice, and -D slice_views=FOLDER takes them from another
-# build of it.
+# into build/flow_slice.
 [[macro]]
 name = "orthosie_slice"
 lef  = "$slice_views/orthosie_slice.lef"
@@ -65,11 +68,21 @@ ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "the top's chains 16 to 19 are swapped and stitched after placement"
 
+# Each reset port clears both stages of its synchronizer asynchronously
+# and is released through them into its own domain.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["core_rst_n", "cube_rst_n"]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_sync.stage1", "u_core_sync.stage2"]
 modes  = ["func"]
-reason = "asynchronous resets, released through a two-flop synchronizer of their own domain"
+reason = "asynchronous core reset, released through the two-flop synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cube_rst_n"]
+to     = ["u_cube_sync.stage1", "u_cube_sync.stage2"]
+modes  = ["func"]
+reason = "asynchronous cube reset, released through the two-flop synchronizer of cube_clk"
 
 [[crossing]]
 scheme = "static"

@@ -30,9 +30,17 @@ export CORNER              = WC
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                              $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                              $(SLICE_LEF)
-export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
-                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                             $(SLICE_LIB)
+export ADDITIONAL_LIBS     = $(TOP_RAM_LIBS) $(SLICE_LIB)
+
+# Setup is repaired at the slow corner and hold at both. The memories have
+# a typical view only, which goes into both lists. The slice's fast view
+# stands beside its slow one.
+TOP_RAM_LIBS               = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+SLICE_LIB_FAST            ?= $(patsubst %_ss.lib,%_ff.lib,$(SLICE_LIB))
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_LIB_FAST)
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -95,3 +103,7 @@ export NUM_CORES           = 4
 # M8 and M9 carry supply only
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# Clock tree, routing and finishing, kept apart so that a change there
+# restarts the flow after placement
+include $(ORTHOSIE_FLOW)/route.mk

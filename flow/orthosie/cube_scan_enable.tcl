@@ -25,7 +25,7 @@ foreach stage {u_cube_stage0 u_cube_stage1} {
   set region_box [lindex [[$group getRegion] getBoundaries] 0]
 
   set trunk [odb::dbInst_create $block $trunk_master "${stage}_scan_enable_trunk"]
-  set source [odb::dbNet_create $block "${stage}_scan_enable_trunk"]
+  set source [odb::dbNet_create $block "${stage}_scan_enable_root"]
   [$trunk findITerm A] connect [[[lindex $flops 0 1] findITerm SE] getNet]
   [$trunk findITerm Y] connect $source
   foreach supply {VDD VSS} {
@@ -41,7 +41,7 @@ foreach stage {u_cube_stage0 u_cube_stage1} {
   for {set first 0} {$first < [llength $flops]} {incr first $span} {
     set members [lrange $flops $first [expr {$first + $span - 1}]]
     set index [expr {$first / $span}]
-    set buffer [odb::dbInst_create $block $master "${stage}_scan_enable_$index"]
+    set buffer [odb::dbInst_create $block $master "${stage}_scan_enable_buffer_$index"]
     set net [odb::dbNet_create $block "${stage}_scan_enable_$index"]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net

@@ -1,5 +1,5 @@
 # ===========================================================================
-# orthosie.mk : top-level floorplan, drop estimate and placement
+# orthosie.mk : top-level layout, from floorplan to sign-off
 # ===========================================================================
 # The Makefile reads this file before it sets its own paths, so the ones
 # needed in targets and prerequisites are set here the same way.
@@ -17,7 +17,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/orthosie/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/orthosie/base
 TOP_DEF     := $(TOP_WORK)/orthosie_place.def
 
-.PHONY: floorplan-top ir-top place-top clean-top
+.PHONY: floorplan-top ir-top place-top cts-top grt-top route-top gds-top signoff-top clean-top
 
 # The slice views go in by name on the command line, so that a run can
 # take them from another build. The platform overwrites DONT_USE_CELLS, so
@@ -99,6 +99,91 @@ $(TOP_DEF): $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/top-report
 
 place-top: $(TOP_DEF)
 
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+TOP_ROUTE_CONFIG := $(ROOT)/flow/orthosie/route.mk
+TOP_CTS_DONE     := -o $(TOP_RESULTS)/4_1_cts.odb -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc
+TOP_GRT_DONE     := -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc
+TOP_ROUTE_DONE   := -o $(TOP_RESULTS)/5_2_route.odb -o $(TOP_RESULTS)/5_3_fillcell.odb \
+  -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc
+TOP_AFTER_PLACE   = $(TOP_FLOORPLAN_DONE) $(TOP_PLACE_DONE)
+TOP_REPORT        = run RUN_SCRIPT=$(ROOT)/flow/orthosie/report_route.tcl
+
+$(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place FORCE
+	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(TOP_ROUTE_CONFIG) $(ROOT)/constraints/orthosie_func.sdc \
+	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl cts_post.tcl fence_join.tcl report_route.tcl),)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/top-cts
+	rm -f $(TOP_RESULTS)/[456]_* $(TOP_LOGS)/[456]_*
+	$(TOP_FLOW) $(TOP_AFTER_PLACE) cts
+	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) $(TOP_REPORT) \
+	  RUN_LOG_NAME_STEM=4_report_cts TOP_REPORT_FROM=4_cts.odb
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing and its report come first, so that a run can stop there
+# when the overflow or the slack is not yet good enough for detailed
+# routing.
+$(TOP_STAMPS)/top-route: $(TOP_STAMPS)/top-cts FORCE
+	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-cts $(ROOT)/flow/orthosie/global_route_post.tcl,)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/top-route
+	rm -f $(TOP_RESULTS)/[56]_* $(TOP_LOGS)/[56]_*
+	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) grt
+	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) $(TOP_GRT_DONE) $(TOP_REPORT) \
+	  RUN_LOG_NAME_STEM=5_report_grt TOP_REPORT_FROM=5_1_grt.odb
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) $(TOP_GRT_DONE) route
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------------------
+# Final database, GDS and report
+# ---------------------------------------------------------------------------
+# The flow's finish stage extracts, writes 6_final.def and merges the GDS
+# with the slice's own where that exists (route.mk).
+TOP_FINAL_DEF := $(TOP_WORK)/orthosie_final.def
+TOP_FINAL_GDS := $(TOP_WORK)/orthosie_final.gds
+
+$(TOP_FINAL_DEF): $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) $(TOP_GRT_DONE) $(TOP_ROUTE_DONE) finish
+	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) $(TOP_GRT_DONE) $(TOP_ROUTE_DONE) \
+	  -o $(TOP_RESULTS)/6_1_fill.odb -o $(TOP_RESULTS)/6_1_fill.sdc -o $(TOP_RESULTS)/6_final.sdc \
+	  -o $(TOP_LOGS)/6_report.log $(TOP_REPORT) RUN_LOG_NAME_STEM=6_report_route TOP_REPORT_FROM=6_final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+gds-top: $(TOP_FINAL_DEF)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The whole run of the top on the files above. The slice views and the
+# build folder go in by name, so that a run can take them from another
+# build. The levels check needs a passed run of the slice itself. The
+# deck takes most of a whole run at the top, so SIGNOFF_ARGS can hold
+# "--only drc" for a run of its own, or leave it out.
+SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/top_full
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_ARGS    ?=
+
+$(SIGNOFF_TOP_DIR)/report.json: $(TOP_FINAL_DEF) $(ROOT)/signoff/orthosie.toml \
+    $(ROOT)/constraints/orthosie_func.sdc $(ROOT)/constraints/orthosie_shift.sdc
+	@mkdir -p $(@D)
+	cd $(ROOT) && signoff run signoff/orthosie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(@D) \
+	  -D top_build=$(BUILD) -D slice_views=$(SLICE_WORK) > $(@D).txt 2>&1 \
+	  || { tail -40 $(@D).txt; exit 1; }
+	tail -40 $(@D).txt
+
+signoff-top: $(SIGNOFF_TOP_DIR)/report.json
+
 clean-top:
 	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_WORK)/reports/asap7/orthosie/base $(TOP_DEF) \
-	  $(TOP_WORK)/ir_floorplan $(TOP_STAMPS)/top-*
+	  $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(TOP_WORK)/ir_floorplan $(TOP_STAMPS)/top-*

@@ -1,0 +1,41 @@
+# ===========================================================================
+# route.mk : orthosie top level, clock tree to GDS
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Repair waits until the memories hang on the tree and the port budgets
+# are counted from the built tree's mean arrival (cts_post.tcl). The flow
+# has unset SDC_FILE by then, so the path goes under a name of its own.
+export TOP_SDC_FILE        = $(TOP_SDC)
+export PRE_CTS_TCL         = $(ORTHOSIE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL        = $(ORTHOSIE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_MEMORY_CLOCK_LEAD   = 60
+export TOP_MEMORY_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
+export TOP_LEAF_REACH          = 20
+
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 5
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+# The design repair after global routing buffered 6,300 nets over the
+# slices for sharper edges, which no limit asks for, and legalized the
+# buffers out of the pass-through rows (cube_clk from +115 ps to -877 ps).
+# Timing alone is repaired on the global routes (global_route_post.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
+export TOP_ROUTE_HOLD_MARGIN   = 20
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+# The slice's own GDS goes into the merge where the slice flow has written
+# it. Without it the slices stay empty cells in the top's GDS.
+SLICE_GDS                 ?= $(patsubst %.lef,%.gds,$(SLICE_LEF))
+export ADDITIONAL_GDS      = $(wildcard $(SLICE_GDS))
+
+export PRE_FINAL_REPORT_TCL = $(ORTHOSIE_FLOW)/final_report_pre.tcl
