@@ -31,6 +31,7 @@ No.  Level    Sources                     Stage        WNS (ps)      TNS (ns)   
 7    top      100f3f3, placed slice       placement    -474          -           -           -         -      -           ``top_on_slice_views.rst``
 8    top      bc2e4d4, placed slice       placement    +124.8        0           +17.4       0         -      -           ``top_on_slice_views.rst``
 9    slice    812ff1d                     routed       +33.0         0           +22.4       0         0      4,261.7     ``slice_route.rst``
+10   top      7dd3cb7                     routed       +40.5         0           +1.2        36 edges  0      -           ``top_route.rst``
 ===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -38,4 +39,7 @@ the top's own quick constraints. Run 4 is run 3 with the paths from
 ``scan_en`` left out of the report. Runs 5 and 6 judge only the cube clock.
 Run 9 is the first routed slice. Its figures come from its sign-off run,
 with propagated clocks and extracted parasitics, and its hold at the fast
-corner is +7.2 ps. No run has reached the clock tree or routing at the top.
+corner is +7.2 ps. Run 10 is the first routed top. Its setup figure is the core clock at
+SS and its hold figure the cube clock at FF, both by the router's
+extraction; its overflow is 26 to 36 global-route edges one track over
+their adjusted capacity, all with free tracks.

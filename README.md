@@ -21,9 +21,17 @@ below. It and `doc/images/slice_placed.png` are drawn by
 
 **Status: not signed off.** The slice is routed and passed a whole
 sign-off run in both modes (SIGNOFF PASS, run 9 of `runs/README.rst`,
-sources at commit `812ff1d`). The top level is placed on the slice's views
-but has no clock tree or routing yet, so the block as a whole is not
-signed off. The figures below come from the runs named in the table.
+commit `812ff1d`). The top level is routed on the slice's views, and its
+whole sign-off run (run 10, commit `7dd3cb7`) passed every check but the
+static drop on VSS and the DRC deck, which had not finished. Both stand in
+`signoff/pending`. The figures below come from the runs named in the
+table.
+
+**RTL freeze** is declared at commit `100f3f3`, the last change of the
+RTL, which the coverage, mutant and whole sign-off runs above used. The
+slice outline is 125.064 by 166.32 um (20,800.6 um2), and the die is
+532.44 by 213.03 um (113,425.7 um2, 2.5:1). From here on an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -32,9 +40,9 @@ figure measured so far.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +33.0 ps routed and signed off; top +124.8 ps after placement, ideal clocks | runs 9 and 8 |
-| Cube clock, setup at SS with 5% OCV | 800 MHz | +129.2 ps after placement, ideal clocks | run 8 |
-| Hold at SS and FF | no violation | slice +22.4 ps at SS and +7.2 ps at FF, routed; top +17.4 ps at SS after placement, FF not run | runs 9 and 8 (top open) |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +33.0 ps, top +40.5 ps, routed; flat across both levels +27.7 ps | runs 9 and 10 |
+| Cube clock, setup at SS with 5% OCV | 800 MHz | +125.7 ps, routed | run 10 |
+| Hold at SS and FF | no violation | slice +22.4 ps (SS) and +7.2 ps (FF); top +1.2 ps at FF on cube_clk; flat +7.7 ps at FF | runs 9 and 10 |
 | Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes | testbench run `workload` |
 | Latency | at most 15 cycles | 13 cycles in every run | all twelve testbench runs |
 | Slice utilization | 53% | 53.1% placed, 54.9% routed with the clock tree and 4,149 hold buffers | runs 2 and 9 |
@@ -45,17 +53,19 @@ figure measured so far.
 | Full-load power | reference | 57.3 mW core-domain standard cells, run `workload` | `make power` (estimate) |
 | Short-range power | at most 58% of full load | 30.3 mW, 52.8%, run `short_range` | `make power` (estimate) |
 | Idle power | at most 15% of full load | 0.17 mW, 0.3%, run `idle` | `make power` (estimate) |
-| Static IR drop, both levels | 2.4% at full load | slice 0.52% by the sign-off tool (share 0.8%); top grid 1.42% (VDD) and 1.43% (VSS) at the slice pins, an estimate at the floorplan; sum about 1.95% | run 9, `make ir-top` (top open) |
+| Static IR drop, both levels | 2.4% at full load | slice 0.52% (share 0.8%); top VDD 1.89%, VSS 3.09% by the sign-off tool, worst at the slices' M1 terminals | runs 9 and 10 (VSS open) |
 | Size | about 114,000 instances | 107,744 cells and 34 macros (slice 22,758 each, top 16,712), and 19,222 taps and end caps | runs 2 and 8 |
 | Line and branch coverage | 90% | 99.5% and 96.7% | `signoff ... --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
 
 The power figures use the routed slice with its extracted parasitics and
 the placed top with estimated wires and no clock tree, so they are
-estimates until the top is routed. The IR figures for the top come from a solve of the grid's resistor
-network outside the flow. The flow's own drop report prints 3.99% for the
-same grid, because tiny end-cap pin shapes in the slice abstract are
-joined to the nearest rails; this is listed as open below.
+estimates until they are rerun on the routed top. The top's VSS drop
+peaks at the slices' VSS terminals on M1 in the middle of each slice,
+where the drop analysis places each slice's power, while the worst cell
+of the strip is at 7.6 mV (1.1%). The slice abstract carries small M1
+pieces of its supply pins beside its M5 straps, which is the suspected
+cause.
 
 ## Building and testing
 
@@ -99,13 +109,15 @@ Which tool runs each step, and the tools' versions, are in
 - RTL of both levels at full size, two lanes, latency 13 cycles.
 - Both levels synthesized and placed on the designed floorplan within the placement timing target.
 - The slice: clock tree, routing, GDS, routed views and a whole sign-off run that passed.
+- The top: clock tree, routing, GDS and a whole sign-off run, passed but for the two pending items.
+- Scan shift through all 20 chains, clock slew and skew at every corner and mode, SLVT share and the three power figures, by the project's scripts.
 
 ## Open
 
-- The top level's clock tree, hold repair at SS and FF, routing and GDS.
-- A whole sign-off run of the top level in both modes, with every miss listed in `signoff/pending`, and flat timing across the hierarchy.
-- The three power figures on the routed top, the summed IR drop on the sign-off tool, and the IR maps.
-- The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. The top meets them at placement, and the top's clock tree must keep that margin.
-- The flow's drop report on the top reads 3.99% because of end-cap pin shapes in the slice abstract.
+- The top's static drop on VSS (3.09% against 2.4%) and its DRC deck, which had not finished, both in `signoff/pending`, and a sign-off run with `--record` for the top.
+- The project's clock check on the routed top (run 10): 30 cube_clk tree pins were over 60 ps at TT and the cube port registers were up to 42 ps from their mean, against 30 ps. The sign-off tool's own clocks check passed on the routed top.
+- The three power figures on the routed top, and the IR maps at full load as pictures.
+- Flat timing across the hierarchy as a make target (it was run by hand for run 10).
+- The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. At the top, `fft_cfg` reaches a bank gate's enable with only +8.7 ps after routing, because that gate is clocked about 200 ps ahead of its registers.
 - Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
 - The design is built and tested at two lanes only. The one-lane setting of the specification is not tested.
