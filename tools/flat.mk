@@ -1,0 +1,11 @@
+# ===========================================================================
+# flat.mk : timer command of the flat timing check
+# ===========================================================================
+# The router's timer reads both levels' netlists and parasitics in one
+# session, which takes well under a minute for the whole block.
+
+FLAT_THREADS ?= 2
+
+# $(call flat_time,LOG): runs scripts/flat_timing.tcl with the FLAT_*
+# variables of the environment
+flat_time = $(ROUTER_EXE) -threads $(FLAT_THREADS) -exit $(ROOT)/scripts/flat_timing.tcl > $(1) 2>&1
