@@ -14,6 +14,7 @@ include $(ROOT)/flow/orthosie/orthosie.mk
 include $(ROOT)/tests/ci.mk
 include $(ROOT)/tests/power.mk
 include $(ROOT)/tests/scan.mk
+include $(ROOT)/tests/flat.mk
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
