@@ -40,9 +40,9 @@ figure measured so far.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +33.0 ps, top +40.5 ps, routed; flat across both levels +27.7 ps | runs 9 and 10 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +33.0 ps, top +40.5 ps, routed; flat across both levels +21.2 ps | runs 9 and 10, `make check-flat` |
 | Cube clock, setup at SS with 5% OCV | 800 MHz | +125.7 ps, routed | run 10 |
-| Hold at SS and FF | no violation | slice +22.4 ps (SS) and +7.2 ps (FF); top +1.2 ps at FF on cube_clk; flat +7.7 ps at FF | runs 9 and 10 |
+| Hold at SS and FF | no violation | slice +22.4 ps (SS) and +7.2 ps (FF); top +1.2 ps at FF on cube_clk; flat +7.6 ps at FF | runs 9 and 10, `make check-flat` |
 | Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes | testbench run `workload` |
 | Latency | at most 15 cycles | 13 cycles in every run | all twelve testbench runs |
 | Slice utilization | 53% | 53.1% placed, 54.9% routed with the clock tree and 4,149 hold buffers | runs 2 and 9 |
@@ -86,6 +86,7 @@ the project's own checks. Other targets:
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make check-project` | SRAM enable count, four-state check, idle gates |
 | `make power` | the three power figures and the clock-gated share |
+| `make check-flat` | timing across both levels at every corner and mode |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-slice`, `make slice-views` | slice layout through detailed placement, and its views |
 | `make floorplan-top`, `make ir-top`, `make place-top` | top layout through detailed placement |
@@ -117,7 +118,6 @@ Which tool runs each step, and the tools' versions, are in
 - The top's static drop on VSS (3.09% against 2.4%) and its DRC deck, which had not finished, both in `signoff/pending`, and a sign-off run with `--record` for the top.
 - The project's clock check on the routed top (run 10): 30 cube_clk tree pins were over 60 ps at TT and the cube port registers were up to 42 ps from their mean, against 30 ps. The sign-off tool's own clocks check passed on the routed top.
 - The three power figures on the routed top, and the IR maps at full load as pictures.
-- Flat timing across the hierarchy as a make target (it was run by hand for run 10).
 - The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. At the top, `fft_cfg` reaches a bank gate's enable with only +8.7 ps after routing, because that gate is clocked about 200 ps ahead of its registers.
 - Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
 - The design is built and tested at two lanes only. The one-lane setting of the specification is not tested.
