@@ -45,7 +45,12 @@ The whole sign-off run passed every check but two. The drop on VSS read
 3.09% (21.7 mV) against 2.4%, with VDD at 1.89%. Its worst nodes are the
 four slices' VSS terminals on M1 in the middle of each slice, where the
 drop analysis places each slice's 71.5 mW, while the worst cell of the
-strip sits at 7.6 mV. The DRC deck had checked only part of its 238
+strip sits at 7.6 mV. A trial that rebuilt the top on a slice abstract
+with only its M5 strap pins (the abstract also carries 18 nm M1 and M2
+pieces where the slice's rails end) gave the same 21.7 mV to the
+microvolt, so those pieces are not the cause. The lumped VSS node of
+each slice lies on no VSS M5 strap, about 15 mV above the grid around
+it, where VDD's is about 5 mV above. The DRC deck had checked only part of its 238
 windows when the run was stopped. Both stand in ``signoff/pending``. The
 reset crossings first failed as unlisted synchronizer crossings and now
 pass as resets.

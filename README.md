@@ -53,19 +53,20 @@ figure measured so far.
 | Full-load power | reference | 57.3 mW core-domain standard cells, run `workload` | `make power` (estimate) |
 | Short-range power | at most 58% of full load | 30.3 mW, 52.8%, run `short_range` | `make power` (estimate) |
 | Idle power | at most 15% of full load | 0.17 mW, 0.3%, run `idle` | `make power` (estimate) |
-| Static IR drop, both levels | 2.4% at full load | slice 0.52% (share 0.8%); top VDD 1.89%, VSS 3.09% by the sign-off tool, worst at the slices' M1 terminals | runs 9 and 10 (VSS open) |
+| Static IR drop, both levels | 2.4% at full load | slice 0.52% (share 0.8%); top VDD 1.89%, VSS 3.09% by the sign-off tool, worst at the slices' lumped VSS nodes | runs 9 and 10 (VSS open) |
 | Size | about 114,000 instances | 107,744 cells and 34 macros (slice 22,758 each, top 16,712), and 19,222 taps and end caps | runs 2 and 8 |
 | Line and branch coverage | 90% | 99.5% and 96.7% | `signoff ... --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
 
 The power figures use the routed slice with its extracted parasitics and
 the placed top with estimated wires and no clock tree, so they are
-estimates until they are rerun on the routed top. The top's VSS drop
-peaks at the slices' VSS terminals on M1 in the middle of each slice,
-where the drop analysis places each slice's power, while the worst cell
-of the strip is at 7.6 mV (1.1%). The slice abstract carries small M1
-pieces of its supply pins beside its M5 straps, which is the suspected
-cause.
+estimates until they are rerun on the routed top.
+
+The top's VSS drop peaks at the slices' lumped VSS current nodes, about
+15 mV above the grid around them, while cells near the slice edges read
+6 to 7 mV on both rails and the worst strip cell 7.6 mV (1.1%). A trial
+with only the M5 strap pins in the slice abstract gave the same figure,
+so the cause is still open.
 
 ## Building and testing
 
