@@ -11,7 +11,10 @@ requirements, by working concrete cases through it. Findings 1 to 13 came
 from the first review, and findings 14 to 19 from a second review of the
 plan. Every finding below held for the plan as first written, and the
 fix is now part of the Orthosie-IMC specification. The testbench runs are
-named by their ``+test`` argument.
+named by their ``+test`` argument. For every serious finding but 10, a
+patch in ``tests/faults`` puts the plan's fault back into the RTL, and the
+sign-off tool's fault check shows that the named run or check then fails.
+All of them failed as expected in the fault check at commit ``100f3f3``.
 
 1 Findings
 ==========
