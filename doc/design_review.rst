@@ -14,7 +14,8 @@ fix is now part of the Orthosie-IMC specification. The testbench runs are
 named by their ``+test`` argument. For every serious finding but 10, a
 patch in ``tests/faults`` puts the plan's fault back into the RTL, and the
 sign-off tool's fault check shows that the named run or check then fails.
-All of them failed as expected in the fault check at commit ``100f3f3``.
+All 17 patches failed as expected in the whole sign-off run of the top at
+commit ``7dd3cb7``.
 
 1 Findings
 ==========
