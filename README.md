@@ -48,19 +48,18 @@ figure measured so far.
 | Slice utilization | 53% | 53.1% placed, 54.9% routed with the clock tree and 4,149 hold buffers | runs 2 and 9 |
 | Channels between slices | at most 12 um | 10.152 um | run 8 |
 | SLVT share | at most 32% of instances | 0% at both levels | runs 2 and 8 |
-| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power`, routed slice and placed top |
+| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 9 and 10 |
 | SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
-| Full-load power | reference | 57.3 mW core-domain standard cells, run `workload` | `make power` (estimate) |
-| Short-range power | at most 58% of full load | 30.3 mW, 52.8%, run `short_range` | `make power` (estimate) |
-| Idle power | at most 15% of full load | 0.17 mW, 0.3%, run `idle` | `make power` (estimate) |
+| Full-load power | reference | 60.6 mW core-domain standard cells, run `workload` | `make power` on runs 9 and 10 |
+| Short-range power | at most 58% of full load | 33.3 mW, 55.0%, run `short_range` | `make power` on runs 9 and 10 |
+| Idle power | at most 15% of full load | 0.57 mW, 0.9%, run `idle` | `make power` on runs 9 and 10 |
 | Static IR drop, both levels | 2.4% at full load | slice 0.52% (share 0.8%); top VDD 1.89%, VSS 3.09% by the sign-off tool, worst at the slices' lumped VSS nodes | runs 9 and 10 (VSS open) |
 | Size | about 114,000 instances | 107,744 cells and 34 macros (slice 22,758 each, top 16,712), and 19,222 taps and end caps | runs 2 and 8 |
 | Line and branch coverage | 90% | 99.5% and 96.7% | `signoff ... --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
 
-The power figures use the routed slice with its extracted parasitics and
-the placed top with estimated wires and no clock tree, so they are
-estimates until they are rerun on the routed top.
+The power figures come from gate-level runs of the routed netlists of
+both levels, with their extracted parasitics, at the typical corner.
 
 The top's VSS drop peaks at the slices' lumped VSS current nodes, about
 15 mV above the grid around them, while cells near the slice edges read
@@ -112,13 +111,13 @@ Which tool runs each step, and the tools' versions, are in
 - Both levels synthesized and placed on the designed floorplan within the placement timing target.
 - The slice: clock tree, routing, GDS, routed views and a whole sign-off run that passed.
 - The top: clock tree, routing, GDS and a whole sign-off run, passed but for the two pending items.
-- Scan shift through all 20 chains, clock slew and skew at every corner and mode, SLVT share and the three power figures, by the project's scripts.
+- Scan shift through all 20 chains, clock slew and skew at every corner and mode, SLVT share, flat timing and the three power figures on the routed netlists, by the project's scripts.
 
 ## Open
 
 - The top's static drop on VSS (3.09% against 2.4%) and its DRC deck, which had not finished, both in `signoff/pending`, and a sign-off run with `--record` for the top.
 - The project's clock check on the routed top (run 10): 30 cube_clk tree pins were over 60 ps at TT and the cube port registers were up to 42 ps from their mean, against 30 ps. The sign-off tool's own clocks check passed on the routed top.
-- The three power figures on the routed top, and the IR maps at full load as pictures.
+- The IR maps at full load as pictures.
 - The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. At the top, `fft_cfg` reaches a bank gate's enable with only +8.7 ps after routing, because that gate is clocked about 200 ps ahead of its registers.
 - Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
 - The design is built and tested at two lanes only. The one-lane setting of the specification is not tested.
