@@ -65,7 +65,13 @@ The top's VSS drop peaks at the slices' lumped VSS current nodes, about
 15 mV above the grid around them, while cells near the slice edges read
 6 to 7 mV on both rails and the worst strip cell 7.6 mV (1.1%). A trial
 with only the M5 strap pins in the slice abstract gave the same figure,
-so the cause is still open.
+so the cause is still open. The drop maps at full load, drawn by
+`scripts/ir_map.py` from the sign-off tool's voltage reports of runs 9
+and 10, are `doc/images/ir_top_vdd.png`, `ir_top_vss.png`,
+`ir_slice_vdd.png` and `ir_slice_vss.png`. Each pixel shows the worst
+drop of the cell pins under it, from blue at none to red at the worst
+point of the map; the four red dots of the top's VSS map are the slices'
+lumped nodes.
 
 ## Building and testing
 
@@ -117,7 +123,6 @@ Which tool runs each step, and the tools' versions, are in
 
 - The top's static drop on VSS (3.09% against 2.4%) and its DRC deck, which had not finished, both in `signoff/pending`, and a sign-off run with `--record` for the top.
 - The project's clock check on the routed top (run 10): 30 cube_clk tree pins were over 60 ps at TT and the cube port registers were up to 42 ps from their mean, against 30 ps. The sign-off tool's own clocks check passed on the routed top.
-- The IR maps at full load as pictures.
 - The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. At the top, `fft_cfg` reaches a bank gate's enable with only +8.7 ps after routing, because that gate is clocked about 200 ps ahead of its registers.
 - Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
 - The design is built and tested at two lanes only. The one-lane setting of the specification is not tested.
