@@ -258,3 +258,14 @@ ci-flow: $(SLICE_RESULTS)/3_3_place_gp.odb
 
 clean-slice:
 	rm -rf $(SLICE_WORK) $(STAMPS)/slice-*
+
+# ===========================================================================
+# Sign-off of every level
+# ===========================================================================
+# The slice first, because the top's levels check reads the slice's own
+# whole run, then the project's scripts on the routed design.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory check-project check-scan-shift check-clocks check-vt check-flat power
