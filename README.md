@@ -93,6 +93,7 @@ the project's own checks. Other targets:
 | `make check-project` | SRAM enable count, four-state check, idle gates |
 | `make power` | the three power figures and the clock-gated share |
 | `make check-flat` | timing across both levels at every corner and mode |
+| `make signoff` | both levels from synthesis to GDS, their whole sign-off runs and the project's checks |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-slice`, `make slice-views` | slice layout through detailed placement, and its views |
 | `make floorplan-top`, `make ir-top`, `make place-top` | top layout through detailed placement |
@@ -125,4 +126,5 @@ Which tool runs each step, and the tools' versions, are in
 - The project's clock check on the routed top (run 10): 30 cube_clk tree pins were over 60 ps at TT and the cube port registers were up to 42 ps from their mean, against 30 ps. The sign-off tool's own clocks check passed on the routed top.
 - The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. At the top, `fft_cfg` reaches a bank gate's enable with only +8.7 ps after routing, because that gate is clocked about 200 ps ahead of its registers.
 - Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
+- `make signoff` has not yet been run in one piece from a clean checkout: runs 9 and 10 were made stage by stage with the same targets, in build folders of their own.
 - The design is built and tested at two lanes only. The one-lane setting of the specification is not tested.
