@@ -94,14 +94,21 @@ are its supply pins. The following table gives the top's grid.
 Layer    Direction    Width (um)   Pitch (um)  Role
 =======  ===========  ===========  ==========  ========================================
 M1, M2   horizontal   rail         0.27        strip cells
-M6       horizontal   0.544        5.4         lands on every slice M5 strap pair
+M6       horizontal   0.544        5.4         VDD and VSS pairs, land on every slice M5 strap pair
 M7       vertical     0.544        5.4         M6 to M8
 M8       horizontal   2.0          6.0         M7 to M9
 M9       vertical     2.0          6.0         bump feed
 =======  ===========  ===========  ==========  ========================================
 
-The M6 straps leave 1,904 of the 2,599 M6 tracks of the slice row free for
-the pass-through and the two streams, against the 1,500 that they need.
+The M6 straps leave about 1,900 of the 2,599 M6 tracks of the slice row
+free for the pass-through and the two streams, against the 1,500 that they
+need. They stand in VDD and VSS pairs, 0.64 um apart from centre to
+centre, and one pair straddles the slices' mid-height. The sign-off drop
+analysis feeds a hardened block's current into the middle of each of its
+supply pins, and from there the slice's 0.12 um M5 straps (3.9 ohm/um)
+carry it to the nearest M6 crossing. With evenly spaced M6 straps the
+nearest VSS crossing lay 1.9 um from that point, and the slices' VSS pins
+read 15 mV above the grid around them.
 The bumps lie on one 50 um array of 11 by 4 positions, VDD and VSS
 alternating in a checkerboard, 22 bumps for each rail. The sign-off power
 sources are points every 2 um along the M9 straps of each rail under a

@@ -26,9 +26,27 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # M6 over the slices crosses every M5 strap pair of the slices (5.376 um
 # pitch) and lands on it through the slice_pins grid below. A 0.544 um
 # strap and its spacing cover 11 or 12 of the 0.064 um tracks, so a 5.4 um
-# pitch leaves 1,904 of the 2,599 tracks in the slice row free for the
-# pass-through and the streams. The drop sets the pitch, not the tracks.
-add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+# pitch leaves about 1,900 of the 2,599 tracks in the slice row free for
+# the pass-through and the streams. The drop sets the pitch, not the tracks.
+#
+# The straps go in VDD and VSS pairs, 0.64 um apart, and one pair
+# straddles the slices' mid-height. The drop analysis feeds a hardened
+# block's current into the middle of each of its supply pins, and the
+# slice's 0.12 um M5 straps (3.9 ohm/um) then carry it to the nearest
+# crossing. With evenly spaced straps the VSS crossing lay 1.9 um from
+# that point and the slice pins read 15 mV above the grid around them.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster orthosie_slice]
+set slice_mid_y 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $slice_master} {
+    set slice_mid_y [expr {([[$inst getBBox] yMin] + [$slice_master getHeight] / 2.0) / $dbu}]
+    break
+  }
+}
+set core_y0 [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+set m6_pair_offset [expr {fmod($slice_mid_y - 0.32 - $core_y0, 5.4)}]
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset $m6_pair_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 # M8 and M9 carry no signals. At their widest straps (2 um) and least
