@@ -47,7 +47,7 @@ all: place-slice
 # of the files' contents and the words differs from the one it holds
 define refresh_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@{ sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
 endef
 
