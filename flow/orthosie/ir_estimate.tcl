@@ -2,13 +2,15 @@
 # ir_estimate.tcl : static drop of the top grid from the bumps
 # ===========================================================================
 
-# Inputs by environment: IR_DB (a floorplan or placed database), LIB_FILES,
-# IR_OUT (folder for the source files and reports), IR_SLICE_CELL_MW (cell
-# power of one slice) and IR_VOLTAGE (typical supply).
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Inputs by environment: IR_DEF (a floorplan or placed layout), IR_LEFS,
+# IR_OUT (folder for the source files and reports), IR_SLICE_MW (power of
+# one slice) and IR_VOLTAGE (typical supply). The analysis reads
+# the layout as DEF, so that it attaches a slice's current to the middle
+# of its supply pins, as the sign-off analysis does.
+foreach lef $::env(IR_LEFS) {
+  read_lef $lef
 }
-read_db $::env(IR_DB)
+read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $::env(IR_OUT)
@@ -17,6 +19,8 @@ file mkdir $::env(IR_OUT)
 # Layer resistance
 # ---------------------------------------------------------------------------
 
+# One cell library gives the platform's values their units.
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform gives M8 and M9 no resistance, which stops the analysis.
 # These are the extraction rules' values.
@@ -28,9 +32,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # ---------------------------------------------------------------------------
 
 # Every macro is in use at full load (Orthosie-IMC specification, section
-# 12). A slice counts as its cells plus four 256x128 at 6 mW and four
-# 256x32 at 3 mW. The top's own cells take their computed power.
-set slice_mw [expr {$::env(IR_SLICE_CELL_MW) + 4 * 6.0 + 4 * 3.0}]
+# 12). A slice draws what its own sign-off power run gives at full load,
+# macros included, and each top macro 3 mW. The top's own cells, a tenth
+# of the load, are left out.
+set slice_mw $::env(IR_SLICE_MW)
 set macro_mw [dict create orthosie_slice $slice_mw fakeram7_256x32 3.0 fakeram_256x64 3.0]
 
 set total_mw 0.0

@@ -62,18 +62,28 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 # Drop estimate
 # ---------------------------------------------------------------------------
 # Static drop of the top grid at full load, from the bumps down to the
-# slice pins, at the typical corner. The slices' cell power is an upper
-# bound until their own power run gives a figure.
-IR_SLICE_CELL_MW ?= 70
+# slice pins, at the typical corner. The router's own drop analysis placed
+# a slice's current elsewhere than the sign-off analysis and read 1.43%
+# at the floorplan where sign-off read 3.09%, so the estimate runs in
+# OpenROAD on the floorplan written as DEF. A slice draws the full-load
+# power of its own sign-off run (run 9 of the run table).
+IR_SLICE_MW ?= 71.5
+IR_ANALYZER ?= openroad -no_splash -no_init -exit -threads $(NUM_CORES)
+IR_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram7_256x32.lef fakeram_256x64.lef) \
+  $(SLICE_LEF)
 
 $(TOP_STAMPS)/top-ir: $(TOP_STAMPS)/top-floorplan FORCE
-	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-floorplan $(ROOT)/flow/orthosie/ir_estimate.tcl,$(IR_SLICE_CELL_MW))
+	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-floorplan $(addprefix $(ROOT)/flow/orthosie/,ir_estimate.tcl write_def.tcl),$(IR_SLICE_MW))
 
 $(TOP_WORK)/ir_floorplan/ir_estimate.txt: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/top-ir
+	@mkdir -p $(@D)
 	$(TOP_FLOW) $(TOP_FLOORPLAN_DONE) run \
-	  RUN_SCRIPT=$(ROOT)/flow/orthosie/ir_estimate.tcl RUN_LOG_NAME_STEM=2_ir_estimate CORNER=TC \
-	  IR_DB=$(TOP_RESULTS)/2_floorplan.odb IR_OUT=$(@D) \
-	  IR_SLICE_CELL_MW=$(IR_SLICE_CELL_MW) IR_VOLTAGE=0.70
+	  RUN_SCRIPT=$(ROOT)/flow/orthosie/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+	  DEF_FROM=$(TOP_RESULTS)/2_floorplan.odb DEF_TO=$(@D)/floorplan.def
+	cd $(@D) && IR_DEF=floorplan.def IR_LEFS="$(IR_LEFS)" IR_OUT=. IR_SLICE_MW=$(IR_SLICE_MW) IR_VOLTAGE=0.70 \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(IR_ANALYZER) $(ROOT)/flow/orthosie/ir_estimate.tcl > ir_estimate.log 2>&1 \
+	  || { tail -20 ir_estimate.log; exit 1; }
 	cat $@
 
 ir-top: $(TOP_WORK)/ir_floorplan/ir_estimate.txt
@@ -112,7 +122,7 @@ TOP_REPORT        = run RUN_SCRIPT=$(ROOT)/flow/orthosie/report_route.tcl
 
 $(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place FORCE
 	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(TOP_ROUTE_CONFIG) $(ROOT)/constraints/orthosie_func.sdc \
-	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl cts_post.tcl fence_join.tcl report_route.tcl),)
+	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl cts_post.tcl fence_join.tcl port_registers.tcl report_route.tcl),)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/top-cts
 	rm -f $(TOP_RESULTS)/[456]_* $(TOP_LOGS)/[456]_*
