@@ -10,11 +10,21 @@
 # has unset SDC_FILE by then, so the path goes under a name of its own.
 export TOP_SDC_FILE        = $(TOP_SDC)
 export PRE_CTS_TCL         = $(ORTHOSIE_FLOW)/cts_pre.tcl
+
+# The tree builder spends skew on data paths unless bounded. Every top
+# port register must arrive within 30 ps of their mean, so the skew is
+# capped and none is spent on purpose.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_skew 40 -useful_skew 0
 export POST_CTS_TCL        = $(ORTHOSIE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_MEMORY_CLOCK_LEAD   = 60
 export TOP_MEMORY_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
 export TOP_LEAF_REACH          = 20
+export TOP_SPINE_SPAN          = 60
+export TOP_SPINE_BUFFER        = BUFx12f_ASAP7_75t_R
+export TOP_CLOCK_REACH         = 100
+export TOP_PORT_SPREAD         = 30
+export TOP_PORT_DELAY_BUFFER   = BUFx2_ASAP7_75t_R
 
 export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 5
@@ -28,7 +38,7 @@ export SETUP_SLACK_MARGIN  = 5
 # Timing alone is repaired on the global routes (global_route_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
-export TOP_ROUTE_HOLD_MARGIN   = 20
+export TOP_ROUTE_HOLD_MARGIN   = 30
 
 # ---------------------------------------------------------------------------
 # Finishing
