@@ -348,7 +348,7 @@ estimate_parasitics -placement
 proc new_clock_buffer {name master input_net sinks x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_out"]
   $net setSigType CLOCK
   foreach iterm $sinks {
     $iterm disconnect
