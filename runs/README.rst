@@ -32,6 +32,16 @@ No.  Level    Sources                     Stage        WNS (ps)      TNS (ns)   
 8    top      bc2e4d4, placed slice       placement    +124.8        0           +17.4       0         -      -           ``top_on_slice_views.rst``
 9    slice    812ff1d                     routed       +33.0         0           +22.4       0         0      4,261.7     ``slice_route.rst``
 10   top      7dd3cb7                     routed       +40.5         0           +1.2        36 edges  0      -           ``top_route.rst``
+11   top      a183247, trial tree         routed       +53.6         0           -0.6        45 edges  0      -           ``top_supply_and_clock.rst``
+12   top      a183247, trial tree         routed       +43.7         0           -5.4        26 edges  0      -           ``top_supply_and_clock.rst``
+13   top      a183247, trial tree         routed       +72.8         0           +5.9        17 edges  0      -           ``top_supply_and_clock.rst``
+14   top      baf480b, trial tree         routed       +47.9         0           +11.0       27 edges  0      -           ``top_supply_and_clock.rst``
+15   top      baf480b, trial tree         routed       +33.3         0           +0.6        33 edges  0      -           ``top_supply_and_clock.rst``
+16   top      baf480b, trial tree         routed       +37.4         0           -7.3        23 edges  0      -           ``top_supply_and_clock.rst``
+17   top      baf480b, trial tree         routed       +50.0         0           +14.9       22 edges  0      -           ``top_supply_and_clock.rst``
+18   top      baf480b, trial tree         routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
+19   top      baf480b, trial tree         routed       +30.4         0           +16.2       22 edges  0      -           ``top_supply_and_clock.rst``
+20   top      5c3ed90                     routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
 ===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -43,3 +53,10 @@ corner is +7.2 ps. Run 10 is the first routed top. Its setup figure is the core 
 SS and its hold figure the cube clock at FF, both by the router's
 extraction; its overflow is 26 to 36 global-route edges one track over
 their adjusted capacity, all with free tracks.
+
+Runs 11 to 20 are the top on the paired M6 straps, with the clock tree
+changes named in ``top_supply_and_clock.rst``. Runs 11 to 19 ran on the
+committed sources named with the trial clock tree scripts of the record
+in the working tree, and run 20 on the committed scripts alone. Their
+setup figure is the core clock at SS and their hold figure the worst of
+both clocks at FF, by the router's extraction.
