@@ -116,10 +116,11 @@ sources are points every 2 um along the M9 straps of each rail under a
 
 The drop limit of 2.4% at full-load power is shared between the levels:
 0.8% inside the slice, from its own pins, and 1.6% in the top grid down to
-the slice pins. The estimates at the floorplan, with 70 mW of cell power
-for each slice and all 34 macros at their rated power (430 mW in all),
-are 1.42% on VDD and 1.43% on VSS in the top grid, and below 1.0 mV at
-99% of the slice's pins. Both are estimates before routing.
+the slice pins. The estimate at the floorplan (``make ir-top``), with each
+slice at the 71.5 mW of its own sign-off power run and each top macro at
+3 mW (292 mW in all), is 1.34% on VDD and 1.72% on VSS in the top grid.
+The top's share of the split is thus exceeded by 0.12 points on VSS,
+while the sum with the slice's own 0.52% stays within 2.4%.
 
 4 Clocks and resets
 ===================
