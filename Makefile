@@ -9,6 +9,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tests/bench.mk
+include $(ROOT)/tests/one_lane.mk
 include $(ROOT)/tests/checks.mk
 include $(ROOT)/flow/orthosie/orthosie.mk
 include $(ROOT)/tests/ci.mk

@@ -22,7 +22,7 @@ CI_CHECKS := $(shell grep -qs '^check-project:' $(ROOT)/tests/checks.mk && echo 
 # run and counts as failed. The layout goes first, so that a broken
 # constraint or floorplan shows within minutes.
 CI_STEPS := flow place:flow equivalence:place slice-early:place floorplan:place \
-            synth-top:place top-early:synth-top signoff-slice signoff-top $(CI_CHECKS)
+            synth-top:place top-early:synth-top signoff-slice signoff-top one-lane $(CI_CHECKS)
 
 .PHONY: ci $(addprefix ci-step-,$(foreach step,$(CI_STEPS),$(firstword $(subst :, ,$(step)))))
 
@@ -88,6 +88,9 @@ ci-step-signoff-slice:
 
 ci-step-signoff-top:
 	$(call signoff_verdict,signoff/orthosie.toml,$(BUILD)/signoff/ci_orthosie,--only $(CI_TOP_CHECKS))
+
+ci-step-one-lane:
+	$(CI_SUB_MAKE) bench-one-lane
 
 ci-step-checks:
 	$(CI_SUB_MAKE) check-project
