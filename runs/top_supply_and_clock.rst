@@ -91,6 +91,11 @@ No.  Change                              core setup     core hold      cube setu
 20   18 again, from committed files      +40.6          +2.4           +54.1         +23.4          7,206        passes
 ===  ==================================  =============  =============  ============  =============  ===========  ============================================
 
+Run 20 has 7,206 hold buffers, 5,326 of them in the strip and 1,880 in
+the channels. Of the chains they form, 3,072 end at scan inputs, 702 at
+the data inputs of the strip's registers, 197 at pass-through registers
+and the rest at logic gates in front of registers.
+
 Run 20 repeats run 18 from the committed scripts after a name clash of an
 added buffer and its net, which the sign-off netlist reader refused, was
 mended. Its figures equal run 18's. The global route of run 20 left 32
