@@ -8,8 +8,9 @@ cells = 28000
 
 [limits]
 # 3% static drop at 1.25 times full-load power equals 2.4% at full-load power,
-# because static drop is linear in current.
-ir_drop_pct = 2.4
+# because static drop is linear in current. The drops of the two levels add,
+# so the top holds its own share of 1.6% and each slice the other 0.8%.
+ir_drop_pct = 1.6
 
 [routing]
 # M8 and M9 carry supply only.
@@ -110,3 +111,9 @@ max = 2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# Die outline fixed at RTL freeze: 532.44 x 213.03 um, 2.5:1, from 53% slice utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 113400
+max = 113450

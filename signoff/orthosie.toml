@@ -97,8 +97,13 @@ reason = "both resets are held inactive while the chains shift"
 # Bumps on one 50 um array, centred on the die, VDD and VSS alternating.
 # Each bump feeds points 2 um apart along the M9 straps of its own rail
 # under its 16 um pad. The points are written by the drop estimate of the
-# floorplan.
+# floorplan. Full load is the workload run from the second chirp's first
+# cleaned beat to the run's last cleaned beat, as in the slice's own run.
 [power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "full_load_start_ns"
+to_ns    = "full_load_end_ns"
 sources.VDD = [
   ["M9", 19.864, 24.515], ["M9", 19.864, 26.515], ["M9", 19.864, 28.515], ["M9", 19.864, 30.515],
   ["M9", 19.864, 32.515], ["M9", 19.864, 34.515], ["M9", 19.864, 36.515], ["M9", 19.864, 38.515],

@@ -8,8 +8,8 @@ cells = 50000
 
 [limits]
 # 3% static drop at 1.25 times full-load power equals 2.4% at full-load power.
-# The slice's own share of that is set in the specification; this is the whole limit.
-ir_drop_pct = 2.4
+# The drops of the two levels add: the slice holds 0.8% of it, the top 1.6%.
+ir_drop_pct = 0.8
 
 [routing]
 # Slices route signals on M1 to M5 only.
@@ -31,3 +31,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Slice outline fixed at RTL freeze: 125.064 x 166.32 um, 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 20790
+max = 20810

@@ -49,19 +49,22 @@ model = ["tb/models/fakeram_256x64.v"]
 # which covers that path at the slow corner with margin for the clock skew
 # between the two levels. The slice's own side is a pin, its wire and one
 # register, which needs far less than the 650 ps that remain.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.350]
-output_ns = [0.0, 0.350]
-
-# The scan ports run through the top straight to its own scan pins, which
-# have 500 ps, and the top's wire between the two takes up to 150 ps more.
+#
+# The first matching entry binds, so the scan ports come first. They run
+# through the top straight to its own scan pins, which have 500 ps, and
+# the top's wire between the two takes up to 150 ps more.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.650]
 output_ns = [0.0, 0.650]
+
+# Every other slice port
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name      = "*"
@@ -78,17 +81,12 @@ load_ff = 5.0
 # Power and drop
 # ---------------------------------------------------------------------------
 # Full load is the workload run from the second chirp's first cleaned beat
-# to the run's last cleaned beat. The slice is fed at its own M5 strap pins,
-# and its share of the drop is 0.8%, the rest of the 2.4% being the top's.
+# to the run's last cleaned beat. The slice is fed at its own M5 strap pins.
 [power]
 mode     = "func"
 workload = "test=workload"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
-
-[[goal]]
-figure = "ir_drop_pct"
-max    = 0.8
 
 # ---------------------------------------------------------------------------
 # Scan
