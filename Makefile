@@ -270,3 +270,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory check-project check-scan-shift check-clocks check-vt check-flat power
+
+include $(ROOT)/flow/handoff.mk
