@@ -10,6 +10,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -78,6 +79,7 @@ class Module:
         self.ports = {}          # bit name -> direction
         self.instances = {}      # name -> (cell, {pin: net or None})
         self.aliases = []        # (net, net) of assign statements
+        self.buses = set()       # wires declared with a range
 
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
@@ -97,6 +99,23 @@ def net_name(text):
     if match.group(2):
         name += "[" + match.group(2).strip("[] ") + "]"
     return name
+
+
+def bus_bits(pin, text, module, where):
+    """Bit pins of a macro or block pin, from a single net or a
+    concatenation whose first element is the highest bit."""
+    text = text.strip()
+    if not text.startswith("{"):
+        net = net_name(text)
+        if net in module.buses or net in {port.split("[")[0] for port in module.ports if "[" in port}:
+            fail(f"{where}: pin {pin} takes the whole bus {net}")
+        return {pin: net}
+    if not text.endswith("}"):
+        fail(f"{where}: unparsed concatenation of pin {pin}")
+    elements = text[1:-1].split(",")
+    width = len(elements)
+    return {f"{pin}[{width - 1 - index}]": net_name(element)
+            for index, element in enumerate(elements)}
 
 
 def split_connections(text, where):
@@ -167,6 +186,9 @@ def read_netlist(path):
                         module.ports[f"{name}[{bit}]"] = keyword
             continue
         if keyword in ("wire", "reg", "supply0", "supply1", "tri"):
+            body = words[len(keyword):].strip()
+            if RANGE.match(body):
+                module.buses.update(plain(name) for name in body[RANGE.match(body).end():].split(","))
             continue
         if keyword == "assign":
             match = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", words, re.S)
@@ -184,8 +206,9 @@ def read_netlist(path):
         if STANDARD_CELL.search(cell):
             pins = {pin: net_name(expr) for pin, expr in connections.items()}
         else:
-            # Macros and slices connect buses, which no figure needs
             pins = {}
+            for pin, expr in connections.items():
+                pins.update(bus_bits(pin, expr, module, instance))
         module.instances[instance] = (cell, pins)
     return modules
 
@@ -460,8 +483,8 @@ def saif_name(name):
 
 
 def write_level_activity(path, module, kinds, nets, duration_s):
-    """Activity of every standard-cell pin of one level, as pin entries of
-    its instances, which the timer reads."""
+    """Activity of every connected pin of one level, macros and blocks
+    included, as pin entries of its instances, which the timer reads."""
     annotated = missing = 0
     written = 0
     lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")',
@@ -471,12 +494,14 @@ def write_level_activity(path, module, kinds, nets, duration_s):
     for port in module.ports:
         if port in nets:
             port_lines.append("(%s (T0 %d) (T1 %d) (TX %d) (TC %d))" % ((saif_name(port),) + nets[port]))
+        else:
+            missing += 1
     if port_lines:
         lines += ["(NET"] + port_lines + [")"]
     written += len(port_lines)
     for instance, (cell, pins) in module.instances.items():
-        if not STANDARD_CELL.search(cell) or cell not in kinds:
-            continue
+        if STANDARD_CELL.search(cell) and cell not in kinds:
+            fail(f"{instance}: cell {cell} has no typical Liberty view")
         entries = []
         for pin, net in pins.items():
             if net is None:
@@ -500,6 +525,45 @@ def write_level_activity(path, module, kinds, nets, duration_s):
 # ===========================================================================
 
 POWER_LINE = re.compile(r"^\s*([-+\d.eE]+)\s+([-+\d.eE]+)\s+([-+\d.eE]+)\s+([-+\d.eE]+)\s+(\S+)\s*$")
+
+
+GROUP_LINE = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+([-+\d.eE]+)\s+"
+                        r"([-+\d.eE]+)\s+([-+\d.eE]+)\s+([-+\d.eE]+)\s+[\d.]+%\s*$")
+
+
+def read_group_report(path):
+    """Total power in watts of each group of the timer's summary."""
+    groups = {}
+    for line in need_file(path, "power summary").read_text().splitlines():
+        match = GROUP_LINE.match(line.strip())
+        if match:
+            groups[match.group(1)] = float(match.group(5))
+    missing = {"Sequential", "Combinational", "Clock", "Macro", "Total"} - set(groups)
+    if missing:
+        fail(f"{path}: no line for {', '.join(sorted(missing))}")
+    return groups
+
+
+def read_annotation(path):
+    """Pins that the timer took from the activity file, and pins left over."""
+    text = need_file(path, "annotation report").read_text()
+    counts = {}
+    for key in ("saif", "unannotated"):
+        match = re.search(rf"^{key}\s+(\d+)\s*$", text, re.M)
+        counts[key] = int(match.group(1)) if match else 0
+    if counts["saif"] == 0:
+        fail(f"{path}: no pin annotated from the activity file")
+    return counts["saif"], counts["unannotated"]
+
+
+def read_macro_allowance(path):
+    """Power in mW that the sign-off limits add to each macro, by cell."""
+    with open(need_file(path, "sign-off limits"), "rb") as handle:
+        limits = tomllib.load(handle)
+    allowance = limits.get("power", {}).get("macro_mw")
+    if not allowance:
+        fail(f"{path}: no [power.macro_mw] table")
+    return {cell: float(value) for cell, value in allowance.items()}
 
 
 def read_power_report(path):
@@ -534,7 +598,7 @@ def clean_sdc(source, target):
 
 
 def run_timer(script, environment, log):
-    command = ["openroad", "-no_init", "-no_splash", "-exit", str(script)]
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)]
     with open(log, "w") as handle:
         result = subprocess.run(command, env={**os.environ, **environment},
                                 stdout=handle, stderr=subprocess.STDOUT)
@@ -556,6 +620,9 @@ def main():
         parser.add_argument(f"--{level}-sdc", required=True, type=Path)
     parser.add_argument("--slice-lef", required=True, type=Path)
     parser.add_argument("--slice-liberty", required=True, type=Path, help="typical timing view")
+    for level in ("slice", "top"):
+        parser.add_argument(f"--{level}-limits", required=True, type=Path,
+                            help="sign-off limits, for the power added to each macro")
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {files} {cells} {run} {cache}")
     parser.add_argument("--activity", required=True,
@@ -738,12 +805,15 @@ def report(args):
     with ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
         list(pool.map(session, [task for task in tasks if task[2]]))
 
+    # The timer's own count decides the coverage, because a pin that it
+    # cannot match to the activity file falls back to a default activity.
     for (run, level), count in expected.items():
-        annotation = need_file(out / "timer" / f"{run}_{level}.rpt.annotation", "annotation report")
-        match = re.search(r"^saif\s+(\d+)", annotation.read_text(), re.M)
-        if not match or int(match.group(1)) != count:
-            fail(f"{run}: the timer took {match.group(1) if match else 'no'} of the {count} "
-                 f"pin activities written for {level}")
+        taken, left = read_annotation(out / "timer" / f"{run}_{level}.rpt.annotation")
+        if taken != count:
+            fail(f"{run}: the timer took {taken} of the {count} pin activities written for {level}")
+        coverage[(run, level)] = min(coverage[(run, level)], taken / (taken + left))
+        if coverage[(run, level)] < 0.95:
+            fail(f"{run}: the timer has activity for {100 * coverage[(run, level)]:.1f}% of the pins of {level}")
 
     # ---------------------------------------------------------------------
     # Sums over the core domain
@@ -759,21 +829,72 @@ def report(args):
                 if STANDARD_CELL.search(cell) and i not in cube]
     slice_core = [i for i, (cell, _) in slice_module.instances.items() if STANDARD_CELL.search(cell)]
 
+    top_cube = sorted(cube)
+    top_macros = [i for i, (cell, _) in top.instances.items()
+                  if not STANDARD_CELL.search(cell) and cell != "orthosie_slice"]
+    slice_macros = [i for i, (cell, _) in slice_module.instances.items() if not STANDARD_CELL.search(cell)]
+
     figures = {}
     shares = {}
+    parts = {}
+    groups = {}
     for _, run, _, _, _ in WORKLOADS:
         total = 0.0
         for level in ["top"] + SLICES:
             power = read_power_report(out / "timer" / f"{run}_{level}.rpt")
-            names = top_core if level == "top" else slice_core
-            absent = [name for name in names if name not in power]
-            if absent:
-                fail(f"{run}: {len(absent)} cells of {level} missing from the report, first {absent[0]}")
-            shares[(run, level)] = sum(power[name] for name in names) * 1e3
+            if level == "top":
+                sets = {"core": top_core, "cube": top_cube, "macros": top_macros}
+            else:
+                sets = {"core": slice_core, "cube": [], "macros": slice_macros}
+            for part, names in sets.items():
+                absent = [name for name in names if name not in power]
+                if absent:
+                    fail(f"{run}: {len(absent)} cells of {level} missing from the report, first {absent[0]}")
+                parts[(run, level, part)] = sum(power[name] for name in names) * 1e3
+            shares[(run, level)] = parts[(run, level, "core")]
             total += shares[(run, level)]
+            summary = read_group_report(out / "timer" / f"{run}_{level}.rpt.groups")
+            groups[(run, level)] = {name: value * 1e3 for name, value in summary.items()}
         if total <= 0.0:
             fail(f"{run}: core power is zero")
         figures[run] = total
+
+    for (run, level), summary in groups.items():
+        cells = parts[(run, level, "core")] + parts[(run, level, "cube")]
+        grouped = summary["Sequential"] + summary["Combinational"] + summary["Clock"]
+        if abs(cells - grouped) > 0.01 * max(grouped, 1e-3):
+            fail(f"{run}: standard cells of {level} sum to {cells:.3f} mW by instance and "
+                 f"{grouped:.3f} mW by the timer's groups")
+
+    # ---------------------------------------------------------------------
+    # Sign-off basis at full load
+    # ---------------------------------------------------------------------
+    # Sign-off adds a fixed power to each macro on top of its Liberty power,
+    # and the top takes each slice at the total of its own run.
+    allowance = {}
+    for level, module, names in (("slice", slice_module, slice_macros), ("top", top, top_macros)):
+        table = read_macro_allowance(getattr(args, f"{level}_limits"))
+        cells = [module.instances[name][0] for name in names]
+        unknown = sorted({cell for cell in cells if cell not in table})
+        if unknown:
+            fail(f"no macro power for {', '.join(unknown)} in {getattr(args, f'{level}_limits')}")
+        allowance[level] = sum(table[cell] for cell in cells)
+    basis = {}
+    for level in SLICES + ["top"]:
+        summary = groups[("workload", level)]
+        extra = allowance["top" if level == "top" else "slice"]
+        basis[level] = {
+            "Clock network": summary["Clock"],
+            "Sequential": summary["Sequential"],
+            "Combinational": summary["Combinational"],
+            "Standard cells, core domain": parts[("workload", level, "core")],
+            "Standard cells, cube domain": parts[("workload", level, "cube")],
+            "Macros by Liberty": parts[("workload", level, "macros")],
+            "Macro power of the limits": extra,
+        }
+        basis[level]["Level"] = (parts[("workload", level, "core")] + parts[("workload", level, "cube")]
+                                 + parts[("workload", level, "macros")] + extra)
+    basis["top"]["With the four slices"] = basis["top"]["Level"] + sum(basis[name]["Level"] for name in SLICES)
 
     # ---------------------------------------------------------------------
     # Clock-gated share of core flops
@@ -834,15 +955,28 @@ def report(args):
         if index == 0:
             lines.append("  ".join("-" * width for width in widths))
     lines.append("")
-    lines.append(f"Left out of the top: {len(cube)} cells of the cube domain ({traced} traced from its "
-                 f"ports, the rest named after a pass-through stage) and the macros")
+    lines.append("Full load on the sign-off basis (mW): typical corner, the same window, macros added")
+    heading = ("Part",) + tuple(SLICES) + ("top",)
+    table = [heading]
+    for item in basis["top"]:
+        table.append((item,) + tuple(f"{basis[level][item]:.3f}" if item in basis[level] else ""
+                                     for level in SLICES + ["top"]))
+    widths = [max(len(row[i]) for row in table) for i in range(len(heading))]
+    for index, row in enumerate(table):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append("  ".join("-" * width for width in widths))
+    lines.append("")
+    lines.append(f"Core power leaves out every macro and {len(cube)} cells of the cube domain at the top "
+                 f"({traced} traced from its ports, the rest named after a pass-through stage)")
     for level in ("slice", "top"):
         source = getattr(args, f"{level}_netlist") or getattr(args, f"{level}_def")
         wires = "extracted parasitics" if getattr(args, f"{level}_spef") else "wires estimated from placement"
         state = "routed" if routed[level] else "placed"
         lines.append(f"{level.capitalize()} netlist: {source} ({state}, {wires})")
     lowest = min(coverage.values())
-    lines.append(f"Pins with activity: at least {100 * lowest:.1f}% of each level in each run")
+    lines.append(f"Pins with activity, macro and slice pins included: at least {100 * lowest:.1f}% "
+                 f"of each level in each run")
     if estimate:
         lines.append("Figures marked as estimates rest on a placed netlist.")
     text = "\n".join(lines) + "\n"

@@ -46,6 +46,7 @@ while {[gets $jobs line] >= 0} {
   read_saif -scope $scope $saif
   report_activity_annotation > $report.annotation
   report_power -instances [get_cells *] -digits 6 > $report
+  report_power -digits 6 > $report.groups
   puts "power report: $report"
 }
 close $jobs

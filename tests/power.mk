@@ -26,4 +26,5 @@ power:
 	fi; \
 	python3 $(ROOT)/scripts/power_figures.py --out $(POWER_DIR) $$slice $$top \
 	  --slice-lef $(SLICE_LEF) --slice-liberty $(SLICE_WORK)/orthosie_slice_tt.lib \
+	  --slice-limits $(ROOT)/signoff/slice.limits.toml --top-limits $(ROOT)/signoff/orthosie.limits.toml \
 	  --simulate '$(POWER_SIMULATE)' --activity '$(POWER_ACTIVITY)' --threads $(POWER_THREADS)

@@ -64,7 +64,11 @@ figure measured so far.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
 
 The power figures come from gate-level runs of the routed netlists of
-both levels, with their extracted parasitics, at the typical corner.
+both levels, with their extracted parasitics, at the typical corner. They
+count the standard cells of the core domain only, while the sign-off
+power (71.5 mW for a slice, 313 mW for the top) also counts the macros
+and the cube domain. Section 9 of the integration notes states what each
+figure includes and compares them part by part.
 
 The sign-off drop analysis feeds each slice's current into the middle of
 its M5 supply pins, and the slice's thin straps then carry it to the
@@ -113,7 +117,7 @@ Which tool runs each step, and the tools' versions, are in
 - `doc/specification.rst`: the specification, with the floorplan and clocking.
 - `doc/interface.rst`: ports, registers, word formats and the outcome of requests that meet.
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
-- `doc/integration.rst`: outline, pins, power grid, clocking, boundary budgets, scan and size, with their derivation.
+- `doc/integration.rst`: outline, pins, power grid, clocking, boundary budgets, scan, size and power, with their derivation.
 - `tests/README.rst`: the testbench runs and the project's own checks.
 - `runs/README.rst`: the table of layout runs and a record of each that decided something; `runs/signoff_excerpts.rst` holds the summaries of both levels' whole sign-off runs.
 
