@@ -179,3 +179,278 @@ Whole block        114,000      107,744      19,222      34
 
 At one lane the first synthesis of a slice gave 14,805 cells against
 21,511 at two, so two lanes come nearest the planned size and are built.
+
+8 Hand-off views
+================
+
+8.1 Files
+---------
+
+``make handoff`` writes the views of both routed levels from their final
+databases, under ``build/handoff/slice`` and ``build/handoff/top``. It
+takes the layouts as they are and runs a layout stage only where one of
+its final files is missing. The following table gives the files of each
+level, named here for the top (the slice's carry ``orthosie_slice``).
+
+=======================  ===============================================================
+File                     Content
+=======================  ===============================================================
+``orthosie.gds``         layout merged with the standard cells, fill, decap and taps,
+                         and at the top with the slice's own layout
+``orthosie.lef``         abstract: outline, signal and supply pins, obstructions
+``orthosie_ss.lib``      timing view at the kit's SS corner, and ``_tt.lib`` and
+                         ``_ff.lib`` at TT and FF
+``orthosie.v``           netlist without fill, decap and tap cells
+``orthosie_physical.v``  netlist with fill, decap and tap cells and supply connections
+``orthosie.spef``        parasitics of the routed level
+``orthosie_func.sdc``    constraints of the functional mode, as signed off
+``orthosie_shift.sdc``   constraints of the scan shift mode, as signed off
+=======================  ===============================================================
+
+The GDS is copied only after every master placed in the routed DEF has
+been found drawn in it. The memory macros are the exception: the kit
+ships them as abstracts alone, so they stay empty cells
+(``fakeram_256x128`` and ``fakeram7_256x32`` in the slice,
+``fakeram7_256x32`` and ``fakeram_256x64`` at the top) and must be
+replaced by the memories' own layout before a mask set is made.
+
+8.2 Abstracts
+-------------
+
+The slice abstract is the one that the top was routed and signed off
+with, and its pin sides and layers are those of section 1.1. The top's
+pin edges and layers are in section 2. Each abstract blocks every layer
+that its level uses over its whole outline: M1 to M5 for the slice,
+which leaves M6 and above to the top, and M1 to M9 for the top, so no
+wire of the level above may cross the block. The supply pins are the
+grid of section 3. The slice's VDD and VSS pins are its M5 strap pairs
+(with the M1 and M2 rails). The top's VDD and VSS pins carry the whole
+grid, and the chip joins it at the M9 straps under the bumps of
+section 3. The abstracts hold no antenna figures.
+
+8.3 Timing views
+----------------
+
+Each view is one Liberty cell, written in a session of its own corner,
+with propagated clocks and the level's own parasitics, from the
+functional SDC without its ``set_driving_cell`` lines. The SDC is read
+as the layout flow reads it, so ``scan_en`` is timed as a data input
+from both clocks. The top's views are timed on the slice's views of the
+same corner. Three rules follow for their use:
+
+* The check arcs (setup and hold) already hold the 5% on-chip variation
+  of the SDC, and must not be derated again.
+* The clock-to-output arcs hold none, so the level above derates them
+  as it derates any cell (``set_timing_derate -cell_delay``).
+* No view holds the clock uncertainty, which the level above sets.
+
+The tables start at zero slew, and the first load of each output table
+is the pin's own load. The following table gives the clock insertion
+of each level as its views give it, from the earliest to the latest
+register, at zero slew on the clock pin.
+
+=======  =========  ==============  ==============  ==============
+Level    Clock      SS (ps)         TT (ps)         FF (ps)
+=======  =========  ==============  ==============  ==============
+Slice    core_clk   206.9 to 328.6  152.4 to 229.2  119.9 to 174.9
+Top      core_clk   334.8 to 488.7  245.7 to 347.7  193.0 to 269.3
+Top      cube_clk   473.4 to 546.2  344.0 to 394.1  267.8 to 305.6
+=======  =========  ==============  ==============  ==============
+
+The following table gives the top's port timing as its views give it:
+the largest setup and clock-to-output at SS, and the largest hold and
+smallest clock-to-output at FF, each counted from the clock edge at the
+clock pin. A negative setup lets the data arrive after that edge.
+
+=====================  =========  ===========  ==========  ==================  ==================
+Ports                  Clock      Setup, SS    Hold, FF    Output, SS (max)    Output, FF (min)
+=====================  =========  ===========  ==========  ==================  ==================
+``fft_data``           core_clk   -26.8        217.3
+``fft_valid``          core_clk   -21.4        177.3
+``fft_sof``            core_clk   -17.5        185.6
+``fft_cfg``            core_clk   7.2          171.9
+``msk_ready``          core_clk   -101.9       188.0
+``cln_*``              core_clk                            657.4               301.9
+``msk_*`` outputs      core_clk                            693.8               313.6
+``cube_in_*``          cube_clk   -40.6        238.6
+``cube_out_*``         cube_clk                            792.1               359.3
+``scan_in[0..18]``     core_clk   -162.4       193.8
+``scan_in[19]``        cube_clk   -274.8       227.1
+``scan_out[0..18]``    core_clk                            736.6               318.8
+``scan_out[19]``       cube_clk                            786.1               400.9
+``scan_en``            both       328.1        199.4
+=====================  =========  ===========  ==========  ==================  ==================
+
+The slice's own views ask at most 195.8 ps of setup at SS on a data
+input (``in_bin``, which the bank's clock gate samples early), 251.9 ps
+on ``scan_en``, and 127.0 ps of hold at FF on any input. At the pin's
+own load they give at most 449.5 ps of clock-to-output at SS on the data
+outputs and 480.6 ps on ``scan_out``, and at least 209.1 ps at FF. Every figure here is of the
+routed databases of runs 9 and 20 of the run table.
+
+The views give each reset port a setup arc against its clock, from the
+recovery check of the synchronizer's first stage (-385.2 ps for
+``core_rst_n`` and -230.5 ps for ``cube_rst_n`` at SS). The top's own
+SDC bounds the reset instead by one period without clock latency and
+checks no hold, because the release is resampled. An integrator times
+the reset ports by the rules of section 4 and the SDC, not by the arcs.
+
+8.4 Netlists, parasitics and constraints
+----------------------------------------
+
+``orthosie.v`` is the netlist for timing and simulation, and
+``orthosie_physical.v`` the one for LVS and power, with the fill, decap
+and tap cells and their supplies. The slices stand in the top's netlists
+as four ``orthosie_slice`` instances, and flat timing reads the slice's
+netlist and parasitics once for each (``read_spef -path``). The kit's
+extraction rules hold a single corner, so each level has one SPEF, which
+serves every timing corner. The SDC files are those of sign-off. They
+source the sign-off tool's SDC procedures, which refer each port delay
+to the register nearest the clock tree's mean arrival in the design that
+is loaded. Note that the register is chosen again in a different
+design, so flat timing of both levels refers the top's ports to a slice
+register.
+
+The scan chains are those of section 6, shifted at 100 MHz by the shift
+SDC with ``scan_en`` and both resets held. The timing views are of the
+functional mode only, so shift is timed on the netlists and SPEF with
+``orthosie_shift.sdc``.
+
+8.5 Accuracy
+------------
+
+``make check-handoff`` times the top on the slice's views against flat
+timing of both levels, at each corner in the functional mode, and the
+top's views against the top's own timing of its ports, and lists every
+difference over 3 ps. On the routed databases of runs 9 and 20 the top
+on the slice's views reads +33.3 ps of setup at SS and +8.7 ps of hold at
+FF, against +21.2 ps and +7.6 ps flat. The following table gives the
+differences over 3 ps, by pin, and their causes.
+
+====================  ==========  ================  ===============================================
+Pins                  Corners     Largest (ps)      Cause
+====================  ==========  ================  ===============================================
+slice ``scan_out``    SS, TT, FF  33.7 setup,       these pins join the top's scan ports directly,
+                                  35.5 hold         whose delays refer to another register in flat
+slice ``scan_in``     SS, TT, FF  4.1 setup,        timing (a slice register, 8 ps earlier at SS
+                                  11.9 hold         and with 36 ps more clock path in common)
+slice ``out_data``    SS          3.4 setup         the view's output slew and load interpolation
+top reset ports       SS, TT, FF  236 to 484        recovery arc of the view against the bound
+                                                    without clock latency of the SDC (section 8.3)
+====================  ==========  ================  ===============================================
+
+Every other slice pin agrees within 2.5 ps of setup and 2.1 ps of hold,
+and every other arc of the top's views within 1.1 ps.
+
+8.6 Not in the views
+--------------------
+
+The views leave out the following:
+
+* The memories' own corners. The kit gives the memory macros a typical
+  view only, which every corner reads with 10% of derate, so the SRAM
+  paths of the SS and FF views rest on typical figures.
+* Crosstalk. The parasitics hold coupling capacitance, but no delay or
+  noise from it is timed.
+* Electromigration of signal wires, and power. The views hold no power
+  groups, and the figures of the README come from gate-level runs.
+* Antenna figures on the abstracts' pins.
+* Timing in the shift mode (section 8.4), and the reset ports' own rule
+  (section 8.3).
+
+9 Power
+=======
+
+9.1 Figures and what they include
+---------------------------------
+
+Every power figure comes from a gate-level run of the testbench on the
+routed netlists, at the typical corner, with extracted parasitics and
+with activity for every pin, the clock tree, clock gates and macro pins
+included. The runs have no cell delays, so glitches are not counted. The
+following table states what each figure counts.
+
+==================  ===========================  =================================================
+Figure              Run and window               Counts
+==================  ===========================  =================================================
+Slice sign-off      ``workload``, full-load      the slice's standard cells, its eight macros at
+                    window, ``u_slice0``         their Liberty power, and the macro power of the
+                                                 sign-off limits (36 mW)
+Top sign-off        ``workload``, the whole run  each slice at the total of its own sign-off run,
+                    of 4,701 ns in run 20, the   the top's standard cells of both clock domains,
+                    full-load window from now    its two macros at their Liberty power, and 3 mW
+                    on                           for each of them from the limits
+Full load           ``workload``, full-load      standard cells of the core domain in the four
+                    window                       slices and the top
+Short range         ``short_range``, its window  as full load
+Idle                ``idle``, its window         as full load
+==================  ===========================  =================================================
+
+The full-load window runs from the second start of chirp to the last beat
+(1,321.5 to 4,392.5 ns of the ``workload`` run). The project's three
+figures leave out every macro and the cube domain of the top, which are
+the pass-through stages with their clock tree and the logic that only
+their ports and registers reach (9,262 cells). The short-range and idle
+limits of the specification are shares of the full-load figure.
+
+A macro's Liberty view charges 1.345 pJ on each clock edge, which is
+2.69 mW while its clock runs at 1 GHz, and 0.13 mW of leakage. Sign-off
+adds the macro power of its limits on top of that, so at full load a
+256x128 counts 8.8 mW and a 256x32 or 256x64 5.8 mW. The slice's
+sign-off power less the 36 mW of the limits (35.5 mW) is therefore not
+its standard-cell power, which is 12.8 mW.
+
+9.2 Agreement with sign-off
+---------------------------
+
+``make power`` also gives the full load on the sign-off basis. The
+following table compares it with the sign-off runs of the slice (run 9)
+and the top (run 20), in mW. The slice column of ``make power`` is
+``u_slice0``, and its top total holds each slice's own figure.
+
+===========================  ============  ============  ============  ============
+Part                         Slice,        Slice,        Top,          Top,
+                             sign-off      make power    sign-off      make power
+===========================  ============  ============  ============  ============
+Clock network                2.78          2.83          2.32          2.52
+Sequential                   6.44          6.42          3.86          4.20
+Combinational                3.62          3.66          9.45          9.94
+Standard cells               12.84         12.91         15.63         16.66
+Macros by Liberty            22.71         22.68         5.65          5.65
+Macro power of the limits    36.00         36.00         6.00          6.00
+Four slices                  --            --            286.17        286.37
+Total                        71.54         71.59         313.45        314.68
+===========================  ============  ============  ============  ============
+
+The slice agrees within 0.6% in every part. The top's standard cells read
+1.03 mW more in ``make power`` because run 20 was signed off on the whole
+run, and the core domain is less busy outside the full-load window, in
+reset, the first chirp and the drain after the last beat. On the whole
+run the same netlist and parasitics give 15.72 mW, of which 7.98 mW is the
+core domain and 7.74 mW the cube domain, against 8.93 mW and 7.73 mW in
+the full-load window. The cube domain runs alike in both. What remains,
+under 1% at either level, comes from the port loads and the extraction,
+which sign-off takes from its own limits and its own parasitics.
+
+9.3 Project figures
+-------------------
+
+The following table gives the project's figures on the routed databases
+of runs 9 and 20. They will be redone on the clean sign-off run.
+
+===========  ===============  ================  ==========  ============  ========================
+Workload     Run              Window (ns)       Core (mW)   Of full load  Limit
+===========  ===============  ================  ==========  ============  ========================
+Full load    ``workload``     1,321.5 to        60.58       100%          reference
+                              4,392.5
+Short range  ``short_range``  1,322.5 to        33.27       54.9%         at most 58% of full load
+                              4,393.5
+Idle         ``idle``         1,984.5 to        0.66        1.1%          at most 15% of full load
+                              3,942.0
+===========  ===============  ================  ==========  ============  ========================
+
+At full load each slice takes 12.9 mW and the top's core domain 8.9 mW.
+In short range slices 2 and 3 take 0.18 mW each, their gates closed, and
+at idle every slice takes 0.04 mW. Of the core flops 27,207 of 27,229
+(99.9%) sit behind a clock gate, 6,219 of 6,222 in each slice and 2,331
+of 2,341 at the top.
