@@ -1,5 +1,5 @@
 # ===========================================================================
-# checks.mk : SRAM enable, four-state and idle gate checks
+# checks.mk : SRAM enable, four-state and clock gate checks
 # ===========================================================================
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/checks.mk
@@ -13,7 +13,8 @@ CHECK_LOGS  := $(foreach run,$(CHECK_RUNS),$(CHECK_DIR)/runs/$(run).log)
 
 MONITOR_FILES := tests/sram_monitor.sv tests/gate_monitor.sv
 
-.PHONY: check-project check-sram-enables check-four-state check-idle-gates checks-force
+.PHONY: check-project check-sram-enables check-four-state check-idle-gates check-gate-rules \
+        checks-force
 
 # ---------------------------------------------------------------------------
 # Runs with the macro and gate monitors
@@ -36,6 +37,9 @@ check-sram-enables: $(CHECK_LOGS)
 check-idle-gates: $(CHECK_DIR)/runs/idle.log
 	python3 scripts/check_idle_gates.py $<
 
+check-gate-rules: $(CHECK_LOGS)
+	python3 scripts/check_gate_rules.py $(CHECK_LOGS)
+
 check-four-state:
 	@mkdir -p $(CHECK_DIR)
 	$(call simulate_check,xstate_monitor,tests/xstate_monitor.sv,reset_both,$(CHECK_DIR)/four_state.log)
@@ -44,7 +48,7 @@ check-four-state:
 # Every check runs, and the target fails when any of them failed
 check-project:
 	@status=0; \
-	for check in check-sram-enables check-four-state check-idle-gates; do \
+	for check in check-sram-enables check-four-state check-idle-gates check-gate-rules; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
