@@ -241,7 +241,7 @@ SIGNOFF_SLICE_DIR := $(BUILD)/signoff/slice_full
 $(SIGNOFF_SLICE_DIR)/report.json: $(SLICE_WORK)/orthosie_slice.gds $(SLICE_LIBS) \
     $(ROOT)/signoff/slice.toml $(ROOT)/constraints/slice_func.sdc $(ROOT)/constraints/slice_shift.sdc
 	@mkdir -p $(@D)
-	cd $(ROOT) && signoff run signoff/slice.toml -j $(NUM_CORES) --out $(@D) > $(@D).txt 2>&1 \
+	cd $(ROOT) && signoff run signoff/slice.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(@D) > $(@D).txt 2>&1 \
 	  || { tail -40 $(@D).txt; exit 1; }
 	tail -40 $(@D).txt
 
@@ -263,12 +263,52 @@ clean-slice:
 # ===========================================================================
 # Sign-off of every level
 # ===========================================================================
-# The slice first, because the top's levels check reads the slice's own
-# whole run, then the project's scripts on the routed design.
-.PHONY: signoff
+# Both levels from synthesis to GDS, both whole runs and the project's
+# scripts. The slice's own run goes beside the top's layout, which needs
+# only the slice's views, and the top's run follows, because its levels
+# check reads the slice's run. Each step's time goes to stage_times.txt.
+# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_TIMES  := $(BUILD)/signoff/stage_times.txt
+SIGNOFF_RECORD ?=
+
+# $(call timed_step,NAME,TARGETS): a layout or sign-off step, which stops
+# the run when it fails
+define timed_step
+	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); \
+	  printf '%-44s %6d s  done\n' '$(1)' $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES)
+endef
+
+# $(call timed_check,NAME,TARGETS): a project script, after which the
+# others still run
+define timed_check
+	@start=$$(date +%s); status=done; $(MAKE) --no-print-directory $(2) || status=FAILED; \
+	  printf '%-44s %6d s  %s\n' '$(1)' $$(( $$(date +%s) - start )) $$status >> $(SIGNOFF_TIMES)
+endef
+
+.PHONY: signoff check-levels
 signoff:
-	$(MAKE) --no-print-directory signoff-slice
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory check-project check-scan-shift check-clocks check-vt check-flat power
+	@mkdir -p $(dir $(SIGNOFF_TIMES))
+	@printf 'stage times, started %s, %s threads\n' "$$(date -u '+%F %T UTC')" '$(NUM_CORES)' > $(SIGNOFF_TIMES)
+	$(call timed_step,slice synthesis to GDS and views,gds-slice slice-views)
+	$(call timed_step,slice sign-off beside top synthesis to GDS,-j 2 signoff-slice gds-top)
+	$(call timed_step,top sign-off,signoff-top)
+	$(call timed_check,four-state SRAM and gate checks,check-project)
+	$(call timed_check,scan shift,check-scan-shift)
+	$(call timed_check,clock trees,check-clocks)
+	$(call timed_check,SLVT share,check-vt)
+	$(call timed_check,flat timing,check-flat)
+	$(call timed_check,power,power)
+	$(call timed_check,hold buffers by class,hold-classes)
+	$(call timed_check,utilization channels and drop sum,check-levels)
+	@cat $(SIGNOFF_TIMES)
+	@! grep -q FAILED $(SIGNOFF_TIMES)
+
+# Utilization and channels of both routed levels, and the drop of a slice
+# and of the top added up against the specification's 3%
+check-levels:
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(SLICE_RESULTS)/6_final.def --config $(ROOT)/flow/slice/config.mk
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(TOP_FINAL_DEF) --config $(ROOT)/flow/orthosie/config.mk \
+	  --lef $(SLICE_LEF)
+	python3 $(ROOT)/scripts/drop_sum.py --slice $(SIGNOFF_SLICE_DIR)/report.json --top $(SIGNOFF_TOP_DIR)/report.json
 
 include $(ROOT)/flow/handoff.mk

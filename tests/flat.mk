@@ -41,3 +41,29 @@ check-flat:
 	  done; \
 	done
 	python3 $(ROOT)/scripts/check_flat_timing.py $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner).log))
+
+# ---------------------------------------------------------------------------
+# Hold buffers by class
+# ---------------------------------------------------------------------------
+# Each routed level's hold buffers, by the mode and path they protect, at
+# the corners where hold binds. The tables go to build/hold_class.
+HOLD_CLASS_DIR ?= $(BUILD)/hold_class
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_CLASS_DIR)
+	@status=0; \
+	for corner in FF SS; do \
+	  lib=$$(echo $$corner | tr A-Z a-z); \
+	  HOLD_DB=$(SLICE_RESULTS)/6_final.odb HOLD_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  HOLD_SDC=$(ROOT)/constraints/slice_func.sdc HOLD_CORNER=$$corner \
+	  HOLD_SYNTH_NETLIST=$(SLICE_RESULTS)/1_2_yosys.v HOLD_TABLE=$(HOLD_CLASS_DIR)/slice_$$lib.txt \
+	  $(call hold_class_session,$(HOLD_CLASS_DIR)/slice_$$lib.log) || { tail -5 $(HOLD_CLASS_DIR)/slice_$$lib.log; status=1; }; \
+	  HOLD_DB=$(TOP_RESULTS)/6_final.odb HOLD_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  HOLD_SDC=$(ROOT)/constraints/orthosie_func.sdc HOLD_CORNER=$$corner \
+	  HOLD_BLOCK_LIBS=$(SLICE_WORK)/orthosie_slice_$$lib.lib \
+	  HOLD_SYNTH_NETLIST=$(TOP_RESULTS)/1_2_yosys.v HOLD_TABLE=$(HOLD_CLASS_DIR)/top_$$lib.txt \
+	  $(call hold_class_session,$(HOLD_CLASS_DIR)/top_$$lib.log) || { tail -5 $(HOLD_CLASS_DIR)/top_$$lib.log; status=1; }; \
+	done; \
+	grep -h -A12 '^Class' $(HOLD_CLASS_DIR)/slice_ff.txt $(HOLD_CLASS_DIR)/top_ff.txt | grep -v '^Buffers by'; \
+	exit $$status

@@ -184,11 +184,15 @@ SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/top_full
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_ARGS    ?=
 
+# The configuration's own folders, unless this build lies elsewhere
+SIGNOFF_TOP_VARS = $(if $(filter $(ROOT)/build,$(BUILD)),,-D top_build=$(BUILD)) \
+  $(if $(filter $(ROOT)/build/flow_slice,$(SLICE_WORK)),,-D slice_views=$(SLICE_WORK))
+
 $(SIGNOFF_TOP_DIR)/report.json: $(TOP_FINAL_DEF) $(ROOT)/signoff/orthosie.toml \
     $(ROOT)/constraints/orthosie_func.sdc $(ROOT)/constraints/orthosie_shift.sdc
 	@mkdir -p $(@D)
-	cd $(ROOT) && signoff run signoff/orthosie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(@D) \
-	  -D top_build=$(BUILD) -D slice_views=$(SLICE_WORK) > $(@D).txt 2>&1 \
+	cd $(ROOT) && signoff run signoff/orthosie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(@D) \
+	  $(SIGNOFF_TOP_VARS) > $(@D).txt 2>&1 \
 	  || { tail -40 $(@D).txt; exit 1; }
 	tail -40 $(@D).txt
 
