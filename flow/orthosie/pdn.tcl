@@ -47,6 +47,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_y0 [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
 set m6_pair_offset [expr {fmod($slice_mid_y - 0.32 - $core_y0, 5.4)}]
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset $m6_pair_offset
+
+# The slice's strap pins also end in small pieces at its north and south
+# edges, and the drop analysis feeds part of the slice's current into the
+# middle of each piece. The nearest crossing of the same net lay 1.8 to
+# 2.5 um up the 0.12 um strap, which put VSS at 1.72% on the floorplan. A
+# pair now runs just inside the south edge, VSS nearer, and a VDD strap
+# just inside the north edge, where the regular VSS strap lies 1.8 um
+# from the end. Both clear the regular pairs by 0.356 um.
+set slice_y0 [expr {$slice_mid_y - [$slice_master getHeight] / 2.0 / $dbu}]
+set slice_y1 [expr {$slice_mid_y + [$slice_master getHeight] / 2.0 / $dbu}]
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -number_of_straps 1 \
+  -offset [expr {$slice_y0 + 0.3 - $core_y0}] -starts_with GROUND
+add_pdn_stripe -grid top -layer M6 -width 0.544 -pitch 5.4 -number_of_straps 1 -nets VDD \
+  -offset [expr {$slice_y1 - 0.56 - $core_y0}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 # M8 and M9 carry no signals. At their widest straps (2 um) and least
@@ -69,6 +83,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 
 define_pdn_grid -name slice_pins -voltage_domains CORE -macro -cells orthosie_slice -halo {0 0 0 0}
+
 add_pdn_connect -grid slice_pins -layers {M5 M6}
 
 define_pdn_grid -name ram_pins -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram_256x64} \
