@@ -145,7 +145,26 @@ dict for {clock numbers} $chains {
       set key [expr {$column % 2 ? -$y : $y}]
       lappend keyed [list $column $key $inst]
     }
-    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+    set walk [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+
+    # A hop between flops of two clock gates is timed with the derate on
+    # both branches below the root, which took 2,000 hold buffers a slice.
+    # The walk is therefore kept whole within each gate's flops, and the
+    # gates follow one another by the mean place of their flops in it.
+    set ranks {}
+    set rank 0
+    foreach inst $walk {
+      dict lappend ranks [[[$inst findITerm CLK] getNet] getName] [list [incr rank] $inst]
+    }
+    set groups {}
+    dict for {net members} $ranks {
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
+      lappend groups [list $mean $members]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $groups] {
+      foreach member [lindex $group 1] { lappend order [lindex $member 1] }
+    }
 
     # Keep a synchronizer's first stage off the end
     set tail [lindex $order end]
@@ -207,7 +226,8 @@ dict for {clock numbers} $chains {
     }
     [$buffer findITerm A] connect $previous
 
-    utl::info FLW 814 [format "chain %d on %s: %d flops, %d columns" $number $clock [llength $order] $columns]
+    utl::info FLW 814 [format "chain %d on %s: %d flops, %d columns, %d clock gate groups" $number $clock \
+      [llength $order] $columns [llength $groups]]
   }
 }
 
