@@ -30,9 +30,13 @@ set_load 5 [all_outputs]
 # ---------------------------------------------------------------------------
 set outside [at_mean_arrival core_clk]
 
-set timed_inputs [get_ports {in_* cfg_* scan_in[*]}]
+# The inputs keep the functional mode's earliest change after the mean
+# clock arrival (40 ps, scan_in 20 ps).
+set timed_inputs [get_ports {in_* cfg_*}]
 set_input_delay  {*}$outside -max 3000 $timed_inputs
-set_input_delay  {*}$outside -min 0    $timed_inputs
+set_input_delay  {*}$outside -min 40   $timed_inputs
+set_input_delay  {*}$outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 20   [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 3000 [get_ports {out_* scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {out_* scan_out[*]}]
 

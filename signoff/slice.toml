@@ -56,20 +56,28 @@ model = ["tb/models/fakeram_256x64.v"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.650]
+input_ns  = [0.020, 0.650]
 output_ns = [0.0, 0.650]
 
-# Every other slice port
+# Every other slice port. An input changes no earlier than 40 ps after the
+# mean clock arrival, because it comes from a top register through at
+# least 40 um of wire.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.350]
+input_ns  = [0.040, 0.350]
 output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.020, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
+input_ns  = [0.040, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
