@@ -28,6 +28,15 @@ if {$scan_held} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The router pads every hold path that it finds narrow unless its own
+# margin is below zero, which took 2,000 buffers a level beyond the paths
+# that missed. Its margin is therefore set just below zero, and the flow
+# asks for its margin as extra hold uncertainty here instead.
+if {!$scan_held && [info exists ::env(FLOW_HOLD_MARGIN)]} {
+  set_clock_uncertainty -hold [expr {8 + $::env(FLOW_HOLD_MARGIN)}] [get_clocks core_clk]
+  set_clock_uncertainty -hold [expr {8 + $::env(FLOW_HOLD_MARGIN)}] [get_clocks cube_clk]
+}
+
 # ---------------------------------------------------------------------------
 # Neighbours
 # ---------------------------------------------------------------------------

@@ -14,11 +14,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# Hold is repaired to a wider margin than after the tree, because detailed
-# routing took up to 8 ps of hold from the pass-through inputs that had
-# been repaired to the plain margin here.
-set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN)
-
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing_helper
