@@ -385,6 +385,9 @@ transfer is accepted from the third rising edge of ``cube_clk`` after
 ``cube_rst_n`` rises.
 
 A reset of one domain alone leaves the other domain running unchanged.
+No signal passes from one domain to the other (section 8.1). A reset
+therefore cuts no transfer between the clocks, and the two resets may be
+asserted and released in any order.
 
 8.3 Pass-through
 ----------------

@@ -25,8 +25,20 @@ class HalfRateRun(gv.Run):
     """Every beat, configuration packets included, is followed by an empty
     cycle."""
 
+    def __init__(self, name, seed, hold_lone_beats=False):
+        super().__init__(name, seed)
+        self.hold_lone_beats = hold_lone_beats
+        self.beats_in_chirp = 0
+        self.last_data = 0
+
     def beat(self, sof, data):
+        # A start of chirp that would meet a lone even beat too early is held back
+        if sof and self.hold_lone_beats and self.beats_in_chirp % 2:
+            self.idle(max(0, self.last_data + LONE_GAP - len(self.edges)))
         super().beat(sof, data)
+        if sof or self.beats_in_chirp:
+            self.beats_in_chirp = 1 if sof else self.beats_in_chirp + 1
+        self.last_data = len(self.edges) - 1
         self.idle(BEAT_GAP - 1)
 
     def packet(self, opcode, address=0, value=0):
@@ -39,13 +51,21 @@ class HalfRateRun(gv.Run):
 
 
 def check_stream(edges):
-    """Raises when the stream breaks a one-lane rule of the Orthosie-IMC
-    specification, section 1.4."""
+    """Raises when the accepted stream breaks a one-lane rule of the
+    Orthosie-IMC specification, section 1.4. Beats that a core reset ignores
+    do not count, and beats before the first start of chirp after a reset
+    belong to no chirp."""
+    accept = om.accepting_edges(edges)
     last_beat = None
     last_data = None
     beats_in_chirp = 0
     for e, edge in enumerate(edges):
-        if not (edge.rst_n and edge.valid):
+        if not edge.rst_n:
+            last_beat = None
+            last_data = None
+            beats_in_chirp = 0
+            continue
+        if not (accept[e] and edge.valid):
             continue
         if last_beat is not None and e - last_beat < BEAT_GAP:
             raise ValueError("beats at edges %d and %d are closer than %d cycles"
@@ -58,6 +78,8 @@ def check_stream(edges):
                 raise ValueError("start of chirp at edge %d follows a lone even beat by %d cycles"
                                  % (e, e - last_data))
             beats_in_chirp = 0
+        elif not beats_in_chirp:
+            continue
         beats_in_chirp += 1
         last_data = e
 
@@ -68,6 +90,34 @@ def check_stream(edges):
 
 def case_workload(run):
     gv.full_load(run)
+
+
+def case_short_range(run):
+    gv.full_load(run, slice_en=0x3, chirps=2)
+
+
+def case_backpressure(run):
+    scene = gv.prologue(run)
+    rng = run.rng
+    run.register(om.REG_REF_FLOOR, gv.NOISE_FLOOR)
+    run.register(om.REG_CHIRP_BINS, 128)
+    starts = []
+    for n in range(14):
+        starts.append(len(run.edges))
+        values = scene.next_chirp(128)
+        if n:
+            gv.add_interference(rng, values, 1 + n % 3)
+        run.chirp(values)
+    end = len(run.edges)
+
+    # Random ready, then a word held until the next chirp ends
+    run.ready_random.append((starts[2], starts[4], 0.55))
+    run.ready_random.append((starts[4] + 60, starts[5] + 40, 0.3))
+    run.ready_low.append((starts[5] + 30, starts[6] + 200))
+
+    # A stall of 2,500 cycles spans five chirp ends at half rate
+    run.ready_low.append((starts[7] + 100, starts[7] + 2600))
+    run.ready_random.append((starts[13] + 300, end, 0.8))
 
 
 def case_config(run):
@@ -124,9 +174,21 @@ def case_config(run):
     chirp(80, bursts=3)
 
 
+# The lone even beats of gaps, which the two-lane run puts directly before a
+# start of chirp to see them discarded, are kept here at the four-cycle limit.
 CASES = {
-    "workload": (case_workload, 201),
-    "config":   (case_config, 205),
+    "workload":     (case_workload, 201, False),
+    "short_range":  (case_short_range, 202, False),
+    "idle":         (gv.case_idle, 203, False),
+    "gaps":         (gv.case_gaps, 204, True),
+    "config":       (case_config, 205, False),
+    "priming":      (gv.case_priming, 206, False),
+    "floor":        (gv.case_floor, 207, False),
+    "backpressure": (case_backpressure, 208, False),
+    "reset_core":   (gv.case_reset_core, 209, False),
+    "reset_cube":   (gv.case_reset_cube, 210, False),
+    "reset_both":   (gv.case_reset_both, 211, False),
+    "wake":         (gv.case_wake, 212, False),
 }
 
 
@@ -142,8 +204,8 @@ def write_hex(path, case, rows):
 
 
 def build(name, out_dir):
-    function, seed = CASES[name]
-    run = HalfRateRun(name, seed)
+    function, seed, hold_lone_beats = CASES[name]
+    run = HalfRateRun(name, seed, hold_lone_beats)
     function(run)
     run.finish()
     check_stream(run.edges)

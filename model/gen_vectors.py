@@ -117,10 +117,24 @@ class Run:
         self.cube_always = []
         self.ready_low = []
         self.ready_random = []
+        self.cube_power_up = RESET_EDGES
 
         for _ in range(RESET_EDGES):
             self.edges.append(om.Edge(rst_n=0))
         self.idle(ACCEPT_GAP)
+
+    def minimum_power_up(self, core=True, cube=True):
+        """Shortens the power-up reset of either domain to the minimum length.
+        The first packet then lands on the first edge that accepts input, and
+        the pass-through carries a transfer in every cycle around its release.
+        Must be called before any stimulus."""
+        assert len(self.edges) == RESET_EDGES + ACCEPT_GAP
+        if core:
+            self.edges = [om.Edge(rst_n=0) for _ in range(MIN_RESET)]
+            self.idle(om.ACCEPT_DELAY)
+        if cube:
+            self.cube_power_up = MIN_RESET
+            self.cube_always.append((0, MIN_RESET + 24))
 
     # Core stream
 
@@ -172,6 +186,14 @@ class Run:
         self.core_resets.append((start, length))
         return start
 
+    def run_on_through_reset(self, values, first_bin, start, length=MIN_RESET):
+        """Goes on with the beats of a chirp from first_bin through a core reset
+        that starts at edge start, up to the first edge that accepts input."""
+        beat = 2 * first_bin
+        while len(self.edges) < start + length + om.ACCEPT_DELAY:
+            self.beat(0, beat_data(values, beat >> 1, beat & 1))
+            beat += 1
+
     # Cube stream
 
     def cube_reset_at_time(self, time_ns, length=MIN_RESET):
@@ -196,7 +218,7 @@ class Run:
 
         end_time = len(self.edges) * CORE_PERIOD
         cube_edges = int(end_time / CUBE_PERIOD) + 4
-        cube = [(0 if d < RESET_EDGES else 1, CUBE_RANDOM) for d in range(cube_edges)]
+        cube = [(0 if d < self.cube_power_up else 1, CUBE_RANDOM) for d in range(cube_edges)]
         for start, end in self.cube_always:
             for d in range(max(start, 0), min(end, cube_edges)):
                 cube[d] = (cube[d][0], CUBE_ALWAYS)
@@ -484,6 +506,7 @@ def case_backpressure(run):
 
 
 def case_reset_core(run):
+    run.minimum_power_up(cube=False)
     scene = prologue(run)
     rng = run.rng
     run.register(om.REG_CHIRP_BINS, 128)
@@ -493,10 +516,7 @@ def case_reset_core(run):
     # Reset during a read-out, the stream running on
     values = add_interference(rng, scene.next_chirp(128), 2)
     run.chirp(values, bins=20)
-    run.core_reset_here()
-    for b in range(20, 29):
-        run.beat(0, beat_data(values, b, 0))
-        run.beat(0, beat_data(values, b, 1))
+    run.run_on_through_reset(values, 20, run.core_reset_here())
 
     # First allowed edge takes a start of chirp
     for n in range(3):
@@ -515,6 +535,7 @@ def case_reset_core(run):
 
 
 def case_reset_cube(run):
+    run.minimum_power_up(core=False)
     scene = prologue(run)
     rng = run.rng
     run.register(om.REG_CHIRP_BINS, 128)
@@ -526,6 +547,7 @@ def case_reset_cube(run):
 
 
 def case_reset_both(run):
+    run.minimum_power_up()
     scene = prologue(run)
     rng = run.rng
     run.register(om.REG_CHIRP_BINS, 128)
@@ -537,9 +559,7 @@ def case_reset_both(run):
     run.chirp(values, bins=50)
     start = run.core_reset_here()
     run.cube_reset_at_time(start * CORE_PERIOD + 0.2)
-    for b in range(50, 59):
-        run.beat(0, beat_data(values, b, 0))
-        run.beat(0, beat_data(values, b, 1))
+    run.run_on_through_reset(values, 50, start)
     for n in range(2):
         run.chirp(add_interference(rng, scene.next_chirp(128), 2))
 

@@ -7,7 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # BUILD may be set only after this file is read, hence the fallback.
 ONE_LANE_DIR   := $(or $(BUILD),$(ROOT)/build)/one_lane
 ONE_LANE_CASES ?= $(ROOT)/tests/cases/one_lane
-ONE_LANE_RUNS  := workload config
+ONE_LANE_RUNS  := workload short_range idle gaps config priming floor backpressure \
+                  reset_core reset_cube reset_both wake
 ONE_LANE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ONE_LANE_FILES := $(addprefix $(ROOT)/,$(shell grep -v '^\s*\(//\|$$\)' $(ROOT)/tb/orthosie_tb.f))
 ONE_LANE_HEX   := meta stim cube cln repl msk chirps
