@@ -167,7 +167,8 @@ SLICE_AFTER_PLACE   = $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE
 
 $(STAMPS)/slice-cts: $(STAMPS)/slice-place FORCE
 	$(call refresh_stamp,$@,$(STAMPS)/slice-place $(SLICE_ROUTE_CONFIG) $(ROOT)/constraints/slice_func.sdc \
-	  $(addprefix $(ROOT)/flow/slice/,cts_pre.tcl cts_post.tcl report_route.tcl),)
+	  $(addprefix $(ROOT)/flow/slice/,cts_pre.tcl cts_post.tcl report_route.tcl) \
+	  $(ROOT)/flow/orthosie/port_registers.tcl,)
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-cts
 	rm -f $(SLICE_RESULTS)/[456]_* $(SLICE_LOGS)/[456]_*

@@ -421,74 +421,350 @@ foreach inst [dict keys $weak_drivers] {
     utl::info FLW 917 "[$inst getName]: [$master getName] to [$::spine_master getName]"
   }
 }
+
+# A clock gate drives its branch from the smallest gate cell, and in the
+# pass-through channels the branch's first buffer stood up to 70 um away,
+# with 93 ps of slew at its input at TT. A gate with a load more than half
+# TOP_CLOCK_REACH away gets a TOP_SPINE_BUFFER beside its output.
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [centre [$inst getBBox]] gate_x gate_y
+  set sinks {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend sinks $iterm
+    lassign [centre [$iterm getBBox]] sink_x sink_y
+    if {abs($sink_x - $gate_x) + abs($sink_y - $gate_y) > $reach / 2} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set buffer [new_clock_buffer "clock_gate_buffer_$gate_index" $::spine_master $net $sinks $gate_x $gate_y]
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $buffer
+  }
+  incr gate_index
+  utl::info FLW 929 "[$inst getName]: [$::spine_master getName] beside its output"
+}
 detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Port register balance
 # ---------------------------------------------------------------------------
-# Port registers must arrive within 30 ps of their mean, every cube_clk
-# register among them. A leaf whose port registers all arrive more than
-# TOP_PORT_SPREAD before the latest port register gets a delay buffer
-# ahead of it, one a round, so that the spread closes from below. The
-# latest arrival is taken once, before any buffer goes in. Registers in
-# the slices are not seen here.
+# Port registers must arrive within TOP_PORT_SPREAD of their mean, every
+# cube_clk register among them. The slice registers at the ends of the
+# slice scan chains count too, because no top register lies between them
+# and the scan ports. Each is taken to arrive at the top's arrival on its
+# slice's clock pin plus the slice's mean insertion of those registers,
+# read from the file beside the slice's timing view, plus
+# TOP_SLICE_ROUTE_SHIFT (below). The slice clock pins are aimed first.
+# Then, with the mean of all port registers taken again each round, a
+# leaf whose port registers all arrive more than TOP_PORT_BAND after the
+# mean is fed one buffer nearer the root, and one whose port registers
+# all arrive more than TOP_PORT_BAND before it gets a delay buffer ahead.
+# A core_clk leaf with input-port registers alone is delayed only once it
+# is TOP_PORT_INPUT_BAND before the mean, because every ps of delay there
+# comes back as hold buffers on the inputs, whose minimum delay is 0 ps
+# from the mean arrival. The cube_clk registers are all port registers,
+# and the late leaves of its pass-through tree can seldom be fed nearer
+# the root, so its input-port registers take the common band.
 source $::env(ORTHOSIE_ROOT)/flow/orthosie/port_registers.tcl
-set spread $::env(TOP_PORT_SPREAD)
+set band $::env(TOP_PORT_BAND)
+set input_band $::env(TOP_PORT_INPUT_BAND)
+set slew_limit $::env(TOP_PORT_SLEW)
 set delay_master [[ord::get_db] findMaster $::env(TOP_PORT_DELAY_BUFFER)]
 set delay_index 0
-set registers_by_name {}
+
+if {![file readable $::env(SLICE_CLOCK_FILE)]} {
+  utl::error FLW 918 "slice clock insertion $::env(SLICE_CLOCK_FILE) not found"
+}
+set handle [open $::env(SLICE_CLOCK_FILE)]
+set slice_clock [string trim [read $handle]]
+close $handle
+if {[llength $slice_clock] % 2 || ![dict exists $slice_clock scan_late] || ![string is double -strict [dict get $slice_clock scan_late]]} {
+  utl::error FLW 919 "no scan_late insertion in $::env(SLICE_CLOCK_FILE)"
+}
+set slice_insertion [dict get $slice_clock scan_late]
+
+# A late leaf is fed one buffer nearer the root. Where a clock gate lies
+# ahead of the leaf, the gate's own clock input moves instead, so the
+# registers keep their gate. Inverters are not passed, for the polarity.
+proc clock_tap_ahead {leaf} {
+  set cell $leaf
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set gate [string match ICG* [[$cell getMaster] getName]]
+    set input [$cell findITerm [expr {$gate ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    set driver [output_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set ahead [$driver getInst]
+    set master [[$ahead getMaster] getName]
+    if {[string match ICG* $master]} {
+      set cell $ahead
+      continue
+    }
+    if {![string match BUF* $master] || [[$ahead findITerm A] getNet] eq "NULL"} {
+      return ""
+    }
+    set upstream [[$ahead findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    return [list $input $net $upstream]
+  }
+  return ""
+}
+
+proc late_arrival {iterm} {
+  get_property [sta_pin $iterm] arrival_max_rise
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc sink_arrivals {sinks} {
+  lmap sink $sinks { expr {[late_arrival [lindex $sink 0]] + [lindex $sink 1]} }
+}
+
+lassign [port_cones {cube_in_* cube_out_* cube_rst_n}] cube_registers
+set port_sets [list cube_clk $cube_registers {}]
+set core_patterns {fft_* msk_* cln_* core_rst_n scan_in* scan_out*}
+lassign [port_cones $core_patterns] core_registers core_block_pins
+set core_registers [dict remove $core_registers {*}[dict keys $cube_registers]]
+lappend port_sets core_clk $core_registers $core_block_pins
+set output_registers [port_registers $core_patterns OUTPUT]
+
+# Slice clock pins
+# The tree builder leaves the four slice clock pins up to 40 ps apart,
+# which the slices' scan chain ends carry into the top's spread. Between
+# this estimate and the routed top, the top's port registers come 27 to
+# 30 ps earlier than the slice clock pins, so each pin is aimed where its
+# scan chain ends arrive TOP_SLICE_ROUTE_SHIFT before the mean of the
+# top's own core_clk port registers. A pin more than
+# TOP_SLICE_CLOCK_SPREAD from its aim gets a buffer of its own, fed from
+# its net or from up to two buffers nearer the root, in the size of
+# TOP_SLICE_CLOCK_BUFFERS that brings it nearest the aim, or none where
+# none comes nearer. A feed is passed over where it moves the mean of
+# the top's port registers by more than 2 ps, as a load on a net near the
+# root makes every core_clk register later, or where it leaves more than
+# TOP_PORT_SLEW of slew at the buffer or the pin. The buffer stands
+# beside the pin's driver, because a place between the two can lie
+# inside the slice, and the legalizer then takes it far away.
+proc net_ahead {net} {
+  set driver [output_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  set ahead [output_of [$input getNet]]
+  if {$ahead eq "" || ![string match BUF* [[[$ahead getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$input getNet]
+}
+
+set slice_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
-    dict set registers_by_name [string map {\\ ""} "[$inst getName]/CLK"] [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] ne "NULL" && [[$inst findITerm core_clk] getNet] ne "NULL"} {
+    lappend slice_clock_pins [$inst findITerm core_clk]
   }
 }
-foreach {clock patterns} {
-  core_clk {fft_* msk_* cln_* core_rst_n}
-  cube_clk {cube_in_* cube_out_* cube_rst_n}
-} {
-  set pins {}
-  foreach name [dict keys [port_registers $patterns]] {
-    if {[dict exists $registers_by_name $name]} {
-      lappend pins [sta_pin [dict get $registers_by_name $name]]
-    }
-  }
-  if {![llength $pins]} {
+set slice_buffers [lmap name $::env(TOP_SLICE_CLOCK_BUFFERS) { [ord::get_db] findMaster $name }]
+set slice_shift $::env(TOP_SLICE_ROUTE_SHIFT)
+set core_pins [lsearch -all -inline -not [dict values $core_registers] NULL]
+set core_mean [mean_of [lmap iterm $core_pins { late_arrival $iterm }]]
+set slice_target [expr {$core_mean - $slice_shift - $slice_insertion}]
+set slice_arrivals [lmap pin $slice_clock_pins { late_arrival $pin }]
+puts [format "\nslice clock pins (ps, slow corner, late arrival, aim %.1f)" $slice_target]
+foreach pin $slice_clock_pins before $slice_arrivals {
+  set name [[$pin getInst] getName]
+  if {abs($before - $slice_target) <= $::env(TOP_SLICE_CLOCK_SPREAD)} {
+    puts [format "%-10s %7.1f" $name $before]
     continue
   }
-  set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-  for {set round 0} {$round < 6} {incr round} {
-    set leaves {}
-    foreach pin $pins {
-      set driver [output_of [[sta::sta_to_db_pin $pin] getNet]]
-      if {$driver ne ""} {
-        dict lappend leaves [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+  set net [$pin getNet]
+  lassign [centre [[[output_of $net] getInst] getBBox]] driver_x driver_y
+  set buffer [new_clock_buffer "slice_clock_buffer_$name" [lindex $slice_buffers 0] $net [list $pin] $driver_x $driver_y]
+  set sources [list $net]
+  foreach step {1 2} {
+    set ahead [net_ahead [lindex $sources end]]
+    if {$ahead eq ""} {
+      break
+    }
+    lappend sources $ahead
+  }
+  set best [list "" "" [expr {abs($before - $slice_target)}] $before]
+  foreach source $sources {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    foreach master $slice_buffers {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set after [late_arrival $pin]
+      set moved [expr {[mean_of [lmap iterm $core_pins { late_arrival $iterm }]] - $core_mean}]
+      set slew [expr {max([get_property [sta_pin [$buffer findITerm A]] slew_max_rise],
+                          [get_property [sta_pin $pin] slew_max_rise])}]
+      if {abs($after - $slice_target) < [lindex $best 2] && abs($moved) <= 2.0 && $slew <= $::env(TOP_PORT_SLEW)} {
+        set best [list $source $master [expr {abs($after - $slice_target)}] $after]
       }
     }
-    set added 0
-    dict for {name leaf_arrivals} $leaves {
-      set early [expr {$latest - [tcl::mathfunc::max {*}$leaf_arrivals]}]
+  }
+  lassign $best source master miss after
+  [$buffer findITerm A] disconnect
+  if {$source eq ""} {
+    set buffered [[$buffer findITerm Y] getNet]
+    $pin disconnect
+    $pin connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered
+    puts [format "%-10s %7.1f, left" $name $before]
+  } else {
+    [$buffer findITerm A] connect $source
+    $buffer swapMaster $master
+    puts [format "%-10s %7.1f to %7.1f, %s from %s" $name $before $after [$master getName] [$source getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+puts "\nport registers (ps, slow corner, late arrival)"
+puts [format "%-9s %-7s %-7s %6s %7s %7s %7s %7s %7s" clock round group count min mean max early late]
+foreach {clock registers block_pins} $port_sets {
+  # Sinks as clock pin, added insertion and whether on inputs alone
+  set sinks {}
+  dict for {name iterm} $registers {
+    if {$iterm ne "NULL"} {
+      lappend sinks [list $iterm 0.0 [expr {$clock eq "core_clk" && ![dict exists $output_registers $name]}]]
+    }
+  }
+  set top_count [llength $sinks]
+  if {!$top_count} {
+    utl::error FLW 924 "no $clock port registers found"
+  }
+  dict for {name iterm} $block_pins {
+    set clock_pin [[$iterm getInst] findITerm core_clk]
+    if {$clock_pin eq "NULL"} {
+      utl::error FLW 925 "$name: its block has no core_clk pin"
+    }
+    lappend sinks [list $clock_pin [expr {$slice_insertion + $slice_shift}] 0]
+  }
+
+  for {set round 0} {$round <= 10} {incr round} {
+    set arrivals [sink_arrivals $sinks]
+    set mean [mean_of $arrivals]
+    foreach {group first last} [list top 0 [expr {$top_count - 1}] slices $top_count end] {
+      set values [lrange $arrivals $first $last]
+      if {[llength $values]} {
+        puts [format "%-9s %-7s %-7s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $round $group [llength $values] \
+          [tcl::mathfunc::min {*}$values] [mean_of $values] [tcl::mathfunc::max {*}$values] \
+          [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+      }
+    }
+    if {$round == 10} {
+      break
+    }
+
+    set leaves {}
+    foreach sink [lrange $sinks 0 [expr {$top_count - 1}]] {
+      set driver [output_of [[lindex $sink 0] getNet]]
+      if {$driver ne ""} {
+        dict lappend leaves [[$driver getInst] getName] $sink
+      }
+    }
+
+    # A move is kept only where it brings the leaf nearer the mean, leaves
+    # every port register before the latest plus 5 ps or TOP_PORT_BAND
+    # after the mean, whichever is later, and leaves at most TOP_PORT_SLEW
+    # of slew at every pin of the net that now feeds the moved pin, since a
+    # leaf fed from a trunk net slowed the trunk's other loads to 72 ps at
+    # TT. A wide leaf fed from a small buffer can
+    # make every sink behind that buffer hundreds of ps late.
+    set changed 0
+    dict for {name leaf_sinks} $leaves {
+      set leaf_arrivals [sink_arrivals $leaf_sinks]
+      set offset [expr {[mean_of $leaf_arrivals] - $mean}]
+      set input_only [expr {[lsearch -index 2 $leaf_sinks 0] < 0}]
       set leaf [$block findInst $name]
-      set leaf_input [$leaf findITerm A]
-      if {$early <= $spread || ![[$leaf getMaster] isCore] || $leaf_input eq "NULL"} {
+      set move ""
+      if {[tcl::mathfunc::min {*}$leaf_arrivals] - $mean > $band} {
+        set move [clock_tap_ahead $leaf]
+        set kind "fed nearer the root"
+      } elseif {$mean - [tcl::mathfunc::max {*}$leaf_arrivals] > ($input_only ? $input_band : $band)
+                && [$leaf getMaster] ne "NULL" && [[$leaf getMaster] isCore] && [$leaf findITerm A] ne "NULL"} {
+        set leaf_input [$leaf findITerm A]
+        lassign [centre [$leaf getBBox]] x y
+        set buffer [new_clock_buffer "port_clock_delay_$delay_index" $delay_master [$leaf_input getNet] \
+          [list $leaf_input] $x $y]
+        incr delay_index
+        if {[$leaf getGroup] ne "NULL"} {
+          [$leaf getGroup] addInst $buffer
+        }
+        set move [list $leaf_input [[$buffer findITerm A] getNet] $buffer]
+        set kind "delay buffer added"
+      }
+      if {$move eq ""} {
         continue
       }
-      lassign [centre [$leaf getBBox]] x y
-      set buffer [new_clock_buffer "port_clock_delay_$delay_index" $delay_master [$leaf_input getNet] \
-        [list $leaf_input] $x $y]
-      incr delay_index
-      if {[$leaf getGroup] ne "NULL"} {
-        [$leaf getGroup] addInst $buffer
+      estimate_parasitics -placement
+      set after [sink_arrivals $sinks]
+      set moved [expr {[mean_of [sink_arrivals $leaf_sinks]] - $mean}]
+      set bound [expr {max([tcl::mathfunc::max {*}$arrivals] + 5.0, $mean + $band)}]
+      set slew 0.0
+      foreach load [[[lindex $move 0] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set slew [expr {max($slew, [get_property [sta_pin $load] slew_max_rise])}]
+        }
       }
-      utl::info FLW 914 [format "%s: %.1f ps before the latest %s port register (%.1f ps), delay buffer added" \
-        $name $early $clock $latest]
-      incr added
+      if {[tcl::mathfunc::max {*}$after] <= $bound && $slew <= $slew_limit
+          && abs($moved) < abs($offset)} {
+        utl::info FLW 927 [format "%s: %+.1f ps from the mean %s port register (%.1f ps) to %+.1f ps, %s" \
+          $name $offset $clock $mean $moved $kind]
+        incr changed
+        set arrivals $after
+        continue
+      }
+      utl::info FLW 928 [format "%s: %+.1f ps from the mean %s port register, left, as %s it went to %+.1f ps, the latest to %+.1f ps and its clock slew to %.1f ps" \
+        $name $offset $clock $kind $moved [expr {[tcl::mathfunc::max {*}$after] - $mean}] $slew]
+      lassign $move input original added
+      $input disconnect
+      $input connect $original
+      if {[string match port_clock_delay_* [$added getName]]} {
+        set added_net [[$added findITerm Y] getNet]
+        odb::dbInst_destroy $added
+        odb::dbNet_destroy $added_net
+      }
+      estimate_parasitics -placement
     }
-    if {!$added} {
+    if {!$changed} {
       break
     }
     detailed_placement
     estimate_parasitics -placement
+  }
+  set worst [tcl::mathfunc::max {*}[lmap value $arrivals { expr {abs($value - $mean)} }]]
+  if {$worst > $::env(TOP_PORT_SPREAD)} {
+    utl::warn FLW 926 [format "%s port register %.1f ps from the mean after the balance" $clock $worst]
   }
 }
 
@@ -511,7 +787,10 @@ foreach inst [$block getInsts] {
 # enable net of a bank gate had been left at 356 ps of slew across the
 # strip.
 repair_design_helper
-repair_timing_helper
+# Setup only. Hold is repaired on the global routes, whose wires come
+# close to the routed ones. Repaired here on the placement's estimate, it
+# took twice the buffers that the routed paths needed.
+repair_timing_helper -setup
 source $::env(ORTHOSIE_ROOT)/flow/orthosie/fence_join.tcl
 join_load_fences $before
 detailed_placement

@@ -1,12 +1,15 @@
 # ===========================================================================
-# port_registers.tcl : registers next to the top's ports
+# port_registers.tcl : registers next to a level's ports
 # ===========================================================================
 
 # Port registers are found by walking the logic from each port to the
 # first flops. Paths into a slice end at its pins, and paths into a clock
-# gate's enable at the gate, which is no register of the port.
-proc cone_registers {bterm} {
-  set found {}
+# gate's enable at the gate, which is no register of the port. Each
+# register's clock pin is kept by name, and each slice pin reached on the
+# way is kept apart, because the registers behind it lie in the slice.
+proc cone_walk {bterm} {
+  set registers {}
+  set block_pins {}
   set seen {}
   set queue [list [$bterm getNet]]
   set forward [expr {[$bterm getIoType] eq "INPUT"}]
@@ -23,13 +26,15 @@ proc cone_registers {bterm} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock]} {
+        dict set block_pins "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
         continue
       }
       if {[string match ICG* [$master getName]]} {
         continue
       }
       if {[$master isSequential]} {
-        dict set found [string map {\\ ""} "[$inst getName]/CLK"] 1
+        set clock [$inst findITerm CLK]
+        dict set registers [string map {\\ ""} "[$inst getName]/CLK"] $clock
         continue
       }
       foreach other [$inst getITerms] {
@@ -39,18 +44,29 @@ proc cone_registers {bterm} {
       }
     }
   }
-  return $found
+  return [list $registers $block_pins]
 }
 
-proc port_registers {patterns} {
-  set found {}
+proc port_cones {patterns {direction ""}} {
+  set registers {}
+  set block_pins {}
   foreach bterm [[ord::get_db_block] getBTerms] {
+    if {$direction ne "" && [$bterm getIoType] ne $direction} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$bterm getName]]} {
-        set found [dict merge $found [cone_registers $bterm]]
+        lassign [cone_walk $bterm] found pins
+        set registers [dict merge $registers $found]
+        set block_pins [dict merge $block_pins $pins]
         break
       }
     }
   }
-  return $found
+  return [list $registers $block_pins]
+}
+
+# Clock pins of the port registers, by name
+proc port_registers {patterns {direction ""}} {
+  lindex [port_cones $patterns $direction] 0
 }

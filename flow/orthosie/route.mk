@@ -25,8 +25,24 @@ export TOP_SPINE_BUFFER        = BUFx12f_ASAP7_75t_R
 export TOP_CLOCK_REACH         = 100
 export TOP_PORT_SPREAD         = 30
 export TOP_PORT_DELAY_BUFFER   = BUFx2_ASAP7_75t_R
+# TOP_PORT_SLEW is a slow-corner figure on the placement's estimate. Clock
+# slews there run about 1.2 times those at TT, and routing adds a few ps,
+# so a net that feeds a moved leaf stays under the 60 ps that the
+# project's clock check allows at TT.
+export TOP_PORT_BAND           = 12
+export TOP_PORT_INPUT_BAND     = 20
+export TOP_PORT_SLEW           = 64
+export TOP_SLICE_CLOCK_SPREAD  = 4
+export TOP_SLICE_ROUTE_SHIFT   = 25
+export TOP_SLICE_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export SLICE_CLOCK_FILE        = $(basename $(SLICE_LIB))_clock.txt
 
-export HOLD_SLACK_MARGIN   = 10
+# The repair margin is given as hold uncertainty in the flow's reading of
+# the constraints (FLOW_HOLD_MARGIN), so that the router adds no padding of
+# its own, which it does at any margin of zero or more. Detailed routing
+# took up to 8 ps of hold from the pass-through inputs, hence 10 ps.
+export HOLD_SLACK_MARGIN   = -0.01
+export FLOW_HOLD_MARGIN    = 10
 export SETUP_SLACK_MARGIN  = 5
 
 # ---------------------------------------------------------------------------
@@ -38,7 +54,6 @@ export SETUP_SLACK_MARGIN  = 5
 # Timing alone is repaired on the global routes (global_route_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
-export TOP_ROUTE_HOLD_MARGIN   = 30
 
 # ---------------------------------------------------------------------------
 # Finishing

@@ -155,6 +155,185 @@ puts [format "%-56s %-24s %7s %7s %6s %6s" macro net registers pin lead slew]
 puts [join $report \n]
 
 # ---------------------------------------------------------------------------
+# Port register balance
+# ---------------------------------------------------------------------------
+# Port registers are held within SLICE_PORT_SPREAD of SLICE_PORT_TARGET
+# after the mean of all slice registers. The registers at the ends of the
+# scan chains are the slice's only registers among the top's port
+# registers, where they count at the top's arrival on the slice's clock
+# pin plus their mean insertion here, so they are held within
+# SLICE_SCAN_SPREAD of SLICE_SCAN_TARGET. The registers of one clock net
+# that fall outside their band move onto a buffer of their own, fed from
+# that net or from up to two buffers nearer the root, never across a
+# clock gate. Of every feed and SLICE_PORT_DELAY_BUFFERS size the one
+# that brings the group nearest its target is kept, and none where none
+# comes nearer.
+source $::env(SLICE_PORT_REGISTERS_TCL)
+set spread $::env(SLICE_PORT_SPREAD)
+set port_clock_pins [lsearch -all -inline -not [dict values [port_registers $::env(SLICE_PORT_PATTERNS)]] NULL]
+if {![llength $port_clock_pins]} {
+  utl::error FLW 903 "no port registers found for $::env(SLICE_PORT_PATTERNS)"
+}
+
+proc port_arrival {iterm} {
+  get_property [sta_pin $iterm] arrival_max_rise
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The net ahead of a tree buffer, where a buffer drives that net too. A
+# load on a net that a clock gate drives makes every register behind the
+# gate later, because the gate drives it weakly.
+proc net_ahead {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  set ahead [driver_of [$input getNet]]
+  if {$ahead eq "" || ![string match BUF* [[[$ahead getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$input getNet]
+}
+
+proc spread_line {label iterms} {
+  set arrivals [lmap iterm $iterms { port_arrival $iterm }]
+  format "%-8s %5d %7.1f %7.1f %7.1f %7.1f" $label [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [mean_of $arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]
+      && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    lappend register_arrivals [port_arrival $clock_pin]
+  }
+}
+set register_mean [mean_of $register_arrivals]
+set scan_clock_pins [lsearch -all -inline -not [dict values [port_registers $::env(SLICE_SCAN_PATTERNS)]] NULL]
+if {![llength $scan_clock_pins]} {
+  utl::error FLW 906 "no scan port registers found for $::env(SLICE_SCAN_PATTERNS)"
+}
+set aims {}
+foreach iterm $port_clock_pins {
+  dict set aims $iterm [list [expr {$register_mean + $::env(SLICE_PORT_TARGET)}] $spread]
+}
+foreach iterm $scan_clock_pins {
+  dict set aims $iterm [list [expr {$register_mean + $::env(SLICE_SCAN_TARGET)}] $::env(SLICE_SCAN_SPREAD)]
+}
+set delay_masters [lmap name $::env(SLICE_PORT_DELAY_BUFFERS) { [ord::get_db] findMaster $name }]
+set spread_report [list [spread_line before $port_clock_pins] [spread_line "  scan" $scan_clock_pins]]
+set group_report {}
+set feeds {}
+set delay_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set groups {}
+  foreach iterm $port_clock_pins {
+    lassign [dict get $aims $iterm] target band
+    if {abs([port_arrival $iterm] - $target) > $band} {
+      dict lappend groups [list [[$iterm getNet] getName] $target] $iterm
+    }
+  }
+  set changed 0
+  dict for {key sinks} $groups {
+    lassign $key net_name target
+    set net [$block findNet $net_name]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set before [mean_of [lmap iterm $sinks { port_arrival $iterm }]]
+    set buffer [$driver getInst]
+    if {[dict exists $feeds [$buffer getName]]} {
+      set base [$block findNet [dict get $feeds [$buffer getName]]]
+      set original [list [[$buffer findITerm A] getNet] [$buffer getMaster]]
+    } else {
+      set base $net
+      set original ""
+      set xs [lmap iterm $sinks { lindex [centre [[$iterm getInst] getBBox]] 0 }]
+      set ys [lmap iterm $sinks { lindex [centre [[$iterm getInst] getBBox]] 1 }]
+      set buffer [odb::dbInst_create $block [lindex $delay_masters 0] "port_clock_buffer_$delay_index"]
+      set buffered [odb::dbNet_create $block "port_clock_$delay_index"]
+      incr delay_index
+      $buffered setSigType CLOCK
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$buffer getMaster] getWidth] / 2}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [[$buffer getMaster] getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      dict set feeds [$buffer getName] $net_name
+    }
+
+    # Feeds up to two buffers nearer the root, each with every size
+    set sources [list $base]
+    foreach step {1 2} {
+      set ahead [net_ahead [lindex $sources end]]
+      if {$ahead eq ""} {
+        break
+      }
+      lappend sources $ahead
+    }
+    set best [list "" "" [expr {abs($before - $target)}] $before]
+    foreach source $sources {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source
+      foreach master $delay_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set after [mean_of [lmap iterm $sinks { port_arrival $iterm }]]
+        if {abs($after - $target) < [lindex $best 2]} {
+          set best [list $source $master [expr {abs($after - $target)}] $after]
+        }
+      }
+    }
+    lassign $best source master miss after
+    [$buffer findITerm A] disconnect
+    if {$source ne ""} {
+      [$buffer findITerm A] connect $source
+      $buffer swapMaster $master
+      lappend group_report [format "%-40s %3d  %7.1f to %7.1f, %s from %s" $net_name [llength $sinks] \
+        $before $after [$master getName] [$source getName]]
+      incr changed
+    } elseif {$original ne ""} {
+      [$buffer findITerm A] connect [lindex $original 0]
+      $buffer swapMaster [lindex $original 1]
+    } else {
+      set buffered [[$buffer findITerm Y] getNet]
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict unset feeds [$buffer getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lappend spread_report [spread_line "round $round" $port_clock_pins] [spread_line "  scan" $scan_clock_pins]
+}
+
+puts [format "\nport register groups moved (ps, slow corner, mean of all registers %.1f)" $register_mean]
+puts [join $group_report \n]
+puts "\nport registers (ps, slow corner)"
+puts [format "%-8s %5s %7s %7s %7s %7s" step count min mean max range]
+puts [join $spread_report \n]
+
+# ---------------------------------------------------------------------------
 # Port budgets from the built tree
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
@@ -166,7 +345,10 @@ source $::env(SLICE_SDC)
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-repair_timing_helper
+# Setup only. Hold is repaired on the global routes, whose wires come
+# close to the routed ones. Repaired here on the placement's estimate, it
+# took three times the buffers that the routed paths needed.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
