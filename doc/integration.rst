@@ -127,9 +127,11 @@ while the sum with the slice's own 0.52% stays within 2.4%.
 
 ``core_clk`` enters on the south edge. Each slice has one clock gate at
 its root, ``u_slice*/u_root_gate``, and a gate for every register bank
-below it. The macros' clock pins are to hang on the register tree about
-60 ps earlier than the flops that drive them, which covers their 50 ps
-hold. ``cube_clk`` enters on the west edge and serves only the two
+below it. The macros' clock pins hang on the register tree 100 ps (at SS)
+earlier than the flops that drive them. The lead shrinks at FF, where it
+still covers the macros' 50 ps hold from their typical view without hold
+buffers (run 25), and the paths into the macros keep over 500 ps of
+setup slack at SS. ``cube_clk`` enters on the west edge and serves only the two
 pass-through stages in the first and third channels. Each reset passes
 through a two-flop synchronizer of its own domain, and the minimum reset
 length is 16 cycles of that domain's clock.
@@ -145,6 +147,13 @@ register, up to about 180 um of wire between the strip and the slice's
 south edge, and the skew between the two levels. The scan ports get
 650 ps, because they run straight through the top to its own scan pins.
 In scan shift every port has 3.0 ns at 100 MHz.
+
+Each slice input changes no earlier than 40 ps after the mean clock
+arrival, and ``scan_in`` no earlier than 20 ps, in both modes. Every
+input comes from a top register through at least 40 um of wire, and the
+top routed in run 20 held them 65 ps or more after that arrival. The
+slice carries no hold buffers for the first 40 ps (20 ps), and the top's
+timing against the slice's views checks that its paths keep to it.
 
 6 Scan
 ======

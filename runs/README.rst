@@ -42,6 +42,12 @@ No.  Level    Sources                     Stage        WNS (ps)      TNS (ns)   
 18   top      baf480b, trial tree         routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
 19   top      baf480b, trial tree         routed       +30.4         0           +16.2       22 edges  0      -           ``top_supply_and_clock.rst``
 20   top      5c3ed90                     routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
+21   slice    0f8991a, trial              routed       +26.7         0           +9.8        3 tracks  0      4,312.7     ``closure_supply_hold.rst``
+22   top      0f8991a, trial, run 9 views routed       -68.2         -0.63       -22.4       52 edges  0      -           ``closure_supply_hold.rst``
+23   slice    0f8991a, trial              routed       +30.7         0           +4.5        1 track   0      4,212.3     ``closure_supply_hold.rst``
+24   top      0f8991a, trial, run 9 views routed       +23.8         0           -2.0        45 edges  0      -           ``closure_supply_hold.rst``
+25   slice    0f8991a, trial              routed       +25.7         0           +3.6        4 tracks  0      4,104.3     ``closure_supply_hold.rst``
+26   top      0f8991a, trial, run 9 views routed       +21.9         0           +1.1        55 edges  0      -           ``closure_supply_hold.rst``
 ===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -60,3 +66,12 @@ committed sources named with the trial clock tree scripts of the record
 in the working tree, and run 20 on the committed scripts alone. Their
 setup figure is the core clock at SS and their hold figure the worst of
 both clocks at FF, by the router's extraction.
+
+Runs 21 to 26 are trials of the closure of the drop limits and the hold
+buffer count, on the committed sources named with the settings of the
+record in the working tree. Their hold figure is read with the flow's
+extra hold uncertainty (5 ps in the slice from run 23 on, 10 ps at the
+top from run 24 on), so the margin against the locked 8 ps is that much
+larger. Runs 21 and 22 also read the port register balance scripts while
+those were being written, and run 22's setup miss is not taken as a
+figure of the sources. The area column of runs 21 to 25 includes taps.

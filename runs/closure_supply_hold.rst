@@ -1,0 +1,153 @@
+.. ===========================================================================
+.. closure_supply_hold.rst : record of the drop and hold buffer closure
+.. ===========================================================================
+
+=================================
+Supply drop and hold buffer count
+=================================
+
+The drop limits now give each level its own share of the 2.4% at full
+load, 0.8% to the slice and 1.6% to the top, because the drops of the two
+levels add. Run 20 read 1.80% on the top's VSS and 1.42% on VDD, and it
+carried 7,206 hold buffers at the top and 4,149 in each slice (run 9).
+Runs 21 to 26 took both apart. Each trial reused the synthesis and
+placement of the run before it where its change came later in the flow.
+
+1 Supply drop
+=============
+
+The sign-off current report of run 20 showed where each slice's current
+enters the top's grid. The analysis feeds a block's current into the
+middle of each of its supply pin shapes, and the slice's abstract gives
+every M5 strap three shapes: the strap itself and a 0.024 um piece at
+each end. About 60 mA of a slice's VSS current entered at the middle row,
+which the paired M6 straps of run 20 cross 0.32 um away, and about 18 mA
+entered at each end row. The nearest VSS crossing of the south end lay
+2.47 um up the 0.12 um strap (3.9 ohm/um), and that of the north end
+1.83 um down it. The following lines of the current report of run 20 show
+the three entry rows of slice 0 on VSS (M5 to M6 cuts, amperes summed
+over the row).
+
+::
+
+  y =  47.879 to  48.143 um    0.0176
+  y = 123.479 to 129.341 um    0.0676
+  y = 209.879 to 210.143 um    0.0178
+
+The drop estimate of the floorplan (``make ir-top``) was run again with
+one layer or cut layer at a hundredth of its resistance each time, to
+find where the 12.0 mV of the worst VSS node are spent. The following
+table gives the worst VSS drop of each case.
+
+============  ==============
+Low layer     VSS drop (mV)
+============  ==============
+none          12.03
+M5            4.17
+V5            9.69
+M6            8.69
+V6            11.74
+M7            7.87
+V7            11.60
+M8            8.82
+V8            11.45
+M9            8.53
+============  ==============
+
+M5 alone holds two thirds of the drop, and the M5 in question is the
+slice's strap between its end piece and the first crossing. A pair of M6
+straps now runs just inside the slices' south edge, VSS 0.3 um and VDD
+0.94 um from it, and a VDD strap runs 0.56 um inside the north edge. The
+grid generator leaves out a VSS strap of a north pair, whose place lies
+0.096 um from a regular VDD strap, so the north end keeps its VSS
+crossing at 1.83 um. The following table gives the estimate on the
+floorplan, with a slice at the 71.5 mW of its own run and the top's own
+cells left out.
+
+==================================  ==========  ==========
+M6 over the slices                  VDD (%)     VSS (%)
+==================================  ==========  ==========
+paired (run 20)                     1.34        1.72
+paired, pair at the south edge      1.34        1.12
+the above, VDD at the north edge    1.25        1.20
+==================================  ==========  ==========
+
+Over the slice row, 1,957 of the 2,599 M6 tracks stay free of the grid
+(1,987 in run 20), and 1,497 of the 1,954 M7 tracks over each slice, by
+the count of tracks that clear every strap by the minimum spacing. The
+512-bit pass-through and the two 256-bit streams need 1,024 tracks across
+the row.
+
+2 Hold buffers
+==============
+
+``make hold-classes`` sorts each hold buffer by the path whose hold it
+mends, at FF, and gives the slack that path would have without it. The
+following table gives the classes of run 9 (slice) and run 20 (top).
+
+==========================  ==========  ==========  ==========================
+Class                       Slice       Top         Slack without (median)
+==========================  ==========  ==========  ==========================
+scan shift                  2,055       3,709       +3.0 ps, +18.3 ps
+functional, across gates    740         781         +10.4 ps, +1.5 ps
+into a macro input          771         73          +11.0 ps, +10.2 ps
+from an input port          583         2,492       -23.6 ps, -37.2 ps
+out of a slice pin          -           146         +43.0 ps
+other                       -           5           -
+==========================  ==========  ==========  ==========================
+
+Four causes were found.
+
+- Every padded scan hop of the slice ran between flops of two clock
+  gates. Such a hop is timed with the 5% derate on both branches below
+  the root gate, 32 ps against a nominal skew of 1.5 ps, while the QN to
+  SI path is 39 ps. The chains are now stitched gate by gate, in the order
+  of each gate's flops along the walk, which leaves 20 to 26 crossings a
+  chain.
+- The router pads every hold path that it finds narrow whenever its own
+  margin is zero or more (2,064 endpoints of a slice at global route).
+  Its margin is now -0.01 ps, and the flow asks for its margin as hold
+  uncertainty in its own reading of the constraints, 5 ps in the slice
+  and 10 ps at the top (``FLOW_HOLD_MARGIN``). The top's 30 ps margin at
+  global route is gone.
+- Hold was repaired after the tree on the placement's wire estimate, and
+  most of those buffers were not needed once routed. The tree step now
+  repairs setup alone, and hold is repaired on the global routes.
+- The slice's inputs were timed from 0 ps after the mean clock arrival,
+  though each comes from a top register through at least 40 um of wire.
+  The slice's budget now holds them 40 ps after it (scan_in 20 ps), and
+  the top's timing of the slice views checks that it does.
+
+The following table gives the hold buffers of the trials, by class, at
+FF. Runs 21 and 22 carry the first two causes' fixes, runs 23 and 24
+the margin as uncertainty, and runs 25 and 26 hold repaired on the
+global routes alone, with the slice's macro clock lead raised from 60
+to 100 ps.
+
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+Class                       Run 9   21      23      25      Run 20  22      24      26
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+scan shift                  2,055   73      18      20      3,709   53      104     99
+functional, one gate        -       -       -       -       5       9       6       12
+functional, across gates    740     1,432   599     368     781     945     594     574
+into a macro input          771     871     1,010   0       73      10      47      46
+from an input port          583     871     251     238     2,492   2,151   2,225   2,207
+to an output port           -       -       -       -       -       1,263   112     121
+out of a slice pin          -       -       -       -       146     1,475   734     588
+all                         4,149   3,247   1,878   626     7,206   5,906   3,822   3,647
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+
+Run 25 has 626 hold buffers for 6,230 registers. Of them, 18 stand on
+paths that would miss without them on the routed slice; the rest stand
+on paths that the repair on the global routes saw within its 5 ps. Run
+21 read the first version of the slice's port register balance, which
+delayed its input registers by up to 57 ps, hence its input port class.
+
+At the top, 2,064 of run 26's 2,207 input port buffers are needed on the
+routed top. The top's inputs have a 0 ps earliest change after the mean
+clock arrival by the specification (section 13), and the port register
+balance of run 20 delays the leaves of early input registers by a
+further 24 ps. The 588 buffers after slice outputs are not needed on the
+routed top (the least slack without them is +10 ps). They went in at the
+repair on the global routes; how short that repair saw these paths was
+not examined.
