@@ -279,6 +279,19 @@ define timed_step
 	  printf '%-44s %6d s  done\n' '$(1)' $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES)
 endef
 
+# $(call timed_pair,NAME,TARGET,TARGET): two steps side by side, each in a
+# make of its own, because the flow's stages must not share a job server.
+# The second takes the slice's views as they are, so that only the first
+# refreshes the slice's stamps.
+define timed_pair
+	@start=$$(date +%s); status=0; \
+	  $(MAKE) --no-print-directory $(2) & first=$$!; \
+	  $(MAKE) --no-print-directory $(3) || status=1; \
+	  wait $$first || status=1; \
+	  test $$status = 0; \
+	  printf '%-44s %6d s  done\n' '$(1)' $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES)
+endef
+
 # $(call timed_check,NAME,TARGETS): a project script, after which the
 # others still run
 define timed_check
@@ -291,7 +304,7 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_TIMES))
 	@printf 'stage times, started %s, %s threads\n' "$$(date -u '+%F %T UTC')" '$(NUM_CORES)' > $(SIGNOFF_TIMES)
 	$(call timed_step,slice synthesis to GDS and views,gds-slice slice-views)
-	$(call timed_step,slice sign-off beside top synthesis to GDS,-j 2 signoff-slice gds-top)
+	$(call timed_pair,slice sign-off beside top synthesis to GDS,signoff-slice,gds-top $(addprefix -o ,$(SLICE_LEF) $(SLICE_LIBS)))
 	$(call timed_step,top sign-off,signoff-top)
 	$(call timed_check,four-state SRAM and gate checks,check-project)
 	$(call timed_check,scan shift,check-scan-shift)
