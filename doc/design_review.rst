@@ -11,11 +11,14 @@ requirements, by working concrete cases through it. Findings 1 to 13 came
 from the first review, and findings 14 to 19 from a second review of the
 plan. Every finding below held for the plan as first written, and the
 fix is now part of the Orthosie-IMC specification. The testbench runs are
-named by their ``+test`` argument. For every serious finding but 10, a
-patch in ``tests/faults`` puts the plan's fault back into the RTL, and the
-sign-off tool's fault check shows that the named run or check then fails.
-All 17 patches failed as expected in the whole sign-off run of the top at
-commit ``7dd3cb7``.
+named by their ``+test`` argument, and the project checks are those of
+the Orthosie-IMC testbench runs, section 6. For every serious finding but
+10, a patch in ``tests/faults`` puts the plan's fault back into the RTL,
+and the sign-off tool's fault check shows that the named run or check
+then fails (section 2). All 17 patches failed as expected in the whole
+sign-off run of the top of run 20 of the Orthosie-IMC run table. The
+reset runs were regenerated after that run, with power-up resets of the
+minimum 16 cycles.
 
 1 Findings
 ==========
@@ -28,9 +31,10 @@ No.  Failing case                                 Severity  Fix                 
 ===  ===========================================  ========  ==============================================  ==============================================
 1    A slice starts with its gate-enable flop     serious   Every clock gate is held open while its         Every run resets first from a random start
      at 0 and stale valid bits at 1. The                    domain's synchronized reset is asserted.        state in the sign-off gate-level runs.
-     synchronous reset never reaches the                    Minimum reset length 16 cycles.                 reset_core, reset_both. SRAM enable count
-     gated flops, and a phantom write-back                                                                  against bins over every run.
-     follows.
+     synchronous reset never reaches the                    Minimum reset length 16 cycles.                 reset_core, reset_cube and reset_both from
+     gated flops, and a phantom write-back                                                                  power-up resets of 16 cycles. SRAM enable
+     follows.                                                                                               count over every run. Gate rule check
+                                                                                                            (open in reset) at every gate.
 2    A 300-bin first chirp primes words 0 to      serious   A primed length per slice. Bins at or beyond    priming
      149 only, so a later 512-bin chirp uses                it are priming bins. Beats before the first
      never-written state.                                   start of chirp after reset are discarded.
@@ -48,8 +52,8 @@ No.  Failing case                                 Severity  Fix                 
      on the same edge, so bin 0 of every frame              stage, one edge ahead of the beat half.
      is lost.
 7    With reads first on the mask macro, the      serious   Writes have priority. The read-out pauses       workload, every mask word compared
-     second write of chirp n+1 finds the write              behind a two-word buffer.
-     buffer full and mask words are lost.
+     second write of chirp n+1 finds the write              while the words already read wait in its
+     buffer full and mask words are lost.                   capture slots.
 8    Counter words of chirp n are sent while      serious   Counts are cleared at each start of chirp at    workload, interference differs per chirp
      chirp n+1 counts, so they report the                   the merge and copied at chirp end into a
      wrong chirp.                                           read-out set.
@@ -57,15 +61,18 @@ No.  Failing case                                 Severity  Fix                 
      one cycle and is used for the wrong pair.              one cycle after the pair's first beat half,
                                                             and each lane latches it for bin 2k.
 10   Separate VDD and VSS bump grids offset by    serious   One 50 um array with VDD and VSS in a           IR estimate at the floorplan on the bump
-     25 um break the 50 um pitch, and a grid                checkerboard, used as the only sources. All     sources, sign-off IR at both levels and the
-     sized on them reaches 5% drop.                         34 macros count at full load.                   sum of the two levels' drops
+     25 um break the 50 um pitch, and a grid                checkerboard, used as the only sources. All     sources, and the sign-off drop of each level
+     sized on them reaches 5% drop.                         34 macros count at full load.                   against its own share (slice 0.8%, top 1.6%)
 11   One lane cannot carry a full-rate stream.    minor     At one lane the block carries a half-rate       The testbench drives the rated rate of the
                                                             stream.                                         built setting and prints the lane count.
+                                                                                                            Every run at half rate at one lane
+                                                                                                            (``make bench-one-lane``).
 12   Gates that close as soon as no beat          minor     Idle starts once the pipeline is empty and      idle
      arrives stop the last chirp's read-out.                the last read-out has been accepted.
-13   Two stacked 256x32 macros do not fit below   minor     Each lane's 256x32 macros form a facing pair    Floorplan check in CI, hold buffer count after
-     the 256x128 band and narrow its pin                    in its southern corner. The macros' clock       the clock tree
-     channels.                                              pins are clocked about 60 ps early.
+13   Two stacked 256x32 macros do not fit below   minor     Each lane's 256x32 macros form a facing pair    Floorplan check in CI. Hold buffer classes of
+     the 256x128 band and narrow its pin                    in its southern corner. The slice macros'       the routed slice: none in front of a macro
+     channels.                                              clock pins lead their registers by 100 ps at    (run 25).
+                                                            SS.
 14   A chirp ends on an even beat and the next    serious   A lone even beat directly followed by a start   gaps
      start of chirp follows in the next cycle,              of chirp is discarded and counted.
      so two bins need one lane in one cycle.
@@ -84,3 +91,35 @@ No.  Failing case                                 Severity  Fix                 
 19   The gate-enable flop holds itself set, so    serious   The wake flop registers only the wake, and      idle power figure and the idle gate check of
      the slice root gate never closes again.                the busy term excludes both enable flops.       the slice root gates
 ===  ===========================================  ========  ==============================================  ==============================================
+
+2 Fault patches
+===============
+
+The following table gives the patch of each finding and what the
+sign-off configuration requires of it. A patch fails the bench when one
+of the twelve testbench runs fails. Two further patches break what a
+project check watches rather than a finding: ``sram_idle_enable`` (SRAM
+enable count) and ``four_state_mask_valid`` (four-state check).
+
+=======  =====================================  =======================================
+Finding  Patch                                  Must fail
+=======  =====================================  =======================================
+1        finding01_gates_closed_in_reset        SRAM enable count
+2        finding02_priming_by_chirp             bench
+3        finding03_no_floor_clamp               bench
+4        finding04_enables_switch_at_once       bench
+5        finding05_word_withdrawn_on_overrun    bench
+6        finding06_wake_with_beat               bench
+7        finding07_mask_reads_first             bench
+8        finding08_counters_not_copied          bench
+9        finding09_threshold_with_beat          bench
+14       finding14_lone_beat_kept               bench
+15       finding15_clear_kept_raise             bench
+16       finding16_no_minimum_step              bench
+17       finding17_no_chirp_bins_end            bench
+18       finding18_no_chirp_dropped             bench
+19       finding19_wake_holds_itself            idle gate check
+=======  =====================================  =======================================
+
+Finding 10 has no patch, because its fault lies in the supply grid and
+not in the RTL. Findings 11 to 13 are minor and have none.

@@ -11,6 +11,7 @@ four copies of the hardened slice ``orthosie_slice``. These notes give the
 outline, pins, power grid, clocking and budgets that chip integration
 needs, and derive the main sizes. Figures marked as estimates rest on the
 macros' typical-only views or on a drop analysis made before routing.
+Runs are numbered as in the Orthosie-IMC run table.
 
 1 Outline
 =========
@@ -18,13 +19,14 @@ macros' typical-only views or on a drop analysis made before routing.
 1.1 Slice
 ---------
 
-The slice was sized from its first placement at two lanes (runs table,
-run 2). Its cells cover 3,987 um2 and its eight macros 7,022 um2, so 53%
-utilization needs a core of 11,009.6 / 0.53 = 20,773 um2. The width is set
-by the macro columns: two 256x128 macros of 16.72 um at each outer edge,
-two back to back at the centre, and a pin channel of 29.092 um in front of
-each pair gives 125.064 um. The height is then 166.32 um. The following
-table gives the slice's macros, from the south-west corner of the slice.
+The slice was sized from its first placement at two lanes (run 2). Its
+cells cover 3,987 um2 and its eight macros 7,022 um2, so 53% utilization
+needs a core of 11,009.6 / 0.53 = 20,773 um2. The width is set by the
+macro columns: two 256x128 macros of 16.72 um at each outer edge, two back
+to back at the centre, and a pin channel of 29.092 um in front of each
+pair gives 125.064 um. The height is then 20,773 / 125.064 = 166.10 um,
+rounded up to 616 rows of 0.27 um, 166.32 um. The following table gives
+the slice's macros, from the south-west corner of the slice.
 
 ==================  =====================  ===========  =============================
 Macro               x (um)                 y (um)       Orientation
@@ -90,25 +92,32 @@ The slice has M1 and M2 rails and full-height M5 strap pairs, 0.12 um
 wide on a 5.376 um pitch, which cross its macros' M4 supply stripes and
 are its supply pins. The following table gives the top's grid.
 
-=======  ===========  ===========  ==========  ========================================
+=======  ===========  ===========  ==========  ======================================================
 Layer    Direction    Width (um)   Pitch (um)  Role
-=======  ===========  ===========  ==========  ========================================
+=======  ===========  ===========  ==========  ======================================================
 M1, M2   horizontal   rail         0.27        strip cells
+M5       vertical     0.12         5.4         strip cells, pairs cut at the slices
 M6       horizontal   0.544        5.4         VDD and VSS pairs, land on every slice M5 strap pair
 M7       vertical     0.544        5.4         M6 to M8
 M8       horizontal   2.0          6.0         M7 to M9
 M9       vertical     2.0          6.0         bump feed
-=======  ===========  ===========  ==========  ========================================
+=======  ===========  ===========  ==========  ======================================================
 
-The M6 straps leave about 1,900 of the 2,599 M6 tracks of the slice row
-free for the pass-through and the two streams, against the 1,500 that they
-need. They stand in VDD and VSS pairs, 0.64 um apart from centre to
+The M6 straps stand in VDD and VSS pairs, 0.64 um apart from centre to
 centre, and one pair straddles the slices' mid-height. The sign-off drop
 analysis feeds a hardened block's current into the middle of each of its
-supply pins, and from there the slice's 0.12 um M5 straps (3.9 ohm/um)
-carry it to the nearest M6 crossing. With evenly spaced M6 straps the
-nearest VSS crossing lay 1.9 um from that point, and the slices' VSS pins
-read 15 mV above the grid around them.
+supply pin shapes, and from there the slice's 0.12 um M5 straps (3.9
+ohm/um) carry it to the nearest M6 crossing. The slice's abstract gives
+every M5 strap a short piece at each end as well, which takes part of the
+current at the slice's north and south edges. A further pair therefore
+runs just inside the slices' south edge, VSS 0.3 um and VDD 0.94 um from
+it, and a VDD strap 0.56 um inside their north edge. The grid leaves out
+the VSS strap of a north pair, whose place lies too close to a regular
+VDD strap, so the north end of a VSS strap keeps its nearest crossing at
+1.83 um. The straps leave 1,957 of the 2,599 M6 tracks of the slice row
+free, against the 1,500 that the specification keeps for the 1,024 wires
+of the pass-through and the two streams.
+
 The bumps lie on one 50 um array of 11 by 4 positions, VDD and VSS
 alternating in a checkerboard, 22 bumps for each rail. The sign-off power
 sources are points every 2 um along the M9 straps of each rail under a
@@ -116,61 +125,156 @@ sources are points every 2 um along the M9 straps of each rail under a
 
 The drop limit of 2.4% at full-load power is shared between the levels:
 0.8% inside the slice, from its own pins, and 1.6% in the top grid down to
-the slice pins. The estimate at the floorplan (``make ir-top``), with each
-slice at the 71.5 mW of its own sign-off power run and each top macro at
-3 mW (292 mW in all), is 1.34% on VDD and 1.72% on VSS in the top grid.
-The top's share of the split is thus exceeded by 0.12 points on VSS,
-while the sum with the slice's own 0.52% stays within 2.4%.
+the slice pins. Each level's sign-off holds it to its own share. The
+following table gives the top grid's drop, estimated at the floorplan
+(``make ir-top``) with each slice at the 71.5 mW of its own sign-off power
+run and each top macro at 3 mW (292 mW in all), and by the sign-off run of
+the routed top.
+
+==================================  ===============  ==========  ==========
+M6 over the slices                  Analysis         VDD (%)     VSS (%)
+==================================  ===============  ==========  ==========
+pairs (run 20)                      floorplan        1.34        1.72
+pairs (run 20)                      sign-off         1.42        1.80
+pairs and edge straps               floorplan        1.25        1.20
+==================================  ===============  ==========  ==========
+
+The estimates come from section 1 of the run record Supply drop and hold
+buffer count. The slice read 0.52% in its sign-off run (run 9). No routed
+top has yet been signed off on the edge straps.
 
 4 Clocks and resets
 ===================
 
+4.1 Clock trees
+---------------
+
 ``core_clk`` enters on the south edge. Each slice has one clock gate at
 its root, ``u_slice*/u_root_gate``, and a gate for every register bank
-below it. The macros' clock pins hang on the register tree 100 ps (at SS)
-earlier than the flops that drive them. The lead shrinks at FF, where it
-still covers the macros' 50 ps hold from their typical view without hold
-buffers (run 25), and the paths into the macros keep over 500 ps of
-setup slack at SS. ``cube_clk`` enters on the west edge and serves only the two
-pass-through stages in the first and third channels. Each reset passes
-through a two-flop synchronizer of its own domain, and the minimum reset
-length is 16 cycles of that domain's clock.
+below it. ``cube_clk`` enters on the west edge and serves only the two
+pass-through stages in the first and third channels. The following table
+gives the clock lead of the macros, which is set at SS and covers their
+hold (specification, section 13.4).
+
+=========================  =========  ==================================================
+Macros                     Lead (ps)  Result
+=========================  =========  ==================================================
+Slice, 256x128 and 256x32  100        no hold buffer in front of a macro (run 25), and
+                                      over 500 ps of setup slack into them at SS
+Top, threshold and mask    60         73 hold buffers in front of the two (run 20)
+=========================  =========  ==================================================
+
+Each macro takes the lead from a clock buffer of its own beside its clock
+pin, fed from the tree net that brings the edge nearest the aim.
+
+4.2 Port registers
+------------------
+
+The port registers of both levels are balanced on the built tree, so that
+each arrives within 30 ps of the mean of its clock's port registers
+(specification, section 13.3). The slice's tree step aims its port
+registers at the mean arrival of all its registers, within 10 ps, and the
+registers at the ends of its scan chains within 3 ps. It moves the
+registers of a clock net that miss their band onto a buffer of their own,
+fed nearer the root but never across a clock gate. The slice's views then
+write the mean insertion of its port registers and of its chain ends at
+each corner beside the Liberty view (``orthosie_slice_ss_clock.txt``,
+``_tt`` and ``_ff``).
+
+The top's tree step takes each slice's chain ends at the arrival on that
+slice's clock pin plus the insertion from the file, and gives a slice
+clock pin a buffer of its own where it is off its aim. It then balances
+its own port registers against the mean of all port registers of the
+clock, slice chain ends included. A leaf whose port registers all arrive
+more than 12 ps after the mean is fed one buffer nearer the root, and one
+whose port registers all arrive more than 12 ps before it gets a delay
+buffer. A leaf of input port registers alone on ``core_clk`` is delayed
+only from 20 ps before the mean, because every ps of delay there comes
+back as hold buffers on the inputs, whose earliest change is at the mean
+arrival. The step's wire estimate leaves the top's port registers 25 to 30
+ps later, against the slice clock pins, than routing does, and the aim
+takes this as a fixed shift of 25 ps, which must be checked again when the
+tree changes.
+
+4.3 Hold
+--------
+
+Hold is repaired on the global routes alone. The tree step repairs setup
+only, because on the placement's wire estimate it took three times the
+hold buffers that the routed paths needed. The repair works to a margin
+of 5 ps in the slice and 10 ps at the top beyond the 8 ps hold
+uncertainty of the constraints, and the router's own margin is set just
+below zero, because at zero or more it pads every hold path that it finds
+narrow. The top's wider margin covers the up to 8 ps of hold that
+detailed routing took from the pass-through inputs. Sign-off times hold
+with the 8 ps alone.
+
+4.4 Resets
+----------
+
+Each reset passes through a two-flop synchronizer of its own domain, and
+the minimum reset length is 16 cycles of that domain's clock, with the
+clock running (specification, section 8.2).
 
 5 Budgets at the slice boundary
 ===============================
 
 Every slice input and output is registered at the slice boundary, and
 every slice port meets a register of the top's distribution or merge
-stage. The slice's functional budget is 350 ps each way from the mean
-clock arrival, which leaves the top the rest of the cycle for its
-register, up to about 180 um of wire between the strip and the slice's
-south edge, and the skew between the two levels. The scan ports get
-650 ps, because they run straight through the top to its own scan pins.
-In scan shift every port has 3.0 ns at 100 MHz.
+stage. The following table gives the slice's functional budgets, counted
+from the mean clock arrival at its registers (specification, section
+13.2).
 
-Each slice input changes no earlier than 40 ps after the mean clock
-arrival, and ``scan_in`` no earlier than 20 ps, in both modes. Every
-input comes from a top register through at least 40 um of wire, and the
-top routed in run 20 held them 65 ps or more after that arrival. The
-slice carries no hold buffers for the first 40 ps (20 ps), and the top's
-timing against the slice's views checks that its paths keep to it.
+=====================  ============  ==========================================================
+Ports                  Budget (ps)   Derivation
+=====================  ============  ==========================================================
+inputs and outputs     350           the top's register, up to about 180 um of wire between
+                                     the strip and the slice's south edge, and the skew
+                                     between the two levels, at SS
+scan_in, scan_out      650           500 ps of the top's scan pins and up to 150 ps of the
+                                     top's wire between them and the slice
+earliest input change  40            a top register and at least 40 um of wire
+earliest scan_in       20            at least 20 ps of the top's wire
+change
+=====================  ============  ==========================================================
+
+In scan shift every port has 3.0 ns at 100 MHz, and the inputs keep the
+same earliest change. The routed top of run 20 held every slice input 65
+ps or more after the slice's mean arrival. The slice carries no hold
+buffers for the first 40 ps (20 ps), and the top's timing against the
+slice's views checks that its paths keep to it.
+
+The inputs that drive a clock-gate enable inside the slice (``in_valid``,
+``in_sof``, ``in_bin[0]`` and ``in_end``) are checked against the gate's
+early clock, so the slice's views ask up to 195.8 ps of setup of them at
+SS (section 8.3). On run 20 no core path of the top had less than +40.6
+ps of setup by the router's extraction.
 
 6 Scan
 ======
 
-The following table gives the scan chains of the placed design.
+The flops of each clock are shared out over its chains in bands from west
+to east. Each band is walked up and down an even number of columns, so
+that both ends of its chain lie at the south edge with the scan pins, and
+the flops of one clock gate are then kept together in the order of their
+mean place along that walk, which leaves 20 to 26 crossings between gates
+in a slice chain. A hop between two gates' flops is timed with the derate
+on both branches below the root, and such hops took nearly all the scan
+hold buffers of a slice before. The following table gives the scan chains
+of the routed design.
 
-=======  ========  =================================  ======================
-Chains   Clock     Where                              Length (flops)
-=======  ========  =================================  ======================
-0 to 15  core_clk  four in each slice                 1,555 or 1,556
-16 to 18 core_clk  top                                779, 780, 780
-19       cube_clk  top, pass-through                  1,026
-=======  ========  =================================  ======================
+==========  ========  ==============================  ======================
+Chains      Clock     Where                           Length (flops)
+==========  ========  ==============================  ======================
+0 to 15     core_clk  four in each slice              1,555 or 1,556
+16 to 18    core_clk  top                             779, 780, 780
+19          cube_clk  top, pass-through               1,026
+==========  ========  ==============================  ======================
 
 The chains are longer in the slice and shorter at the top than the plan's
 estimate of 1,300 and 1,000, because the slice holds 6,222 flops and the
-top's core domain 2,300.
+top's core domain 2,339 scan flops. The synchronizer flops have an
+asynchronous reset and no scan twin, so they lie on no chain.
 
 7 Size
 ======
@@ -199,7 +303,9 @@ At one lane the first synthesis of a slice gave 14,805 cells against
 databases, under ``build/handoff/slice`` and ``build/handoff/top``. It
 takes the layouts as they are and runs a layout stage only where one of
 its final files is missing. The following table gives the files of each
-level, named here for the top (the slice's carry ``orthosie_slice``).
+level, named here for the top. The slice's files carry ``orthosie_slice``
+in place of ``orthosie``, but its constraints are ``slice_func.sdc`` and
+``slice_shift.sdc``.
 
 =======================  ===============================================================
 File                     Content
@@ -254,7 +360,11 @@ same corner. Three rules follow for their use:
 * No view holds the clock uncertainty, which the level above sets.
 
 The tables start at zero slew, and the first load of each output table
-is the pin's own load. The following table gives the clock insertion
+is the pin's own load. Beside each of its Liberty views the slice flow
+also writes the insertion of the slice's port registers and scan chain
+ends at that corner (``orthosie_slice_ss_clock.txt``, ``_tt`` and ``_ff``),
+which the top's clock tree step reads (section 4.2). These files are not
+among the hand-off files. The following table gives the clock insertion
 of each level as its views give it, from the earliest to the latest
 register, at zero slew on the clock pin.
 
@@ -290,19 +400,20 @@ Ports                  Clock      Setup, SS    Hold, FF    Output, SS (max)    O
 ``scan_en``            both       328.1        199.4
 =====================  =========  ===========  ==========  ==================  ==================
 
-The slice's own views ask at most 195.8 ps of setup at SS on a data
-input (``in_bin``, which the bank's clock gate samples early), 251.9 ps
-on ``scan_en``, and 127.0 ps of hold at FF on any input. At the pin's
-own load they give at most 449.5 ps of clock-to-output at SS on the data
-outputs and 480.6 ps on ``scan_out``, and at least 209.1 ps at FF. Every figure here is of the
-routed databases of runs 9 and 20 of the run table.
+The slice's own views ask at most 195.8 ps of setup at SS on a data input
+(``in_bin``, which the bank's clock gate samples early), 251.9 ps on
+``scan_en``, and 127.0 ps of hold at FF on any input. At the pin's own
+load they give at most 449.5 ps of clock-to-output at SS on the data
+outputs and 480.6 ps on ``scan_out``, and at least 209.1 ps at FF. Every
+figure here is of the routed databases of runs 9 and 20.
 
 The views give each reset port a setup arc against its clock, from the
 recovery check of the synchronizer's first stage (-385.2 ps for
 ``core_rst_n`` and -230.5 ps for ``cube_rst_n`` at SS). The top's own
 SDC bounds the reset instead by one period without clock latency and
 checks no hold, because the release is resampled. An integrator times
-the reset ports by the rules of section 4 and the SDC, not by the arcs.
+the reset ports by the rules of section 4.4, the interface description
+(section 1.2) and the SDC, not by the arcs.
 
 8.4 Netlists, parasitics and constraints
 ----------------------------------------
@@ -385,10 +496,10 @@ Figure              Run and window               Counts
 Slice sign-off      ``workload``, full-load      the slice's standard cells, its eight macros at
                     window, ``u_slice0``         their Liberty power, and the macro power of the
                                                  sign-off limits (36 mW)
-Top sign-off        ``workload``, the whole run  each slice at the total of its own sign-off run,
-                    of 4,701 ns in run 20, the   the top's standard cells of both clock domains,
-                    full-load window from now    its two macros at their Liberty power, and 3 mW
-                    on                           for each of them from the limits
+Top sign-off        ``workload``, full-load      each slice at the total of its own sign-off run,
+                    window (run 20: the whole    the top's standard cells of both clock domains,
+                    run of 4,701 ns)             its two macros at their Liberty power, and 3 mW
+                                                 for each of them from the limits
 Full load           ``workload``, full-load      standard cells of the core domain in the four
                     window                       slices and the top
 Short range         ``short_range``, its window  as full load
@@ -427,7 +538,7 @@ Combinational                3.62          3.66          9.45          9.94
 Standard cells               12.84         12.91         15.63         16.66
 Macros by Liberty            22.71         22.68         5.65          5.65
 Macro power of the limits    36.00         36.00         6.00          6.00
-Four slices                  --            --            286.17        286.37
+Four slices                  \-            \-            286.17        286.37
 Total                        71.54         71.59         313.45        314.68
 ===========================  ============  ============  ============  ============
 

@@ -59,9 +59,10 @@ cycle, has ``fft_sof`` set. It is discarded because the lanes of slices 0
 and 1 would need two cycles for it while the new chirp's first beat
 already needs them in the second cycle. A discarded beat produces no
 output, touches no state and raises the discard count in the chirp's
-status word. A lone even beat followed by at least one cycle without a
-beat before the start of chirp is not discarded. Its bin then has
-channels 0 to 7 only. A configuration beat is never discarded.
+status word. An even beat followed by at least one cycle without a data
+beat (an empty cycle or a configuration beat) before the start of chirp
+is not lone and is not discarded. Its bin then has channels 0 to 7 only.
+A configuration beat is never discarded.
 
 1.4 Distribution and slices
 ---------------------------
@@ -220,10 +221,11 @@ write, threshold write and clear, with the layouts that the interface
 description gives.
 
 A register write goes to a staged copy of the register. The staged values
-become active for the chirp whose start-of-chirp beat is the first data
-beat after the packet, and each pipeline stage switches to them as that
-beat passes. Bins of the open chirp keep the values that they started
-with. A clear also waits for the next start of chirp (section 2.9).
+become active for the first chirp that starts after the packet, also when
+its start-of-chirp beat follows the packet in the very next cycle, and
+each pipeline stage switches to them as that beat passes. Bins of the open
+chirp keep the values that they started with. A clear also waits for the
+next start of chirp (section 2.9).
 
 A threshold write changes the threshold word at once. It applies to every
 bin pair whose first data beat is accepted after the packet, and never to
@@ -253,7 +255,8 @@ merge and its last mask word has been written. The mask of chirp ``n`` is
 read from one half of the mask memory while chirp ``n+1`` is written to
 the other. A word presented on the port is held, with ``msk_last``, until it
 is accepted. Mask writes have priority over read-out reads. The read-out
-pauses in a write cycle behind a two-word buffer, so a chirp's 133 words
+issues no read in a write cycle, while the words that it has already read
+wait in three capture slots ahead of the port, so a chirp's 133 words
 take at most 152 cycles while ``msk_ready`` stays high.
 
 4.3 Overrun and dropped chirps
@@ -328,15 +331,16 @@ from high to low, and bin ``2k+1`` in bits ``[127:64]`` alike. In a
 reference or threshold word, bin ``2k`` is in bits ``[15:0]`` and bin
 ``2k+1`` in bits ``[31:16]``.
 
-A lane reads word ``k`` when bin ``2k`` arrives and writes it back after bin
-``2k+1``. On a lane macro reads have priority. A write that meets a read
-waits in a one-word write buffer, which is always empty before the next
-write, because one channel's macro is read at most once in four cycles. A
-priming pair is not read. On the mask macro writes have priority. A macro
-is enabled only in a cycle in which it is read or written, and no read is
-issued during priming or in a disabled slice. The macros' contents are not
-initialized by reset. The threshold profile must be written after power-up
-and is kept through a core reset.
+A lane reads word ``k`` when bin ``2k`` arrives and writes it back after
+bin ``2k+1``. On a lane macro reads have priority. A write that meets the
+arrival of an even bin, read or not, waits in a one-word write buffer,
+which is always empty before the next write, because even bins reach one
+channel's macro at most once in four cycles. A priming pair is not read.
+On the mask macro writes have priority. A macro is enabled only in a cycle
+in which it is read or written, and no read is issued during priming or in
+a disabled slice. The macros' contents are not initialized by reset. The
+threshold profile must be written after power-up and is kept through a
+core reset.
 
 8 Clocks, resets and modes
 ==========================
@@ -367,17 +371,22 @@ reset reaches every flop.
 
 The minimum reset length is 16 cycles of the domain's clock. It covers the
 two synchronizer stages, the reset register at each slice boundary, the
-gate enable flops and the deepest pipeline.
+gate enable flops and the deepest pipeline. The minimum applies to the
+power-up reset as well, and the clock must run through the whole reset,
+because every flop but the synchronizers takes its reset at a clock edge.
 
 A core reset takes effect at the first rising edge of ``core_clk`` after
-``core_rst_n`` falls. At that edge every core register takes its reset
-value. A cleaned beat or mask word that was presented before that edge is
-still sampled at it. A core reset empties the pipeline, stops the mask read-out without a closing word, sets every
-primed length to 0 and the chirp sequence number to 0. While the core
-domain is in reset, ``cln_valid`` and ``msk_valid`` are low and input beats
-and ``msk_ready`` are ignored. A data or configuration beat is accepted
-from the third rising edge of ``core_clk`` after ``core_rst_n`` rises,
-when the release does not fall within setup or hold of an edge.
+``core_rst_n`` falls. At that edge every register of the top's core domain
+takes its reset value, and the slices' registers take theirs one edge
+later, behind the reset register at each slice boundary. A cleaned beat or
+mask word that was presented before that edge is still sampled at it. A
+core reset empties the pipeline, stops the mask read-out without a closing
+word, sets every primed length to 0 and the chirp sequence number to 0,
+and returns the registers of section 3 to their reset values. While the
+core domain is in reset, ``cln_valid`` and ``msk_valid`` are low and input
+beats and ``msk_ready`` are ignored. A data or configuration beat is
+accepted from the third rising edge of ``core_clk`` after ``core_rst_n``
+rises, when the release does not fall within setup or hold of an edge.
 
 A cube reset clears the pass-through's valid bits. While the cube domain is
 in reset, ``cube_out_valid`` is low and ``cube_in_valid`` is ignored. A
@@ -401,17 +410,25 @@ reset and have no defined value while ``cube_out_valid`` is low.
 
 The modes are func and shift. In shift mode ``scan_en`` is 1, both clocks
 run at 10 ns and the resets are held inactive. Scan flops are swapped in
-after the floorplan and stitched by location after global placement. The
-following table gives the chains. A chain never mixes clocks and never
-ends on a synchronizer's first stage.
+after the floorplan and stitched after global placement. Each chain walks
+its flops by location, and keeps the flops of one clock gate together, in
+the order of their mean place along that walk, because a hop between two
+gates' branches costs hold buffers. A chain never mixes clocks and never
+ends on a synchronizer's first stage. The following table gives the
+chains. Their lengths are given in the integration notes, section 6.
 
-=======  ======  ==========================  ==================
-Chains   Domain  Where                       Approximate length
-=======  ======  ==========================  ==================
-0 to 15  core    four in each slice          1,300
-16 to 18 core    top                         1,000
-19       cube    top, pass-through           1,030
-=======  ======  ==========================  ==================
+==========  ======  ==============================================
+Chains      Domain  Where
+==========  ======  ==============================================
+0 to 15     core    four in each slice, 4s to 4s+3 in slice s
+16 to 18    core    top
+19          cube    top, pass-through
+==========  ======  ==============================================
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each scan flop
+passes its inverted output to the next, so ``scan_out[n]`` repeats
+``scan_in[n]`` after as many shift cycles as the chain has flops, inverted
+when the chain's flops and inverters are odd in number.
 
 9 Clock gating and power modes
 ==============================
@@ -420,16 +437,16 @@ Clock gating has two levels. Each slice has one gate at its clock root.
 Its enable is the OR of two ungated flops inside the slice and the slice's
 reset. The wake flop registers only the top's look-ahead wake, which the
 top input stage raises one cycle before it sends a beat half to that
-slice. The busy flop registers whether any stage of the slice pipeline
-or any write buffer still has work. A held word that waits for the end of
-its chirp does not count, because the chirp end reaches the slice with a
-wake of its own. The enable flops never
-feed back into their own inputs, so the root gate closes once the last
-bin has left. Below the root gate, every register bank that has a valid
-or write enable sits behind its own gate. The kit's gate cell has its test
-enable tied to ``scan_en``. At least 95% of core flops must be gated. The
-ungated flops are the synchronizers, the wake and busy flops, the slice
-reset registers and the valid tracking of the top input stage.
+slice. The busy flop registers whether any stage of the slice pipeline or
+any write buffer still has work. A held word that waits for the end of its
+chirp does not count, because the chirp end reaches the slice with a wake
+of its own. The enable flops never feed back into their own inputs, so the
+root gate closes once the last bin has left. Below the root gate, every
+register bank that has a valid or write enable sits behind its own gate.
+The kit's gate cell has its test enable tied to ``scan_en``. At least 95%
+of core flops must be gated. The ungated flops are the synchronizers, the
+wake and busy flops, the slice reset registers and the valid tracking of
+the top input stage.
 
 The block is idle between frames once the last beat has left the pipeline
 and the last chirp's read-out has been accepted. Every slice gate and every
@@ -442,7 +459,8 @@ a start of chirp.
 
 The following table gives the power workloads. Power is core-domain
 standard-cell power with the pass-through excluded, at the typical corner,
-on the routed netlists of both levels.
+on the routed netlists of both levels. Section 9 of the integration notes
+states what this and the sign-off power figure include.
 
 ===========  =================================================  =======================
 Workload     Stimulus                                           Target
@@ -456,14 +474,16 @@ Idle         a gap between frames, clocks running, no beats     at most 15% of f
 10 Hierarchy
 ============
 
-The top is ``orthosie``. Its four instances ``u_slice0`` to ``u_slice3`` of
-``orthosie_slice`` are hardened as one block. The parameter ``LANES`` (one
-or two, default two) changes neither ports nor macros. All slice inputs
-and outputs are registered at the slice boundary. The inputs that
-validate a boundary register bank (``in_valid``, and ``in_sof`` with
-``in_bin``) also drive that bank's clock-gate enable, so they are timed
-against the gate's clock, which arrives ahead of the registers' clock. The slice ports are
-listed in the interface description.
+The top is ``orthosie``. Its four instances ``u_slice0`` to ``u_slice3``
+of ``orthosie_slice`` are hardened as one block. The parameter ``LANES``
+(one or two, default two) changes neither ports nor macros. All slice
+inputs and outputs are registered at the slice boundary. Some inputs also
+drive the enable of the clock gate of the register bank that they
+validate: ``in_valid`` and ``in_end`` (primed length), ``in_valid`` (beat
+register), ``in_valid`` with ``in_sof`` (chirp parameters) and
+``in_valid`` with ``in_bin[0]`` (state macro requests). They are therefore
+timed against the gate's clock, which arrives ahead of the registers'
+clock. The slice ports are listed in the interface description.
 
 11 Floorplan
 ============
@@ -471,10 +491,10 @@ listed in the interface description.
 The die is a rectangle of 2.5:1. The four slices sit in a row along the
 north edge in the order ``u_slice0``, ``u_slice2``, ``u_slice1``,
 ``u_slice3`` from west to east, so that each half of the beat runs only as
-far as its own pair of slices. The channels between slices are 10 um wide,
-below the 12 um limit. The top logic and its two macros sit in a strip
-along the south edge. The threshold macro stands at the centre of the
-strip, the mask macro and the mask port logic at its east end.
+far as its own pair of slices. The channels between slices must be at most
+12 um wide. The top logic and its two macros sit in a strip along the
+south edge. The threshold macro stands at the centre of the strip, the
+mask macro and the mask port logic at its east end.
 
 A slice's four 256x128 macros stand along its north edge as two facing
 pairs, one pair for each lane. The outer macros are flush with the west
@@ -488,9 +508,23 @@ edge at the height of the slice row, on M6 over the slices. Its first
 register stage is placed in the channel between the first and second
 slice and its second stage in the channel between the third and fourth.
 
-The sizes follow from the cell count of the first synthesis and the 53%
-slice utilization. They are derived in the floorplan section of the
-integration notes.
+The following table gives the main sizes, which are fixed since the RTL
+freeze. They follow from the cell area of the first slice placement and
+the 53% slice utilization, and section 1 of the integration notes derives
+them.
+
+===================  ======================  ==================================================
+Size                 Value                   Derivation
+===================  ======================  ==================================================
+Slice outline        125.064 x 166.32 um     width from the macro columns and pin channels,
+                                             height from 53% utilization, rounded up to rows
+Slice utilization    53%                     cells of 3,987 um2 and macros of 7,022 um2 need
+                                             20,773 um2
+Channel width        10.152 um               slice pitch 135.216 um (313 x 0.432 um, on the
+                                             site and M5 track grids) less the slice width
+Die                  532.44 x 213.03 um      four slices and three channels wide, 2.5:1,
+                                             with the strip of top logic below the slices
+===================  ======================  ==================================================
 
 12 Power grid and IR drop
 =========================
@@ -500,59 +534,101 @@ carry only supply. A slice has M1 and M2 rails and vertical M5 straps,
 which cross its macros' M4 supply stripes and are its supply pins. Over
 the slices the top owns M6 and M7. Its horizontal M6 straps land on the
 slice's M5 pins, and its M7, M8 and M9 straps carry the current up to the
-bumps. The strap pitch on M6 leaves at least 1,500 free M6 tracks in the
-slice row for the pass-through and the streams.
+bumps. The M6 straps run in VDD and VSS pairs, with one pair at the
+slices' mid-height, one pair just inside their south edge and a VDD strap
+just inside their north edge, because the drop analysis feeds part of a
+slice's current into the ends of its strap pins. The strap pitch on M6
+leaves at least 1,500 free M6 tracks in the slice row for the 1,024 wires
+of the pass-through and the streams.
 
 The bumps lie on one 50 um array over the whole block, VDD and VSS
 alternating in a checkerboard. The sign-off power sources are the M9 strap
 points under each bump of that rail.
 
 The limit is 3% static drop per rail at 1.25 times full-load power, which
-is 2.4% at full-load power, because static drop is linear in current.
-The drops of the two levels add. The budget is 0.8% inside the slice,
-measured at the slice level from its own pins, and 1.6% in the top grid
-down to the slice pins. For the drop analysis each enabled 256x128 takes
-6 mW and each enabled 256x32 or 256x64 takes 3 mW. Every macro is in use at
-full load, so all 34 count, 150 mW in all.
+is 2.4% at full-load power, because static drop is linear in current. The
+drops of the two levels add, so each level is held to its own share. The
+slice takes 0.8%, measured at the slice level from its own pins, and the
+top grid 1.6%, down to the slice pins. The top takes two thirds because
+its grid carries the current of all four slices and both top macros from
+the bumps down to the slice pins, while a slice carries only its own
+current from its M5 pins into its rails. For the drop analysis each
+enabled 256x128 takes 6 mW and each enabled 256x32 or 256x64 takes 3 mW.
+Every macro is in use at full load, so all 34 count, 150 mW in all.
 
 13 Timing
 =========
 
+13.1 Corners and uncertainty
+----------------------------
+
 Every path is closed at SS, 0.63 V and 100 C, with 5% OCV derates on cells
 and nets and a 10% derate on the macros, which have typical views only.
 Hold is closed at SS and FF. Setup uncertainty is 30 ps on ``core_clk``
-and 38 ps on ``cube_clk``, and hold uncertainty is 8 ps on both. The
-following table gives the port budgets, counted from the mean clock
-arrival at the registers.
+and 38 ps on ``cube_clk``, and hold uncertainty is 8 ps on both.
 
-=====================  ======================  =========  =========
-Ports                  Clock                   Input      Output
-=====================  ======================  =========  =========
-fft_*                  core_clk                400 ps
-cln_*                  core_clk                           450 ps
-msk_*                  core_clk                550 ps     550 ps
-cube_in_*              cube_clk                625 ps
-cube_out_*             cube_clk                           625 ps
-scan_* (func)          core_clk or cube_clk    500 ps     500 ps
-every port (shift)     core_clk or cube_clk    3.0 ns     3.0 ns
-=====================  ======================  =========  =========
+13.2 Port budgets
+-----------------
 
-Every top port meets its flop within one register stage, and the clock
-arrival at port registers stays within 5% of the period or 30 ps of the
-mean. The kit's macros present 218 ps clock-to-output and 50 ps setup and
-hold, so macro pins connect to flops with no logic between. The macros'
-clock pins hang on the register tree about 60 ps earlier than the flops
-that drive them, which covers their hold.
+Every port budget is counted from the mean clock arrival at the registers
+of its level, and is given with the ports in the interface description
+(sections 1 and 6). Every top port meets its flop within one register
+stage, and a top input may change at the mean arrival itself (0 ps).
+
+The slice boundary is a single core cycle from a top register to a slice
+register, or back. The slice leaves 350 ps of it to the top each way,
+which covers a top register, up to about 180 um of wire between the strip
+and the slice's south edge, and the skew between the two levels at SS.
+The slice's own side is a pin, its wire and one register, which needs far
+less than the 650 ps that remain. The scan ports pass through the top
+straight to its scan pins, which have 500 ps, and the top's wire between
+the two takes up to 150 ps more, so they have 650 ps. Each slice input
+comes from a top register through at least 40 um of wire, so it changes
+no earlier than 40 ps after the slice's mean arrival (``scan_in`` 20 ps),
+in both modes, and the slice needs no hold buffers for that time. Section
+5 of the integration notes compares these figures with the routed top.
+
+13.3 Port registers
+-------------------
+
+The clock arrival at every port register stays within the smaller of 5%
+of the period and 30 ps of the mean arrival at the port registers of the
+same clock, at every corner and in both modes. A port register is one at
+the end of a path from an input port or at the start of a path to an
+output port, and its arrival is taken midway between its early and late
+values. Because the budgets are counted from the mean, the limit bounds
+the error that any one port register makes in its port's budget. At the
+top, the registers at the ends of the slices' scan chains count among
+the port registers, because each drives a top scan output with no top
+register between. The integration notes, section 4, describe how both
+clock trees meet the limit.
+
+13.4 Macros
+-----------
+
+The kit's macros present 218 ps clock-to-output and 50 ps setup and hold,
+so macro pins connect to flops with no logic between. Each macro's clock
+pin hangs on the register tree ahead of the registers that drive its
+inputs, so that the lead covers its hold without hold buffers. The lead
+is set at SS and shrinks to about 55% of it at FF, while the 50 ps hold
+comes from the typical view and does not shrink. In the slice the lead is
+100 ps at SS, about 55 ps at FF. A lead of 60 ps left a slice with 771
+hold buffers in front of its macros, and the paths into the macros keep
+over 500 ps of setup slack at SS with the longer lead. At the top the
+threshold and mask macros keep a lead of 60 ps, because their few inputs
+need few hold buffers (73 in run 20 of the Orthosie-IMC run table).
 
 14 Size
 =======
 
 The following table gives the planned size, as placed.
 
-=====================  ===========  ======
-Level                  Instances    Macros
-=====================  ===========  ======
-Slice, two lanes       25,000 each  8 each
-Top, with pass-through 14,000       2
-Whole block            114,000      34
-=====================  ===========  ======
+=======================  ===========  ======
+Level                    Instances    Macros
+=======================  ===========  ======
+Slice, two lanes         25,000 each  8 each
+Top, with pass-through   14,000       2
+Whole block              114,000      34
+=======================  ===========  ======
+
+The placed and routed sizes are given in the integration notes, section 7.

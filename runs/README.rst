@@ -48,6 +48,14 @@ No.  Level    Sources                     Stage        WNS (ps)      TNS (ns)   
 24   top      0f8991a, trial, run 9 views routed       +23.8         0           -2.0        45 edges  0      -           ``closure_supply_hold.rst``
 25   slice    0f8991a, trial              routed       +25.7         0           +3.6        4 tracks  0      4,104.3     ``closure_supply_hold.rst``
 26   top      0f8991a, trial, run 9 views routed       +21.9         0           +1.1        55 edges  0      -           ``closure_supply_hold.rst``
+27   slice    0f8991a, trial              routed       +25.3         0           +2.9        -         -      -           ``closure_supply_hold.rst``
+28   top      0f8991a, trial, run 27      routed       -11.8         -           -31.7       -         -      -           ``closure_supply_hold.rst``
+29   slice    0f8991a, trial              routed       +32.8         0           +1.1        -         -      -           ``closure_supply_hold.rst``
+30   top      0f8991a, trial, run 29      routed       +6.7          0           -23.0       -         -      -           ``closure_supply_hold.rst``
+31   slice    0f8991a, trial              routed       +13.6         0           +5.3        -         -      -           ``closure_supply_hold.rst``
+32   top      0f8991a, trial, run 29      routed       +7.5          0           +2.8        -         -      -           ``closure_supply_hold.rst``
+33   top      0f8991a, trial, run 29      routed       +8.1          0           +2.9        -         -      -           ``closure_supply_hold.rst``
+34   top      0f8991a, trial, run 29      routed       -23.6         -0.04       -19.9       -         -      -           ``closure_supply_hold.rst``
 ===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -75,3 +83,12 @@ top from run 24 on), so the margin against the locked 8 ps is that much
 larger. Runs 21 and 22 also read the port register balance scripts while
 those were being written, and run 22's setup miss is not taken as a
 figure of the sources. The area column of runs 21 to 25 includes taps.
+
+Runs 27 to 34 are trials of the port register balance, on the committed
+sources named with the settings of the record in the working tree. Runs
+27 and 28 are the sources before the balance, runs 29 and 30 the
+balance, and runs 31 to 34 add the setup-only repair after the tree and
+the trials of the record's section 3. Eleven further trials of the
+balance step were made between runs 28 and 30, on layouts that were
+overwritten; their settings are not kept. The hold figure of runs 28 to
+34 is the worse of both clocks at FF with the flow's extra uncertainty.

@@ -151,3 +151,60 @@ further 24 ps. The 588 buffers after slice outputs are not needed on the
 routed top (the least slack without them is +10 ps). They went in at the
 repair on the global routes; how short that repair saw these paths was
 not examined.
+
+3 Port registers
+================
+
+The project's clock check holds every register on a port path within
+30 ps of the mean of those registers, at every corner. At the top these
+include the ends of the slices' scan chains, which drive the top's scan
+outputs with no top register between. Run 20 passed with the worst core
+register at -29.8 ps at SS, u_slice2/out_data[90], which the top's tree
+step could not see. With the sources before the balance (run 28) the
+worst was -38.4 ps, and the four slice clock pins lay 164 to 204 ps
+apart.
+
+The slice's tree step now aims its port registers at the mean of all its
+registers within 10 ps, and its scan chain ends within 3 ps, by giving
+registers outside their band a buffer of their own, fed nearer the root
+but never across a clock gate. Its views write each corner's port
+register insertion beside the Liberty. The top takes a slice's chain
+ends at its clock pin's arrival plus that insertion, gives a slice clock
+pin a buffer when it is off its aim, and balances its own port registers
+against the mean of all of them, delaying a leaf of input registers only
+when it is 20 ps early. Every move is undone unless it brings the leaf
+nearer the mean and keeps the net that now feeds it under 64 ps of slew
+at SS. The tree step's estimate leaves the top's port registers 25 to
+30 ps later, against the slice clock pins, than routing does, and the
+balance takes that as a fixed shift (``TOP_SLICE_ROUTE_SHIFT``), which
+will need checking again when the tree changes.
+
+The following table gives the worst port register of the routed top by
+the project's clock check, in ps from the mean, for both modes alike.
+
+=========  ========  ========  ========
+Corner     Run 20    Run 28    Run 33
+=========  ========  ========  ========
+core SS    -29.8     -38.4     +26.2
+core TT    -21.8     -29.4     +17.5
+core FF    -17.2     -23.6     -14.7
+cube SS    -24.2     -21.1     +21.9
+cube TT    +15.7     -23.2     +17.5
+cube FF    -11.6     -23.7     +15.6
+=========  ========  ========  ========
+
+The core figure at SS leaves 3.8 ps against the limit, short of the 5 ps
+aimed at. The tree step's estimate put that register (u_input.slice_wake[0])
+at +11.8 ps, and routing added the rest. A tighter band and an earlier
+feed of late input leaves gave the same figure and were dropped.
+
+At TT the check still finds four trunk pins over its 60 ps of clock slew
+in run 33: the inputs of clkbuf_leaf_0_core_clk (64.0 ps),
+clkbuf_2_0__f_cube_clk (66.8 ps), clkbuf_leaf_0_cube_clk (72.6 ps) and
+clkbuf_3_0__f_cube_clk (66.1 ps). The tree builder placed the cube
+trunk's second-level inverter 106 um from its driver, with 136 um of
+wire to its two loads. The gate buffer of run 32 removed the worst
+finding (93 ps at a stage gate's output). Run 34 cut the far-sink reach
+from 100 to 80 um and gave the trunk's inverters the largest clock
+inverter; it left core setup at -23.6 ps and hold missed at both
+corners, so it was taken back.
