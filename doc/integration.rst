@@ -363,8 +363,8 @@ The tables start at zero slew, and the first load of each output table
 is the pin's own load. Beside each of its Liberty views the slice flow
 also writes the insertion of the slice's port registers and scan chain
 ends at that corner (``orthosie_slice_ss_clock.txt``, ``_tt`` and ``_ff``),
-which the top's clock tree step reads (section 4.2). These files are not
-among the hand-off files. The following table gives the clock insertion
+which the top's clock tree step reads (section 4.2). ``make handoff``
+copies them with the slice's views. The following table gives the clock insertion
 of each level as its views give it, from the earliest to the latest
 register, at zero slew on the clock pin.
 

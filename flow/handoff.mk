@@ -14,7 +14,8 @@ HANDOFF_SLICE_DB := $(SLICE_RESULTS)/6_final.odb
 HANDOFF_TOP_DB   := $(TOP_RESULTS)/6_final.odb
 
 HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,orthosie_slice.gds orthosie_slice.lef \
-  orthosie_slice_ss.lib orthosie_slice_tt.lib orthosie_slice_ff.lib orthosie_slice.v \
+  orthosie_slice_ss.lib orthosie_slice_tt.lib orthosie_slice_ff.lib \
+  orthosie_slice_ss_clock.txt orthosie_slice_tt_clock.txt orthosie_slice_ff_clock.txt orthosie_slice.v \
   orthosie_slice_physical.v orthosie_slice.spef slice_func.sdc slice_shift.sdc)
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,orthosie.gds orthosie.lef \
   orthosie_ss.lib orthosie_tt.lib orthosie_ff.lib orthosie.v \
@@ -48,6 +49,11 @@ $(HANDOFF_SLICE)/orthosie_slice.lef: $(HANDOFF_SLICE_DB) | $(SLICE_STAGE) $(HAND
 
 $(HANDOFF_SLICE)/orthosie_slice_%.lib: $(HANDOFF_SLICE_DB) | $(SLICE_STAGE) $(HANDOFF_SLICE)
 	cp $(SLICE_WORK)/orthosie_slice_$*.lib $@
+
+# The port register insertion of each corner, which the top's clock tree
+# step balances against
+$(HANDOFF_SLICE)/orthosie_slice_%_clock.txt: $(HANDOFF_SLICE_DB) | $(SLICE_STAGE) $(HANDOFF_SLICE)
+	cp $(SLICE_WORK)/orthosie_slice_$*_clock.txt $@
 
 $(HANDOFF_SLICE)/orthosie_slice.spef: $(HANDOFF_SLICE_DB) | $(SLICE_STAGE) $(HANDOFF_SLICE)
 	cp $(SLICE_RESULTS)/6_final.spef $@
