@@ -91,6 +91,16 @@ set_input_delay  {*}$cube_outside -min 0   [get_ports {scan_in[19]}]
 set_output_delay {*}$cube_outside -max 500 [get_ports {scan_out[19]}]
 set_output_delay {*}$cube_outside -min 0   [get_ports {scan_out[19]}]
 
+# The block's mean core_clk arrival counts the slices' registers too, and
+# flat timing of the block found the top's own mean 5.7 ps later at FF,
+# where fft_data[8] missed hold by 3.4 ps. The top alone cannot see the
+# slices' registers, so the flow repairs its core inputs against a change
+# FLOW_INPUT_LEAD before the budget. Sign-off reads the budget itself.
+if {!$scan_held && [info exists ::env(FLOW_INPUT_LEAD)]} {
+  set_input_delay {*}$core_outside -min -$::env(FLOW_INPUT_LEAD) [get_ports {fft_* msk_ready}]
+  set_input_delay {*}$core_outside -min -$::env(FLOW_INPUT_LEAD) $core_scan_inputs
+}
+
 # In the flow, scan_en is timed from the edges of both clocks. The clocks
 # come from unrelated sources and no data crosses between them, so the
 # group keeps the flow from timing scan_en from one clock into the other.

@@ -43,6 +43,9 @@ export SLICE_CLOCK_FILE        = $(basename $(SLICE_LIB))_clock.txt
 # took up to 8 ps of hold from the pass-through inputs, hence 10 ps.
 export HOLD_SLACK_MARGIN   = -0.01
 export FLOW_HOLD_MARGIN    = 10
+# Core inputs also against a change 15 ps early, for the block's mean
+# clock arrival over the slices' registers (orthosie_func.sdc)
+export FLOW_INPUT_LEAD     = 15
 export SETUP_SLACK_MARGIN  = 5
 
 # ---------------------------------------------------------------------------
