@@ -56,6 +56,10 @@ No.  Level    Sources                     Stage        WNS (ps)      TNS (ns)   
 32   top      0f8991a, trial, run 29      routed       +7.5          0           +2.8        -         -      -           ``closure_supply_hold.rst``
 33   top      0f8991a, trial, run 29      routed       +8.1          0           +2.9        -         -      -           ``closure_supply_hold.rst``
 34   top      0f8991a, trial, run 29      routed       -23.6         -0.04       -19.9       -         -      -           ``closure_supply_hold.rst``
+35   slice    82d90d3, clean run          routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``closure_supply_hold.rst``
+36   top      82d90d3, clean run          routed       +41.1         0           +5.0        68 edges  0      2,792.8     ``closure_supply_hold.rst``
+37   slice    7f0e1b1, clean run          routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``closure_supply_hold.rst``
+38   top      7f0e1b1, clean run          routed       +11.9         0           +1.5        42 edges  0      2,800.3     ``closure_supply_hold.rst``
 ===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -92,3 +96,11 @@ the trials of the record's section 3. Eleven further trials of the
 balance step were made between runs 28 and 30, on layouts that were
 overwritten; their settings are not kept. The hold figure of runs 28 to
 34 is the worse of both clocks at FF with the flow's extra uncertainty.
+
+
+Runs 35 to 38 are the two clean runs of ``make signoff`` (section 4 of
+``closure_supply_hold.rst``). Their timing figures are the sign-off
+timing's worst setup and hold over both modes and every corner, their
+overflow the global route's, their DRC the router's own count, and their
+area the sign-off figure of the standard cells. Runs 35 and 37 are the
+same layout, built twice from the same slice sources.

@@ -208,3 +208,104 @@ finding (93 ps at a stage gate's output). Run 34 cut the far-sink reach
 from 100 to 80 um and gave the trunk's inverters the largest clock
 inverter; it left core setup at -23.6 ps and hold missed at both
 corners, so it was taken back.
+
+4 Clean runs
+============
+
+``make signoff NUM_CORES=6 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` was
+run from a clean clone, with an empty build folder, first at commit
+82d90d3 (runs 35 and 36) and then at commit 7f0e1b1 (runs 37 and 38).
+The first attempt at commit 16daca7 stopped after the top's first
+stage: under one make with ``-j 2`` the flow's own make inherited the job
+server. The two steps of that stage now run in makes of their own.
+
+The following table gives the time of each step of the run at 82d90d3,
+from ``build/signoff/stage_times.txt``.
+
+===========================================  ========  ======
+Step                                         Time (s)  Result
+===========================================  ========  ======
+slice synthesis to GDS and views             154       done
+slice sign-off beside top synthesis to GDS   1,052     done
+top sign-off                                 2,974     done
+four-state, SRAM and gate checks             44        done
+scan shift                                   86        done
+clock trees                                  50        done
+SLVT share                                   1         done
+flat timing                                  70        failed
+power                                        526       done
+hold buffers by class                        13        done
+utilization, channels and drop sum           11        done
+===========================================  ========  ======
+
+Both levels gave SIGNOFF PASS (28 checks at the slice, 30 at the top).
+Flat timing of both levels missed hold by 3.4 ps at FF and by 0.2 ps at
+TT, on fft_data[8] to u_input.in_low[8], which the top alone met by
+5.9 ps. The following lines are from the flat check and from the top's
+own sign-off timing at FF.
+
+::
+
+  flat   0.0  275.8 v input external delay      -3.4   slack (VIOLATED)
+  top           0.2815 v input external delay    0.0059 slack (MET)
+
+A top port's budget counts from the mean clock arrival at the
+registers. Flat timing takes the mean over the slices' registers too,
+which lay 5.7 ps before the top's own at FF, and the top alone cannot see
+them. The top's flow now repairs its core inputs against a change 15 ps
+before the budget (``FLOW_INPUT_LEAD``). A top routed that way on the
+slice of run 35 gave +5.6 ps of hold at FF and +15.9 ps at TT in flat
+timing, and +6.7 ps of setup at SS, with 4,247 hold buffers at the top.
+
+The run at 7f0e1b1 repeated the slice exactly (run 37 equals run 35)
+and gave both levels SIGNOFF PASS again. Flat timing passed, with +5.6 ps
+of hold at FF and +6.7 ps of setup at SS. The project's clock check now
+failed at SS, where u_input.slice_wake[0] stood +32.1 ps from the mean
+of the core port registers (+21.7 ps in run 36), and at TT, where two
+tree pins read 60.1 ps and 67.4 ps of slew (clkbuf_4_0_0_core_clk and
+clock_spine_buffer_3). The extra input buffers of the top moved its
+placement and tree. The tree step's estimate held that register within
+its 12 ps band, and routing added about 20 ps, as in run 33. The
+sign-off clock check, whose limit is 5% of the period and which judges
+slew at register clock pins, passed on both (29.4 ps at SS, 32.8 ps of
+slew). The following table compares the two runs.
+
+=======================================  ===========  ===========
+Figure                                   Run 35, 36   Run 37, 38
+=======================================  ===========  ===========
+slice sign-off setup, hold (ps)          +27.6, +9.7  +27.6, +9.7
+top sign-off setup, hold (ps)            +41.1, +5.0  +11.9, +1.5
+top drop VDD, VSS (%)                    1.32, 1.52   1.32, 1.52
+flat setup, hold (ps)                    +13.6, -3.4  +6.7, +5.6
+worst core port register at SS (ps)      +21.7        +32.1
+clock tree pins over 60 ps at TT         0            2
+hold buffers, slice and top              882, 3,907   882, 4,247
+=======================================  ===========  ===========
+
+The top's setup at SS in run 38 ends at the clock gate of the mask
+port, from msk_ready, whose hold the flow now repairs against the
+earlier change. Its worst hold is on the pass-through input
+cube_in_data[397], at FF.
+
+The following table gives the hold buffers of runs 37 and 38 by class,
+at FF, with the number that stand on paths that would miss hold without
+them on the routed layout.
+
+==========================  ============  ============
+Class                       Run 37        Run 38
+==========================  ============  ============
+scan shift                  28 (8)        58 (5)
+functional, across gates    606 (8)       1,620 (1,199)
+into a macro input          0             61 (0)
+from an input port          248 (8)       2,192 (2,022)
+to an output port           0             1 (0)
+into or out of a slice pin  0             315 (0)
+all                         882 (24)      4,247 (3,226)
+==========================  ============  ============
+
+In the slice all but 24 buffers stand on paths that the repair on the
+global routes saw within its 5 ps and that routing then lengthened. At
+the top, the input class holds inputs that the specification lets change
+0 ps after the mean clock arrival (section 13) against registers up to
+56 ps later. The functional class crosses between clock gates whose
+branches run far apart (57 ps of check skew against 14 ps nominal).
