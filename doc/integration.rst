@@ -137,11 +137,16 @@ M6 over the slices                  Analysis         VDD (%)     VSS (%)
 pairs (run 20)                      floorplan        1.34        1.72
 pairs (run 20)                      sign-off         1.42        1.80
 pairs and edge straps               floorplan        1.25        1.20
+pairs and edge straps (run 38)      sign-off         1.32        1.52
 ==================================  ===============  ==========  ==========
 
 The estimates come from section 1 of the run record Supply drop and hold
-buffer count. The slice read 0.52% in its sign-off run (run 9). No routed
-top has yet been signed off on the edge straps.
+buffer count. The slice read 0.44% on VDD and 0.52% on VSS in its
+sign-off run (run 37), so the two levels add to 2.04% at full load and
+2.55% at 1.25 times full load. The sign-off figure of run 38 includes the
+top's own cells, which the floorplan estimate leaves out, and its worst
+VSS point is the mask macro in the die's south-east corner, 50 um from
+the nearest VSS bump.
 
 4 Clocks and resets
 ===================
@@ -556,21 +561,21 @@ which sign-off takes from its own limits and its own parasitics.
 -------------------
 
 The following table gives the project's figures on the routed databases
-of runs 9 and 20. They will be redone on the clean sign-off run.
+of the clean sign-off run (runs 37 and 38).
 
 ===========  ===============  ================  ==========  ============  ========================
 Workload     Run              Window (ns)       Core (mW)   Of full load  Limit
 ===========  ===============  ================  ==========  ============  ========================
-Full load    ``workload``     1,321.5 to        60.58       100%          reference
+Full load    ``workload``     1,321.5 to        59.29       100%          reference
                               4,392.5
-Short range  ``short_range``  1,322.5 to        33.27       54.9%         at most 58% of full load
+Short range  ``short_range``  1,322.5 to        32.59       55.0%         at most 58% of full load
                               4,393.5
-Idle         ``idle``         1,984.5 to        0.66        1.1%          at most 15% of full load
+Idle         ``idle``         1,984.5 to        0.71        1.2%          at most 15% of full load
                               3,942.0
 ===========  ===============  ================  ==========  ============  ========================
 
-At full load each slice takes 12.9 mW and the top's core domain 8.9 mW.
-In short range slices 2 and 3 take 0.18 mW each, their gates closed, and
-at idle every slice takes 0.04 mW. Of the core flops 27,207 of 27,229
+At full load each slice takes 12.6 mW and the top's core domain 9.1 mW.
+In short range slices 2 and 3 take 0.14 mW each, their gates closed, and
+at idle every slice takes 0.05 mW. Of the core flops 27,207 of 27,229
 (99.9%) sit behind a clock gate, 6,219 of 6,222 in each slice and 2,331
 of 2,341 at the top.
