@@ -12,76 +12,76 @@ hardened slices of eight SRAM macros under a top level with two more.
 
 ![Top level after routing](doc/images/orthosie_routed.png)
 
-The picture shows the routed top level (run 20 of `runs/README.rst`),
-M2 to M7 only: the four slices in the north row in the order u_slice0,
+The picture shows the routed top level of run 38 (`runs/README.rst`), M2
+to M7 only: the four slices in the north row in the order u_slice0,
 u_slice2, u_slice1, u_slice3, the pass-through stages in the first and
 third channels, and the strip of top logic with the threshold and mask
-macros below. The top's M6 supply straps (violet) cross the slices in
-VDD and VSS pairs. It and `doc/images/slice_routed.png` are drawn by
+macros below. It and `doc/images/slice_routed.png` are drawn by
 `scripts/layout_image.py` from the GDS files, and the placed views
 `doc/images/orthosie_placed.png` and `slice_placed.png` (runs 8 and 2) by
 `scripts/place_image.py`.
 
-**Status: both levels signed off, at commit `5312995`.** The slice
-passed a whole sign-off run in both modes (SIGNOFF PASS, run 9 of
-`runs/README.rst`, commit `812ff1d`). The top level, routed on the
-slice's views, passed its whole sign-off run in both modes (SIGNOFF
-PASS, run 20, layout from commit `5c3ed90`, sign-off configuration and
-records from commit `5312995`), with its figures recorded in
-`runs/signoff.csv`. `signoff/pending` is empty. Short excerpts of both
-reports are in `runs/signoff_excerpts.rst`. The figures below come from
-the runs named in the table.
+**Status: both levels give SIGNOFF PASS in one clean `make signoff` at
+commit `7f0e1b1`; the project's clock check is open.** The run started from a clean clone with an empty build
+folder, took both levels from synthesis to GDS, ran both whole sign-off
+runs (SIGNOFF PASS: the slice with 28 checks, run 37; the top with 30,
+run 38) and every project script, and recorded both levels' figures in
+`runs/signoff.csv`. Every project script passed except the clock check, which found one port register 2.1 ps over its 30 ps limit at SS and two clock tree pins over 60 ps of slew at TT (Open, below). The run before, at commit `82d90d3`, passed the clock check and missed flat hold by 3.4 ps, which the last commit mended. The time of each step is in
+`runs/closure_supply_hold.rst`, section 4, and short excerpts of both
+reports in `runs/signoff_excerpts.rst`. The figures below come from that
+run unless the table names another.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
-RTL, which the coverage, mutant and whole sign-off runs above used. The
-slice outline is 125.064 by 166.32 um (20,800.6 um2), and the die is
-532.44 by 213.03 um (113,425.7 um2, 2.5:1). From here on an RTL change
-needs a reason from a report, a review or a failing test.
+RTL. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
+die is 532.44 by 213.03 um (113,425.7 um2, 2.5:1). An RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured so far.
+figure measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +33.0 ps, top +33.2 ps by the sign-off timing (+40.6 ps by the router's extraction); flat across both levels +21.2 ps | runs 9 and 20, `make check-flat` |
-| Cube clock, setup at SS with 5% OCV | 800 MHz | +54.1 ps, routed | run 20 |
-| Hold at SS and FF | no violation | slice +22.4 ps (SS) and +7.2 ps (FF); top +11.9 ps by the sign-off timing (+2.4 ps at FF by the router's extraction); flat +7.6 ps at FF | runs 9 and 20, `make check-flat` |
-| Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes | testbench run `workload` |
-| Latency | at most 15 cycles | 13 cycles in every run | all twelve testbench runs |
-| Slice utilization | 53% | 53.1% placed, 54.9% routed with the clock tree and 4,149 hold buffers | runs 2 and 9 |
-| Channels between slices | at most 12 um | 10.152 um | run 8 |
-| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 9 and 20 |
-| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 9 and 20 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +27.6 ps, top +11.9 ps by the sign-off timing; flat across both levels +6.7 ps | runs 37 and 38, `make check-flat` |
+| Cube clock, setup at SS with 5% OCV | 800 MHz | +35.3 ps by the sign-off timing | run 38 |
+| Hold at SS and FF | no violation, 8 ps uncertainty | slice +9.7 ps, top +1.5 ps (cube_clk at FF; core_clk +14.2 ps) by the sign-off timing; flat +5.6 ps at FF | runs 37 and 38, `make check-flat` |
+| Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes; 2,048 at one lane | testbench runs `workload`, `make bench-one-lane` |
+| Latency | at most 15 cycles | 13 cycles in every run, at both lane counts | all twelve testbench runs |
+| Slice utilization | 53% | 53.1% placed; 53.8% routed with the clock tree and 882 hold buffers | runs 2 and 37 |
+| Channels between slices | at most 12 um | 10.152 um | run 8, `make check-levels` |
+| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 37 and 38 |
+| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 37 and 38 |
 | SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
-| Full-load power | reference | 60.6 mW core-domain standard cells, run `workload` | `make power` on runs 9 and 20 |
-| Short-range power | at most 58% of full load | 33.3 mW, 54.9%, run `short_range` | `make power` on runs 9 and 20 |
-| Idle power | at most 15% of full load | 0.66 mW, 1.1%, run `idle` | `make power` on runs 9 and 20 |
-| Static IR drop, both levels | 2.4% at full load | slice 0.52% (share 0.8%); top VDD 1.42%, VSS 1.80% (share 1.6%); sum 2.32% | sign-off runs of runs 9 and 20 |
-| Size | about 114,000 instances | 107,744 cells and 34 macros placed (runs 2 and 8); routed 132,032 instances with taps, fill and hold buffers (113,199 RVT, 18,799 LVT, 34 macros) | runs 2, 8, 9 and 20 |
-| Line and branch coverage | 90% | 99.5% and 96.7% | `signoff ... --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | `signoff ... --only mutants` |
+| Full-load power | reference | 59.3 mW core-domain standard cells, run `workload`; 312.9 mW by sign-off with macros and the cube domain | `make power` on runs 37 and 38 |
+| Short-range power | at most 58% of full load | 32.6 mW, 55.0%, run `short_range` | `make power` on runs 37 and 38 |
+| Idle power | at most 15% of full load | 0.71 mW, 1.2%, run `idle` | `make power` on runs 37 and 38 |
+| Static IR drop | slice 0.8%, top 1.6% at full load (3% at 1.25 times full load in all) | slice 0.44% (VDD), 0.52% (VSS); top 1.32% (VDD), 1.52% (VSS); sum 2.04%, 2.55% at 1.25 times full load | runs 37 and 38, `make check-levels` |
+| Port registers within 30 ps of their mean | every corner | fails at SS in run 38: core +32.1 ps (u_input.slice_wake[0]), cube +17.8 ps; TT +24.7 and -10.1 ps, FF +18.9 and -13.0 ps. Run 36 passed at every corner, at most +21.7 ps | `make check-clocks` on runs 37 and 38 |
+| Size | about 114,000 instances | 117,836 routed instances with taps, fill and hold buffers (98,973 RVT, 18,829 LVT, 34 macros) | `make check-vt` on runs 37 and 38 |
+| Line and branch coverage | 90% | top 99.5% and 96.7%, slice 98.9% and 97.5% | `signoff` runs 37 and 38 |
+| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 16 of 20, slice 28 of 30 and 17 of 20 | `signoff` runs 37 and 38 |
 
 The power figures come from gate-level runs of the routed netlists of
 both levels, with their extracted parasitics, at the typical corner. They
 count the standard cells of the core domain only, while the sign-off
-power (71.5 mW for a slice, 313 mW for the top) also counts the macros
-and the cube domain. Section 9 of the integration notes states what each
-figure includes and compares them part by part.
+power (71.2 mW for a slice, 312.9 mW for the top) also counts the macros,
+by their Liberty and again by the limits' macro power, and the cube
+domain. Section 9 of the integration notes states what each figure
+includes and compares them part by part.
 
-The sign-off drop analysis feeds each slice's current into the middle of
-its M5 supply pins, and the slice's thin straps then carry it to the
-nearest M6 crossing of the top. With evenly spaced M6 straps the VSS
-crossing lay 1.9 um from that row and the top's VSS drop read 3.09% (run
-10). The M6 straps now go in VDD and VSS pairs with one pair at the
-slices' mid-height (`runs/top_supply_and_clock.rst`). The top's share of
-the split (1.6%) is exceeded by 0.20 points on VSS, while the sum of both
-levels stays within 2.4%. The drop maps at full load, drawn by
-`scripts/ir_map.py` from the sign-off voltage reports of runs 9 and 20,
-are `doc/images/ir_top_vdd.png`, `ir_top_vss.png`, `ir_slice_vdd.png` and
-`ir_slice_vss.png`. Each pixel shows the worst drop of the cell pins under
-it, from blue at none to red at the worst point of the map.
+The drop limits give each level its own share of the 2.4% at full load.
+The sign-off analysis feeds part of a slice's current into the middle of
+the small end pieces of its M5 strap pins, which lay 1.8 to 2.5 um along
+the 0.12 um strap from the nearest crossing of the top's M6. A pair of
+M6 straps just inside the slices' south edge and a VDD strap inside the
+north edge took the top's VSS drop from 1.80% (run 20) to 1.52%
+(`runs/closure_supply_hold.rst`). The worst VSS point is now the mask
+macro in the die's south-east corner, 50 um from the nearest VSS bump.
+The drop maps at full load, drawn by `scripts/ir_map.py` from the
+sign-off voltage reports of runs 37 and 38, are
+`doc/images/ir_top_vdd.png`, `ir_top_vss.png`, `ir_slice_vdd.png` and
+`ir_slice_vss.png`.
 
 ## Building and testing
 
@@ -101,10 +101,14 @@ the project's own checks. Other targets:
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-one-lane` | half-rate runs of the one-lane build |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make check-project` | SRAM enable count, four-state check, idle gates |
-| `make power` | the three power figures and the clock-gated share |
+| `make check-project` | SRAM enable count, four-state check, idle gates, clock gate rules |
+| `make power` | the three power figures, the clock-gated share and the sign-off basis |
 | `make check-flat` | timing across both levels at every corner and mode |
-| `make signoff` | both levels from synthesis to GDS, their whole sign-off runs and the project's checks |
+| `make check-clocks`, `make check-scan-shift`, `make check-vt` | clock trees and port registers, scan shift through every chain, SLVT share |
+| `make hold-classes` | each level's hold buffers by the path they mend |
+| `make check-levels` | floorplan rules of both routed levels and the two levels' drops added up |
+| `make signoff` | both levels from synthesis to GDS, their whole sign-off runs and every project script, with the time of each step; `SIGNOFF_RECORD=--record` writes the figures |
+| `make handoff`, `make check-handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and their abstracts against flat and port timing |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-slice`, `make slice-views` | slice layout through detailed placement, and its views |
 | `make floorplan-top`, `make ir-top`, `make place-top` | top layout through detailed placement |
@@ -123,18 +127,22 @@ Which tool runs each step, and the tools' versions, are in
 
 ## Closed
 
-- Specification, interface description and plan review, with every serious finding covered by a testbench run or a project check. A patch that puts each finding's fault back fails its run or check (17 of 17).
-- Bit-accurate reference model, vectors and the self-checking testbench: twelve runs pass on the RTL in Verilator and in the four-state simulator. The one-lane build passes half-rate workload and configuration runs (`make bench-one-lane`).
+- Specification, interface description and plan review, with every serious finding covered by a testbench run or a project check. A patch that puts each finding's fault back fails its run or check (17 of 17, run 38).
+- Bit-accurate reference model, vectors and the self-checking testbench: twelve runs pass on the RTL in Verilator and in the four-state simulator, and all twelve at one lane (`make bench-one-lane`). The reset runs start from the minimum 16-cycle power-up reset with an access on the first allowed edge of each clock.
 - RTL of both levels at full size, two lanes, latency 13 cycles, frozen at `100f3f3`.
-- The slice: clock tree, routing, GDS, routed views and a whole sign-off run that passed (run 9).
-- The top: paired M6 supply straps, clock tree with channel spines and port register balance, routing, GDS, and a whole sign-off run that passed (run 20): setup +33.2 ps and hold +11.9 ps by the sign-off timing, drop 1.42% (VDD) and 1.80% (VSS), no DRC marker beyond the stock rules in 238 windows, figures recorded.
-- Scan shift through all 20 chains, the project's clock check at every corner and mode, SLVT share, flat timing and the three power figures on the routed netlists of runs 9 and 20, by the project's scripts.
+- Both levels from one clean `make signoff` at `7f0e1b1`: SIGNOFF PASS at both levels under each level's own drop share and the frozen outlines (runs 37 and 38), with every project script passing but the clock check (Open).
+- The top's drop within its 1.6% on both rails (1.32%, 1.52%), from M6 straps at the slices' edges.
+- Power figures reconciled: the project's script and the sign-off power agree within 0.6% part by part (integration notes, section 9).
+- The slice's functional scan port entry binds ahead of the catch-all (650 ps).
+- Mutant 107 is caught by a rule of the lane macros' model in every bench run, and mutants 3, 98 and 108 by the project's gate rules and idle gate check.
+- Hand-off views of both levels (`make handoff`), built from runs 37 and 38 in under a minute, and their comparison (`make check-handoff`): every slice pin agrees within 2.7 ps between the slice's views and flat timing at each corner; the scan pins and resets differ by known causes (integration notes, section 8).
 
 ## Open
 
-- The top's drop on VSS (1.80%) is over its 1.6% share of the plan's split, while the sum with the slice's 0.52% (2.32%) is within the 2.4% limit. The sign-off analysis feeds each slice's current into the middle of its supply pins, so the top's figure depends on the M6 straps nearest that row.
-- The worst core_clk port register of the routed top is 0.2 ps inside the project's 30 ps skew limit at SS. It is a slice port register, which the clock tree step of the top cannot see. Core hold at FF is +2.4 ps by the router's extraction (+11.9 ps by the sign-off timing, +7.6 ps flat).
-- The slice inputs that validate a boundary register bank (`in_valid`, and `in_sof` with `in_bin` through the start of chirp) also drive that bank's clock-gate enable, so they are checked against the gate's early clock: the routed slice views ask 130 to 250 ps of setup on them at SS. On run 20 no core path at the top has less than +40.6 ps.
-- Six surviving mutants that change only clock-gate timing or rewrite a stored word with its own value (listed in `tests/README.rst`, section 7).
-- `make signoff` has not yet been run in one piece from a clean checkout: runs 9 and 20 were made stage by stage with the same targets, in build folders of their own.
-- At one lane only the half-rate workload and configuration runs are made. Resets, back-pressure and short range are not run at one lane.
+- The project's clock check fails on run 38: u_input.slice_wake[0] stands +32.1 ps from the mean core port register at SS (limit 30 ps), and two tree pins read 60.1 and 67.4 ps of slew at TT (limit 60 ps). The tree step's estimate held that register within its 12 ps band, and routing added about 20 ps. Run 36 passed the same check at +21.7 ps. Both stand in `signoff/pending` as the project's own rows; the sign-off clock check passed on both runs.
+- Hold buffers stay above a tenth of each level's flops: 882 for 6,230 registers (14.2%) in a slice and 4,247 for 3,375 registers (126%) at the top. The classes and their causes are in `runs/closure_supply_hold.rst`. At the top, 2,022 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, and 1,199 mend register-to-register paths between clock gates whose branches run far apart; in the slice, all but 24 stand on paths that would meet hold without them once routed.
+- Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
+- The slice views ask up to 195.8 ps of setup at SS on the inputs that drive bank-gate enables (integration notes, section 8.3); no core path at the top has less than the sign-off setup slack above.
+- The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
+- The top's clock tree step takes the shift between its estimate and the routed slice clock pins as a fixed 25 ps (`TOP_SLICE_ROUTE_SHIFT`), which must be checked again when the tree changes.
+- Release 1.0 has not been made: the release runs (`signoff run ... --release`) and the release notes are still to come.
