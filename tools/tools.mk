@@ -23,5 +23,7 @@ synthesis_summary = grep -E "FLOW-040|PROOF-001" $(1)
 # The router takes OpenROAD's commands and the flow's scripts unchanged.
 ROUTER_EXE := /usr/local/bin/laypnr
 
-# Variables for a run of the OpenROAD flow scripts
-ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER_EXE)
+# Variables for a run of the OpenROAD flow scripts. rc_rules.tcl reads the
+# platform's wire values and, for a level that asks for it, has the
+# estimates foretell extraction.
+ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER_EXE) LAYER_PARASITICS_FILE=$(TOOLS_DIR)/rc_rules.tcl
