@@ -39,6 +39,15 @@ TOP_RAM_LIBS               = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SLICE_LIB_FAST            ?= $(patsubst %_ss.lib,%_ff.lib,$(SLICE_LIB))
 export CORNERS             = slow fast
+
+# The flow's estimates of wire delay foretell the routed extraction from
+# the platform's extraction rules, where the router supports it (the
+# flow's LAYER_PARASITICS_FILE). The port register balance after the tree
+# rests on them: on the routed top of run 38 the platform's wire values
+# and an M5 clock estimate missed the routed arrival of the core_clk port
+# registers by a standard deviation of 9.9 ps (one register +38.7 ps),
+# the forecast by 2.3 ps.
+export ESTIMATE_BY_EXTRACTION_RULES = 1
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIBS) $(SLICE_LIB_FAST)
 

@@ -343,8 +343,15 @@ estimate_parasitics -placement
 # of a stage gate), with 64 to 102 ps of slew there at TT. Such a buffer
 # is moved half way to its loads, which splits the wire in two without a
 # cell more. One that is fenced into a channel stays, and gets a repeater
-# half way instead. A tree buffer smaller than TOP_SPINE_BUFFER whose net
-# reaches half that far is given that cell.
+# half way instead. A tree buffer smaller than
+# TOP_SPINE_BUFFER whose net reaches half that far is given that cell.
+# A channel spine's trunk buffer counts as such a buffer too: in run 38 one
+# stood 118 um up its channel from the tree buffer at the mouth, with
+# 67.4 ps of slew at TT. The pass is made again, up to four times, since
+# a buffer moved half way can leave its own output net as long: run 38's
+# moved core_clk buffer then drove a lone buffer 130 um away (60.1 ps at
+# TT), and in run 41 a repeater stood 145 um from its driver once that
+# had moved (94 ps).
 proc new_clock_buffer {name master input_net sinks x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -361,64 +368,89 @@ proc new_clock_buffer {name master input_net sinks x y} {
   return $buffer
 }
 
-set reach [expr {round($::env(TOP_CLOCK_REACH) * $dbu)}]
-set far_sinks {}
-set weak_drivers {}
-foreach net [$block getNets] {
-  set driver [output_of $net]
-  if {$driver eq "" || ![regexp {^(clkbuf_|clock_spine_buffer_)} [[$driver getInst] getName]]} {
-    continue
+# A repeater joins its sink's fence only where it stands inside it: a
+# fence member placed outside its region is taken into it by the
+# legalizer, and one of run 40's repeaters went so far that its input
+# read 144 ps of slew at TT.
+proc inside_group {group x y} {
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return 0
   }
-  lassign [centre [$driver getBBox]] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set reach [expr {round($::env(TOP_CLOCK_REACH) * $dbu)}]
+set repeater_index 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set far_sinks {}
+  set weak_drivers {}
+  foreach net [$block getNets] {
+    set driver [output_of $net]
+    if {$driver eq "" || ![regexp {^(clkbuf_|clock_spine_buffer_|clock_repeater_)} [[$driver getInst] getName]]} {
       continue
     }
-    lassign [centre [$iterm getBBox]] sink_x sink_y
-    set distance [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
-    if {$distance > $reach / 2} {
-      dict set weak_drivers [$driver getInst] 1
-    }
-    if {$distance > $reach && [string match clkbuf_* [[$iterm getInst] getName]]} {
-      lappend far_sinks [list $net $iterm [[$driver getInst] getName] $driver_x $driver_y]
-    }
-  }
-}
-set repeater_index 0
-foreach far $far_sinks {
-  lassign $far net iterm driver_name driver_x driver_y
-  set inst [$iterm getInst]
-  set load_pins {}
-  foreach load [[[output_of_inst $inst] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend load_pins $load
+    lassign [centre [$driver getBBox]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [centre [$iterm getBBox]] sink_x sink_y
+      set distance [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
+      if {$distance > $reach / 2} {
+        dict set weak_drivers [$driver getInst] 1
+      }
+      if {$distance > $reach && [regexp {^(clkbuf_|clock_spine_buffer_|clock_repeater_)} [[$iterm getInst] getName]]} {
+        lappend far_sinks [list $net $iterm [[$driver getInst] getName] $driver_x $driver_y]
+      }
     }
   }
-  if {[llength $load_pins] > 4} {
-    continue
+  foreach far $far_sinks {
+    lassign $far net iterm driver_name driver_x driver_y
+    set inst [$iterm getInst]
+    set load_pins {}
+    foreach load [[[output_of_inst $inst] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend load_pins $load
+      }
+    }
+    if {[llength $load_pins] > 4} {
+      continue
+    }
+    set xs [lmap pin $load_pins { lindex [centre [$pin getBBox]] 0 }]
+    set ys [lmap pin $load_pins { lindex [centre [$pin getBBox]] 1 }]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
+    if {[$inst getGroup] eq "NULL"} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 915 "[$inst getName]: moved half way to its loads"
+    } else {
+      lassign [centre [$iterm getBBox]] sink_x sink_y
+      set x [expr {($sink_x + $driver_x) / 2}]
+      set y [expr {($sink_y + $driver_y) / 2}]
+      set repeater [new_clock_buffer "clock_repeater_$repeater_index" $::spine_master $net [list $iterm] $x $y]
+      if {[inside_group [$inst getGroup] $x $y]} {
+        [$inst getGroup] addInst $repeater
+      }
+      incr repeater_index
+      utl::info FLW 916 "[$inst getName]: repeater half way from $driver_name"
+    }
   }
-  set xs [lmap pin $load_pins { lindex [centre [$pin getBBox]] 0 }]
-  set ys [lmap pin $load_pins { lindex [centre [$pin getBBox]] 1 }]
-  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
-  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
-  if {[$inst getGroup] eq "NULL"} {
+  foreach inst [dict keys $weak_drivers] {
     set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    utl::info FLW 915 "[$inst getName]: moved half way to its loads"
-  } else {
-    lassign [centre [$iterm getBBox]] sink_x sink_y
-    new_clock_buffer "clock_repeater_$repeater_index" $::spine_master $net [list $iterm] \
-      [expr {($sink_x + $driver_x) / 2}] [expr {($sink_y + $driver_y) / 2}]
-    incr repeater_index
-    utl::info FLW 916 "[$inst getName]: repeater half way from $driver_name"
+    if {[string match BUF* [$master getName]] && [$master getWidth] < [$::spine_master getWidth]} {
+      $inst swapMaster $::spine_master
+      utl::info FLW 917 "[$inst getName]: [$master getName] to [$::spine_master getName]"
+    }
   }
-}
-foreach inst [dict keys $weak_drivers] {
-  set master [$inst getMaster]
-  if {[string match BUF* [$master getName]] && [$master getWidth] < [$::spine_master getWidth]} {
-    $inst swapMaster $::spine_master
-    utl::info FLW 917 "[$inst getName]: [$master getName] to [$::spine_master getName]"
+  if {![llength $far_sinks]} {
+    break
   }
 }
 
@@ -554,11 +586,10 @@ set output_registers [port_registers $core_patterns OUTPUT]
 
 # Slice clock pins
 # The tree builder leaves the four slice clock pins up to 40 ps apart,
-# which the slices' scan chain ends carry into the top's spread. Between
-# this estimate and the routed top, the top's port registers come 27 to
-# 30 ps earlier than the slice clock pins, so each pin is aimed where its
-# scan chain ends arrive TOP_SLICE_ROUTE_SHIFT before the mean of the
-# top's own core_clk port registers. A pin more than
+# which the slices' scan chain ends carry into the top's spread. Each pin
+# is aimed where its scan chain ends arrive TOP_SLICE_ROUTE_SHIFT before
+# the mean of the top's own core_clk port registers (route.mk: the
+# estimate's error between the two, now none). A pin more than
 # TOP_SLICE_CLOCK_SPREAD from its aim gets a buffer of its own, fed from
 # its net or from up to two buffers nearer the root, in the size of
 # TOP_SLICE_CLOCK_BUFFERS that brings it nearest the aim, or none where

@@ -3,8 +3,12 @@
 # ===========================================================================
 
 # The trunks across the strip run on M5, whose resistance is well below
-# the platform's default clock estimate.
-set_wire_rc -clock -layer M5
+# the platform's default clock estimate. Where the flow's wire values
+# foretell extraction (ESTIMATE_BY_EXTRACTION_RULES, config.mk), they are
+# kept, since a value set here would end the forecast.
+if {![info exists ::env(ESTIMATE_BY_EXTRACTION_RULES)] || $::env(ESTIMATE_BY_EXTRACTION_RULES) != 1} {
+  set_wire_rc -clock -layer M5
+}
 
 # ---------------------------------------------------------------------------
 # Memory clock pins

@@ -33,7 +33,12 @@ export TOP_PORT_BAND           = 12
 export TOP_PORT_INPUT_BAND     = 20
 export TOP_PORT_SLEW           = 64
 export TOP_SLICE_CLOCK_SPREAD  = 4
-export TOP_SLICE_ROUTE_SHIFT   = 25
+# The slice clock pins came 25 to 30 ps early against the top's port
+# registers between the estimate and the routed top while the estimate
+# took the platform's wire values. With the forecast of the extraction
+# (config.mk) the two agree within 2 ps on run 38's routed top, so no
+# shift is added.
+export TOP_SLICE_ROUTE_SHIFT   = 0
 export TOP_SLICE_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export SLICE_CLOCK_FILE        = $(basename $(SLICE_LIB))_clock.txt
 
@@ -57,6 +62,16 @@ export SETUP_SLACK_MARGIN  = 5
 # Timing alone is repaired on the global routes (global_route_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+# Hold is repaired once more on the extracted routed wires, and the nets
+# that repair touches are routed again (detail_route_post.tcl).
+# Its margins are those of the repair on the global routes.
+export POST_DETAIL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/detail_route_post.tcl
+export ROUTED_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
+export ROUTED_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # ---------------------------------------------------------------------------
 # Finishing
