@@ -6,16 +6,19 @@
 # in run 41 the routed msk_ready, which reaches the mask's registers from
 # its pin, was up to 13 ps faster than its global route, and nine mask
 # registers missed the flow's hold margin at the fast corner. Here the
-# routed wires are extracted, hold is repaired once more against them,
-# and the nets that the repair touched are routed again. Every cell that
+# routed wires are extracted, hold is repaired once more against them with
+# the flow's extra hold uncertainty cut to ROUTED_FLOW_HOLD_MARGIN, and
+# the nets that the repair touched are routed again. Every cell that
 # stood before keeps its place and footprint: only the new buffers are
 # placed, each in the fence of its loads.
 source $::env(ORTHOSIE_ROOT)/flow/orthosie/fence_join.tcl
 
 set block [ord::get_db_block]
+set ::env(FLOW_HOLD_MARGIN) $::env(ROUTED_FLOW_HOLD_MARGIN)
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(ROUTED_DONT_USE_CELLS)
 
 # The global-route estimate is made first, so that a net which the repair
 # cuts or adds is estimated from its route, and the extraction then
@@ -58,8 +61,7 @@ global_route -start_incremental
 # The flow clears HOLD_SLACK_MARGIN at this stage, and at a margin of zero
 # or more the repair pads endpoints that meet hold narrowly (1,346 buffers
 # for 78 failing endpoints in run 44), so the margin is given here, and
-# with it the setup margin that the buffers must leave: in run 45 they
-# took the worst setup path of the flow's report from +4.8 ps to 0.0 ps.
+# with it the setup margin that the buffers must leave (route.mk).
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) \
   -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -match_cell_footprint -verbose
 join_load_fences $before

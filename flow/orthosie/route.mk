@@ -68,10 +68,22 @@ export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
 # ---------------------------------------------------------------------------
 # Hold is repaired once more on the extracted routed wires, and the nets
 # that repair touches are routed again (detail_route_post.tcl).
-# Its margins are those of the repair on the global routes.
+# The router's own hold margin is that of the repair on the global
+# routes. On the extracted wires the flow's extra hold uncertainty drops
+# from 10 to 3 ps, since no routing is left to change them but the
+# sign-off's own extraction. The buffers must leave 25 ps of setup in the
+# flow's reading: at SS the block's mean clock arrival over the slices'
+# registers lies 21.8 ps after the top's own, so flat timing of run 47 read
+# msk_ready to the mask's slot registers 10.5 ps short where the flow
+# still saw 11.3 ps, after a repair that left 5 ps. The flow clears the
+# list of barred cells at this stage, and in run 47 the repair took 80 of
+# the platform's barred HB1xp67 delay cells, so the list goes in under a
+# name of its own.
 export POST_DETAIL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/detail_route_post.tcl
 export ROUTED_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
-export ROUTED_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTED_SETUP_SLACK_MARGIN = 25
+export ROUTED_FLOW_HOLD_MARGIN   = 3
+export ROUTED_DONT_USE_CELLS     = $(DONT_USE_CELLS)
 
 # ---------------------------------------------------------------------------
 # Finishing
