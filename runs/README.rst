@@ -19,48 +19,62 @@ the fix of each run that decided something.
 
 The following table gives the runs in the order in which they were made.
 
-===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
-No.  Level    Sources                     Stage        WNS (ps)      TNS (ns)    Hold (ps)   Overflow  DRC    Area (um2)  Record
-===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
-1    slice    0bda924                     synthesis    0 (est.)      0           -           -         -      9,983       first cell count, LANES = 2
-2    slice    c956e3a                     placement    +46.6         0           -7.7        -         -      3,980.8     ``slice_placement.rst``
-3    top      0bda924, stand-in slice     placement    -357.7        -63.4       -           0         -      -           ``top_merge_and_scan_enable.rst``
-4    top      0bda924, stand-in slice     placement    -144.3        -5.79       -           0         -      -           ``top_merge_and_scan_enable.rst``
-5    top      0bda924, stand-in slice     placement    cube -524     -           -           -         -      -           ``top_pass_through.rst``
-6    top      0bda924, stand-in slice     placement    cube met      -           -           0         -      -           ``top_pass_through.rst``
-7    top      100f3f3, placed slice       placement    -474          -           -           -         -      -           ``top_on_slice_views.rst``
-8    top      bc2e4d4, placed slice       placement    +124.8        0           +17.4       0         -      -           ``top_on_slice_views.rst``
-9    slice    812ff1d                     routed       +33.0         0           +22.4       0         0      4,261.7     ``slice_route.rst``
-10   top      7dd3cb7                     routed       +40.5         0           +1.2        36 edges  0      -           ``top_route.rst``
-11   top      a183247, trial tree         routed       +53.6         0           -0.6        45 edges  0      -           ``top_supply_and_clock.rst``
-12   top      a183247, trial tree         routed       +43.7         0           -5.4        26 edges  0      -           ``top_supply_and_clock.rst``
-13   top      a183247, trial tree         routed       +72.8         0           +5.9        17 edges  0      -           ``top_supply_and_clock.rst``
-14   top      baf480b, trial tree         routed       +47.9         0           +11.0       27 edges  0      -           ``top_supply_and_clock.rst``
-15   top      baf480b, trial tree         routed       +33.3         0           +0.6        33 edges  0      -           ``top_supply_and_clock.rst``
-16   top      baf480b, trial tree         routed       +37.4         0           -7.3        23 edges  0      -           ``top_supply_and_clock.rst``
-17   top      baf480b, trial tree         routed       +50.0         0           +14.9       22 edges  0      -           ``top_supply_and_clock.rst``
-18   top      baf480b, trial tree         routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
-19   top      baf480b, trial tree         routed       +30.4         0           +16.2       22 edges  0      -           ``top_supply_and_clock.rst``
-20   top      5c3ed90                     routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
-21   slice    0f8991a, trial              routed       +26.7         0           +9.8        3 tracks  0      4,312.7     ``closure_supply_hold.rst``
-22   top      0f8991a, trial, run 9 views routed       -68.2         -0.63       -22.4       52 edges  0      -           ``closure_supply_hold.rst``
-23   slice    0f8991a, trial              routed       +30.7         0           +4.5        1 track   0      4,212.3     ``closure_supply_hold.rst``
-24   top      0f8991a, trial, run 9 views routed       +23.8         0           -2.0        45 edges  0      -           ``closure_supply_hold.rst``
-25   slice    0f8991a, trial              routed       +25.7         0           +3.6        4 tracks  0      4,104.3     ``closure_supply_hold.rst``
-26   top      0f8991a, trial, run 9 views routed       +21.9         0           +1.1        55 edges  0      -           ``closure_supply_hold.rst``
-27   slice    0f8991a, trial              routed       +25.3         0           +2.9        -         -      -           ``closure_supply_hold.rst``
-28   top      0f8991a, trial, run 27      routed       -11.8         -           -31.7       -         -      -           ``closure_supply_hold.rst``
-29   slice    0f8991a, trial              routed       +32.8         0           +1.1        -         -      -           ``closure_supply_hold.rst``
-30   top      0f8991a, trial, run 29      routed       +6.7          0           -23.0       -         -      -           ``closure_supply_hold.rst``
-31   slice    0f8991a, trial              routed       +13.6         0           +5.3        -         -      -           ``closure_supply_hold.rst``
-32   top      0f8991a, trial, run 29      routed       +7.5          0           +2.8        -         -      -           ``closure_supply_hold.rst``
-33   top      0f8991a, trial, run 29      routed       +8.1          0           +2.9        -         -      -           ``closure_supply_hold.rst``
-34   top      0f8991a, trial, run 29      routed       -23.6         -0.04       -19.9       -         -      -           ``closure_supply_hold.rst``
-35   slice    82d90d3, clean run          routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``closure_supply_hold.rst``
-36   top      82d90d3, clean run          routed       +41.1         0           +5.0        68 edges  0      2,792.8     ``closure_supply_hold.rst``
-37   slice    7f0e1b1, clean run          routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``closure_supply_hold.rst``
-38   top      7f0e1b1, clean run          routed       +11.9         0           +1.5        42 edges  0      2,800.3     ``closure_supply_hold.rst``
-===  =======  ==========================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
+===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
+No.  Level    Sources                       Stage        WNS (ps)      TNS (ns)    Hold (ps)   Overflow  DRC    Area (um2)  Record
+===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
+1    slice    0bda924                       synthesis    0 (est.)      0           -           -         -      9,983       first cell count, LANES = 2
+2    slice    c956e3a                       placement    +46.6         0           -7.7        -         -      3,980.8     ``slice_placement.rst``
+3    top      0bda924, stand-in slice       placement    -357.7        -63.4       -           0         -      -           ``top_merge_and_scan_enable.rst``
+4    top      0bda924, stand-in slice       placement    -144.3        -5.79       -           0         -      -           ``top_merge_and_scan_enable.rst``
+5    top      0bda924, stand-in slice       placement    cube -524     -           -           -         -      -           ``top_pass_through.rst``
+6    top      0bda924, stand-in slice       placement    cube met      -           -           0         -      -           ``top_pass_through.rst``
+7    top      100f3f3, placed slice         placement    -474          -           -           -         -      -           ``top_on_slice_views.rst``
+8    top      bc2e4d4, placed slice         placement    +124.8        0           +17.4       0         -      -           ``top_on_slice_views.rst``
+9    slice    812ff1d                       routed       +33.0         0           +22.4       0         0      4,261.7     ``slice_route.rst``
+10   top      7dd3cb7                       routed       +40.5         0           +1.2        36 edges  0      -           ``top_route.rst``
+11   top      a183247, trial tree           routed       +53.6         0           -0.6        45 edges  0      -           ``top_supply_and_clock.rst``
+12   top      a183247, trial tree           routed       +43.7         0           -5.4        26 edges  0      -           ``top_supply_and_clock.rst``
+13   top      a183247, trial tree           routed       +72.8         0           +5.9        17 edges  0      -           ``top_supply_and_clock.rst``
+14   top      baf480b, trial tree           routed       +47.9         0           +11.0       27 edges  0      -           ``top_supply_and_clock.rst``
+15   top      baf480b, trial tree           routed       +33.3         0           +0.6        33 edges  0      -           ``top_supply_and_clock.rst``
+16   top      baf480b, trial tree           routed       +37.4         0           -7.3        23 edges  0      -           ``top_supply_and_clock.rst``
+17   top      baf480b, trial tree           routed       +50.0         0           +14.9       22 edges  0      -           ``top_supply_and_clock.rst``
+18   top      baf480b, trial tree           routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
+19   top      baf480b, trial tree           routed       +30.4         0           +16.2       22 edges  0      -           ``top_supply_and_clock.rst``
+20   top      5c3ed90                       routed       +40.6         0           +2.4        32 edges  0      -           ``top_supply_and_clock.rst``
+21   slice    0f8991a, trial                routed       +26.7         0           +9.8        3 tracks  0      4,312.7     ``closure_supply_hold.rst``
+22   top      0f8991a, trial, run 9 views   routed       -68.2         -0.63       -22.4       52 edges  0      -           ``closure_supply_hold.rst``
+23   slice    0f8991a, trial                routed       +30.7         0           +4.5        1 track   0      4,212.3     ``closure_supply_hold.rst``
+24   top      0f8991a, trial, run 9 views   routed       +23.8         0           -2.0        45 edges  0      -           ``closure_supply_hold.rst``
+25   slice    0f8991a, trial                routed       +25.7         0           +3.6        4 tracks  0      4,104.3     ``closure_supply_hold.rst``
+26   top      0f8991a, trial, run 9 views   routed       +21.9         0           +1.1        55 edges  0      -           ``closure_supply_hold.rst``
+27   slice    0f8991a, trial                routed       +25.3         0           +2.9        -         -      -           ``closure_supply_hold.rst``
+28   top      0f8991a, trial, run 27        routed       -11.8         -           -31.7       -         -      -           ``closure_supply_hold.rst``
+29   slice    0f8991a, trial                routed       +32.8         0           +1.1        -         -      -           ``closure_supply_hold.rst``
+30   top      0f8991a, trial, run 29        routed       +6.7          0           -23.0       -         -      -           ``closure_supply_hold.rst``
+31   slice    0f8991a, trial                routed       +13.6         0           +5.3        -         -      -           ``closure_supply_hold.rst``
+32   top      0f8991a, trial, run 29        routed       +7.5          0           +2.8        -         -      -           ``closure_supply_hold.rst``
+33   top      0f8991a, trial, run 29        routed       +8.1          0           +2.9        -         -      -           ``closure_supply_hold.rst``
+34   top      0f8991a, trial, run 29        routed       -23.6         -0.04       -19.9       -         -      -           ``closure_supply_hold.rst``
+35   slice    82d90d3, clean run            routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``closure_supply_hold.rst``
+36   top      82d90d3, clean run            routed       +41.1         0           +5.0        68 edges  0      2,792.8     ``closure_supply_hold.rst``
+37   slice    7f0e1b1, clean run            routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``closure_supply_hold.rst``
+38   top      7f0e1b1, clean run            routed       +11.9         0           +1.5        42 edges  0      2,800.3     ``closure_supply_hold.rst``
+39   top      26c0435, trial                routed       +29.2         0           -13.6       -         -      -           ``clock_estimate_and_hold_eco.rst``
+40   top      26c0435, trial                routed       +26.1         0           -7.2        -         -      -           ``clock_estimate_and_hold_eco.rst``
+41   top      26c0435, trial                routed       -             -           -12.9       -         -      -           ``clock_estimate_and_hold_eco.rst``
+42   slice    26c0435, trial                routed       +19.4         0           +3.3        -         -      -           ``clock_estimate_and_hold_eco.rst``
+43   top      26c0435, trial, run 41        routed       +4.8          0           -0.1        -         0      -           ``clock_estimate_and_hold_eco.rst``
+44   top      26c0435, trial, run 41        routed       -             -           -0.1        -         0      -           ``clock_estimate_and_hold_eco.rst``
+45   top      26c0435, trial, run 41        routed       0.0           0           -0.0        -         0      -           ``clock_estimate_and_hold_eco.rst``
+46   slice    68a9397, clean run            routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``clock_estimate_and_hold_eco.rst``
+47   top      68a9397, clean run            routed       +0.5          0           +9.2        1 edge    0      2,465.8     ``clock_estimate_and_hold_eco.rst``
+48   top      68a9397, trial                routed       +4.6          0           -5.6        -         -      -           ``clock_estimate_and_hold_eco.rst``
+49   top      68a9397, trial, run 48        routed       -27.6         -0.14       -4.7        -         -      -           ``clock_estimate_and_hold_eco.rst``
+50   top      68a9397, trial, run 47        routed       +25.9         0           -7.3        -         0      -           ``clock_estimate_and_hold_eco.rst``
+51   slice    e31dce1, clean run            routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``clock_estimate_and_hold_eco.rst``
+52   top      e31dce1, clean run            routed       +16.2         0           +6.6        1 edge    0      2,461.7     ``clock_estimate_and_hold_eco.rst``
+===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
 the top's own quick constraints. Run 4 is run 3 with the paths from
@@ -104,3 +118,15 @@ timing's worst setup and hold over both modes and every corner, their
 overflow the global route's, their DRC the router's own count, and their
 area the sign-off figure of the standard cells. Runs 35 and 37 are the
 same layout, built twice from the same slice sources.
+
+Runs 39 to 52 are the trials and clean runs of
+``clock_estimate_and_hold_eco.rst``: the top's estimates foretelling the
+routed extraction, the far clock sink passes and the hold repair on the
+routed wires. The trials ran on the committed sources named with the
+settings of the record in the working tree; runs 43 to 45 and 50 started
+from the placement of the run named, 43 to 45 also from its tree. Their
+timing figures come from the flow's report of the routed database
+(setup the core clock at SS, hold the worse of both clocks at FF with
+the flow's 10 ps of extra hold uncertainty), and run 42's hold from the
+slice's with its 5 ps. Runs 46, 47, 51 and 52 are the two clean runs of
+``make signoff``, with figures as for runs 35 to 38.
