@@ -196,23 +196,33 @@ whose port registers all arrive more than 12 ps before it gets a delay
 buffer. A leaf of input port registers alone on ``core_clk`` is delayed
 only from 20 ps before the mean, because every ps of delay there comes
 back as hold buffers on the inputs, whose earliest change is at the mean
-arrival. The step's wire estimate leaves the top's port registers 25 to 30
-ps later, against the slice clock pins, than routing does, and the aim
-takes this as a fixed shift of 25 ps, which must be checked again when the
-tree changes.
+arrival. The top's estimates of wire delay foretell the routed extraction
+from the platform's extraction rules, which brought the estimated arrival
+of its port registers within 2.3 ps (standard deviation) of the routed one
+after the tree step, against 9.9 ps with the platform's wire values, and
+the slice clock pins within 2 ps of the top's port registers, so the aim
+takes no shift between the two (``runs/clock_estimate_and_hold_eco.rst``).
+A clock net that runs more than 100 um from a tree buffer to a lone buffer,
+spine trunk or repeater gets that sink moved half way to its loads, or a
+repeater half way in a fenced channel, until no such net is left.
 
 4.3 Hold
 --------
 
-Hold is repaired on the global routes alone. The tree step repairs setup
-only, because on the placement's wire estimate it took three times the
-hold buffers that the routed paths needed. The repair works to a margin
-of 5 ps in the slice and 10 ps at the top beyond the 8 ps hold
-uncertainty of the constraints, and the router's own margin is set just
-below zero, because at zero or more it pads every hold path that it finds
-narrow. The top's wider margin covers the up to 8 ps of hold that
-detailed routing took from the pass-through inputs. Sign-off times hold
-with the 8 ps alone.
+Hold is repaired on the global routes, and at the top once more on the
+extracted routed wires. The tree step repairs setup only, because on the
+placement's wire estimate it took three times the hold buffers that the
+routed paths needed. The repair works to a margin of 5 ps in the slice
+and 10 ps at the top beyond the 8 ps hold uncertainty of the
+constraints, and the router's own margin is set just below zero, because
+at zero or more it pads every hold path that it finds narrow. The top's
+wider margin covers the hold that detailed routing takes from long input
+nets. After detailed routing the top's wires are extracted, hold is
+repaired against them with the same margins and a 5 ps setup margin,
+only the new buffers are placed, and the nets they touch are routed
+again: msk_ready, which reaches the mask's registers from its pin, came
+up to 13 ps faster once routed than on its global route. Sign-off times
+hold with the 8 ps alone.
 
 4.4 Resets
 ----------

@@ -12,7 +12,7 @@ hardened slices of eight SRAM macros under a top level with two more.
 
 ![Top level after routing](doc/images/orthosie_routed.png)
 
-The picture shows the routed top level of run 38 (`runs/README.rst`), M2
+The picture shows the routed top level of run 52 (`runs/README.rst`), M2
 to M7 only: the four slices in the north row in the order u_slice0,
 u_slice2, u_slice1, u_slice3, the pass-through stages in the first and
 third channels, and the strip of top logic with the threshold and mask
@@ -22,14 +22,20 @@ macros below. It and `doc/images/slice_routed.png` are drawn by
 `scripts/place_image.py`.
 
 **Status: both levels give SIGNOFF PASS in one clean `make signoff` at
-commit `7f0e1b1`; the project's clock check is open.** The run started from a clean clone with an empty build
-folder, took both levels from synthesis to GDS, ran both whole sign-off
-runs (SIGNOFF PASS: the slice with 28 checks, run 37; the top with 30,
-run 38) and every project script, and recorded both levels' figures in
-`runs/signoff.csv`. Every project script passed except the clock check, which found one port register 2.1 ps over its 30 ps limit at SS and two clock tree pins over 60 ps of slew at TT (Open, below). The run before, at commit `82d90d3`, passed the clock check and missed flat hold by 3.4 ps, which the last commit mended. The time of each step is in
-`runs/closure_supply_hold.rst`, section 4, and short excerpts of both
-reports in `runs/signoff_excerpts.rst`. The figures below come from that
-run unless the table names another.
+commit `e31dce1`, and every project script passes.** The run started
+from a clean clone with an empty build folder, took both levels from
+synthesis to GDS, ran both whole sign-off runs (SIGNOFF PASS: the slice
+with 28 checks, run 51; the top with 30, run 52), and every project
+script (four-state, SRAM and gate checks, scan shift, clock trees, SLVT
+share, flat timing, power, hold classes, utilization, channels and drop
+sum), and recorded both levels' figures in `runs/signoff.csv`. It took
+82 minutes on 6 threads; the time of each step is in
+`runs/clock_estimate_and_hold_eco.rst`, section 5, and short excerpts of
+both reports in `runs/signoff_excerpts.rst`. The figures below come from
+that run unless the table names another. Release 1.0 is made from the
+commit that adds these figures: its release runs follow, and their
+results and the release notes (`doc/release_notes.rst`) come in the
+commit after it.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
 RTL. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
@@ -43,29 +49,29 @@ figure measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +27.6 ps, top +11.9 ps by the sign-off timing; flat across both levels +6.7 ps | runs 37 and 38, `make check-flat` |
-| Cube clock, setup at SS with 5% OCV | 800 MHz | +35.3 ps by the sign-off timing | run 38 |
-| Hold at SS and FF | no violation, 8 ps uncertainty | slice +9.7 ps, top +1.5 ps (cube_clk at FF; core_clk +14.2 ps) by the sign-off timing; flat +5.6 ps at FF | runs 37 and 38, `make check-flat` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +27.6 ps, top +16.2 ps by the sign-off timing; flat across both levels +4.1 ps | runs 51 and 52, `make check-flat` |
+| Cube clock, setup at SS with 5% OCV | 800 MHz | +49.4 ps by the sign-off timing | run 52 |
+| Hold at SS and FF | no violation, 8 ps uncertainty | slice +9.7 ps, top +6.6 ps (cube_clk at FF; core_clk +14.3 ps) by the sign-off timing; flat +3.4 ps at FF | runs 51 and 52, `make check-flat` |
 | Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes; 2,048 at one lane | testbench runs `workload`, `make bench-one-lane` |
 | Latency | at most 15 cycles | 13 cycles in every run, at both lane counts | all twelve testbench runs |
-| Slice utilization | 53% | 53.1% placed; 53.8% routed with the clock tree and 882 hold buffers | runs 2 and 37 |
+| Slice utilization | 53% | 53.1% placed; 53.8% routed with the clock tree and 882 hold buffers | runs 2 and 51 |
 | Channels between slices | at most 12 um | 10.152 um | run 8, `make check-levels` |
-| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 37 and 38 |
-| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 37 and 38 |
+| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 51 and 52 |
+| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 51 and 52 |
 | SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
-| Full-load power | reference | 59.3 mW core-domain standard cells, run `workload`; 312.9 mW by sign-off with macros and the cube domain | `make power` on runs 37 and 38 |
-| Short-range power | at most 58% of full load | 32.6 mW, 55.0%, run `short_range` | `make power` on runs 37 and 38 |
-| Idle power | at most 15% of full load | 0.71 mW, 1.2%, run `idle` | `make power` on runs 37 and 38 |
-| Static IR drop | slice 0.8%, top 1.6% at full load (3% at 1.25 times full load in all) | slice 0.44% (VDD), 0.52% (VSS); top 1.32% (VDD), 1.52% (VSS); sum 2.04%, 2.55% at 1.25 times full load | runs 37 and 38, `make check-levels` |
-| Port registers within 30 ps of their mean | every corner | fails at SS in run 38: core +32.1 ps (u_input.slice_wake[0]), cube +17.8 ps; TT +24.7 and -10.1 ps, FF +18.9 and -13.0 ps. Run 36 passed at every corner, at most +21.7 ps | `make check-clocks` on runs 37 and 38 |
-| Size | about 114,000 instances | 117,836 routed instances with taps, fill and hold buffers (98,973 RVT, 18,829 LVT, 34 macros) | `make check-vt` on runs 37 and 38 |
-| Line and branch coverage | 90% | top 99.5% and 96.7%, slice 98.9% and 97.5% | `signoff` runs 37 and 38 |
-| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 16 of 20, slice 28 of 30 and 17 of 20 | `signoff` runs 37 and 38 |
+| Full-load power | reference | 58.6 mW core-domain standard cells, run `workload`; 310.2 mW by sign-off with macros and the cube domain | `make power` on runs 51 and 52 |
+| Short-range power | at most 58% of full load | 32.1 mW, 54.7%, run `short_range` | `make power` on runs 51 and 52 |
+| Idle power | at most 15% of full load | 0.80 mW, 1.4%, run `idle` | `make power` on runs 51 and 52 |
+| Static IR drop | slice 0.8%, top 1.6% at full load (3% at 1.25 times full load in all) | slice 0.44% (VDD), 0.52% (VSS); top 1.32% (VDD), 1.52% (VSS); sum 2.03%, 2.54% at 1.25 times full load | runs 51 and 52, `make check-levels` |
+| Port registers within 30 ps of their mean | every corner | worst +24.1 ps (cube, SS), core +22.7 ps; no clock pin over 60 ps of slew at TT | `make check-clocks` on runs 51 and 52 |
+| Size | about 114,000 instances | 115,878 routed instances with taps, fill and hold buffers (97,854 RVT, 17,990 LVT, 34 macros) | `make check-vt` on runs 51 and 52 |
+| Line and branch coverage | 90% | top 99.5% and 96.7%, slice 98.9% and 97.5% | `signoff` runs 51 and 52 |
+| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 16 of 20, slice 28 of 30 and 17 of 20 | `signoff` runs 51 and 52 |
 
 The power figures come from gate-level runs of the routed netlists of
 both levels, with their extracted parasitics, at the typical corner. They
 count the standard cells of the core domain only, while the sign-off
-power (71.2 mW for a slice, 312.9 mW for the top) also counts the macros,
+power (71.2 mW for a slice, 310.2 mW for the top) also counts the macros,
 by their Liberty and again by the limits' macro power, and the cube
 domain. Section 9 of the integration notes states what each figure
 includes and compares them part by part.
@@ -79,7 +85,7 @@ north edge took the top's VSS drop from 1.80% (run 20) to 1.52%
 (`runs/closure_supply_hold.rst`). The worst VSS point is now the mask
 macro in the die's south-east corner, 50 um from the nearest VSS bump.
 The drop maps at full load, drawn by `scripts/ir_map.py` from the
-sign-off voltage reports of runs 37 and 38, are
+sign-off voltage reports of runs 51 and 52, are
 `doc/images/ir_top_vdd.png`, `ir_top_vss.png`, `ir_slice_vdd.png` and
 `ir_slice_vss.png`.
 
@@ -127,22 +133,23 @@ Which tool runs each step, and the tools' versions, are in
 
 ## Closed
 
-- Specification, interface description and plan review, with every serious finding covered by a testbench run or a project check. A patch that puts each finding's fault back fails its run or check (17 of 17, run 38).
+- Specification, interface description and plan review, with every serious finding covered by a testbench run or a project check. A patch that puts each finding's fault back fails its run or check (17 of 17, run 52).
 - Bit-accurate reference model, vectors and the self-checking testbench: twelve runs pass on the RTL in Verilator and in the four-state simulator, and all twelve at one lane (`make bench-one-lane`). The reset runs start from the minimum 16-cycle power-up reset with an access on the first allowed edge of each clock.
 - RTL of both levels at full size, two lanes, latency 13 cycles, frozen at `100f3f3`.
-- Both levels from one clean `make signoff` at `7f0e1b1`: SIGNOFF PASS at both levels under each level's own drop share and the frozen outlines (runs 37 and 38), with every project script passing but the clock check (Open).
+- Both levels from one clean `make signoff` at `e31dce1`: SIGNOFF PASS at both levels under each level's own drop share and the frozen outlines (runs 51 and 52), with every project script passing.
+- The project's clock check at every corner and mode: the worst port register stands +24.1 ps from its mean (limit 30 ps) and no clock pin reads over 60 ps of slew at TT (run 38: +32.1 ps and two pins over). The top's estimates now foretell the routed extraction, which took the miss of the port registers' estimated arrival from 9.9 ps to 2.3 ps (standard deviation) and made the fixed 25 ps shift between the slice clock pins and the top's registers unnecessary; the far clock sink pass also takes spine trunks and repeaters, and runs until no far sink is left (`runs/clock_estimate_and_hold_eco.rst`).
+- Hold is repaired once more on the top's extracted routed wires, which took the top's hold buffers from 4,247 (run 38) to 3,382 and its sign-off hold from +1.5 ps to +6.6 ps.
 - The top's drop within its 1.6% on both rails (1.32%, 1.52%), from M6 straps at the slices' edges.
 - Power figures reconciled: the project's script and the sign-off power agree within 0.6% part by part (integration notes, section 9).
 - The slice's functional scan port entry binds ahead of the catch-all (650 ps).
 - Mutant 107 is caught by a rule of the lane macros' model in every bench run, and mutants 3, 98 and 108 by the project's gate rules and idle gate check.
-- Hand-off views of both levels (`make handoff`), built from runs 37 and 38 in under a minute, and their comparison (`make check-handoff`): every slice pin agrees within 2.7 ps between the slice's views and flat timing at each corner; the scan pins and resets differ by known causes (integration notes, section 8).
+- Hand-off views of both levels (`make handoff`) and their comparison (`make check-handoff`), integration notes, section 8.
 
 ## Open
 
-- The project's clock check fails on run 38: u_input.slice_wake[0] stands +32.1 ps from the mean core port register at SS (limit 30 ps), and two tree pins read 60.1 and 67.4 ps of slew at TT (limit 60 ps). The tree step's estimate held that register within its 12 ps band, and routing added about 20 ps. Run 36 passed the same check at +21.7 ps. Both stand in `signoff/pending` as the project's own rows; the sign-off clock check passed on both runs.
-- Hold buffers stay above a tenth of each level's flops: 882 for 6,230 registers (14.2%) in a slice and 4,247 for 3,375 registers (126%) at the top. The classes and their causes are in `runs/closure_supply_hold.rst`. At the top, 2,022 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, and 1,199 mend register-to-register paths between clock gates whose branches run far apart; in the slice, all but 24 stand on paths that would meet hold without them once routed.
+- Hold buffers stay above a tenth of each level's flops: 882 for 6,230 registers (14.2%) in a slice and 3,382 for 3,375 registers (100%) at the top. At the top, 2,415 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, and 645 mend register paths between clock gates whose branches run far apart; in the slice, all but 24 stand on paths that would meet hold without them once routed. The slice with the top's forecast estimates took 747 (run 42) but broke the clock slew limit at TT on six macro clock buffers, so the slice keeps the platform's wire values. This stands in `signoff/pending` as the project's own row.
+- Thin margins at the top's inputs: sign-off setup +16.2 ps (msk_ready to the mask's slot registers, whose leaf arrives early), flat setup +4.1 ps and flat hold +3.4 ps. The flow cannot see the block's mean clock arrival over the slices' registers, which flat timing takes as the inputs' reference, so two flow-only figures stand in for it: core inputs repaired for hold against a change 15 ps early, and the routed hold repair leaving 25 ps of setup in the flow's reading (21.8 ps measured at SS in run 47).
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The slice views ask up to 195.8 ps of setup at SS on the inputs that drive bank-gate enables (integration notes, section 8.3); no core path at the top has less than the sign-off setup slack above.
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
-- The top's clock tree step takes the shift between its estimate and the routed slice clock pins as a fixed 25 ps (`TOP_SLICE_ROUTE_SHIFT`), which must be checked again when the tree changes.
-- Release 1.0 has not been made: the release runs (`signoff run ... --release`) and the release notes are still to come.
+- Release 1.0: the release runs (`signoff run ... --release`) of both levels, from a clean checkout of this commit, and the release notes.
