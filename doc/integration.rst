@@ -380,51 +380,55 @@ also writes the insertion of the slice's port registers and scan chain
 ends at that corner (``orthosie_slice_ss_clock.txt``, ``_tt`` and ``_ff``),
 which the top's clock tree step reads (section 4.2). ``make handoff``
 copies them with the slice's views. The following table gives the clock insertion
-of each level as its views give it, from the earliest to the latest
-register, at zero slew on the clock pin.
+of each level as its views of runs 51 and 52 give it, from the earliest
+to the latest register, for a rising clock edge at zero slew on the
+clock pin.
 
 =======  =========  ==============  ==============  ==============
 Level    Clock      SS (ps)         TT (ps)         FF (ps)
 =======  =========  ==============  ==============  ==============
-Slice    core_clk   206.9 to 328.6  152.4 to 229.2  119.9 to 174.9
-Top      core_clk   334.8 to 488.7  245.7 to 347.7  193.0 to 269.3
-Top      cube_clk   473.4 to 546.2  344.0 to 394.1  267.8 to 305.6
+Slice    core_clk   235.8 to 364.2  169.1 to 259.9  131.5 to 201.3
+Top      core_clk   372.5 to 530.1  272.1 to 388.0  211.6 to 306.3
+Top      cube_clk   414.2 to 483.2  308.8 to 364.0  237.4 to 293.5
 =======  =========  ==============  ==============  ==============
 
-The following table gives the top's port timing as its views give it:
-the largest setup and clock-to-output at SS, and the largest hold and
-smallest clock-to-output at FF, each counted from the clock edge at the
-clock pin. A negative setup lets the data arrive after that edge.
+The following table gives the top's port timing as its views of run 52
+give it: the largest setup and clock-to-output at SS, and the largest
+hold and smallest clock-to-output at FF, each counted from the clock
+edge at the clock pin. A negative setup lets the data arrive after that
+edge.
 
 =====================  =========  ===========  ==========  ==================  ==================
 Ports                  Clock      Setup, SS    Hold, FF    Output, SS (max)    Output, FF (min)
 =====================  =========  ===========  ==========  ==================  ==================
-``fft_data``           core_clk   -26.8        217.3
-``fft_valid``          core_clk   -21.4        177.3
-``fft_sof``            core_clk   -17.5        185.6
-``fft_cfg``            core_clk   7.2          171.9
-``msk_ready``          core_clk   -101.9       188.0
-``cln_*``              core_clk                            657.4               301.9
-``msk_*`` outputs      core_clk                            693.8               313.6
-``cube_in_*``          cube_clk   -40.6        238.6
-``cube_out_*``         cube_clk                            792.1               359.3
-``scan_in[0..18]``     core_clk   -162.4       193.8
-``scan_in[19]``        cube_clk   -274.8       227.1
-``scan_out[0..18]``    core_clk                            736.6               318.8
-``scan_out[19]``       cube_clk                            786.1               400.9
-``scan_en``            both       328.1        199.4
+``fft_data``           core_clk   -44.5        221.8
+``fft_valid``          core_clk   -1.6         205.3
+``fft_sof``            core_clk   -3.4         204.3
+``fft_cfg``            core_clk   18.4         204.7
+``msk_ready``          core_clk   -127.5       223.2
+``cln_*``              core_clk                            736.6               330.5
+``msk_*`` outputs      core_clk                            720.3               349.4
+``cube_in_*``          cube_clk   12.2         241.0
+``cube_out_*``         cube_clk                            806.6               341.2
+``scan_in[0..18]``     core_clk   -188.3       223.7
+``scan_in[19]``        cube_clk   -239.5       210.3
+``scan_out[0..18]``    core_clk                            791.7               334.9
+``scan_out[19]``       cube_clk                            799.4               412.5
+``scan_en``            core_clk   419.6        212.2
+``scan_en``            cube_clk   362.7        161.2
 =====================  =========  ===========  ==========  ==================  ==================
 
 The slice's own views ask at most 195.8 ps of setup at SS on a data input
 (``in_bin``, which the bank's clock gate samples early), 251.9 ps on
 ``scan_en``, and 127.0 ps of hold at FF on any input. At the pin's own
 load they give at most 449.5 ps of clock-to-output at SS on the data
-outputs and 480.6 ps on ``scan_out``, and at least 209.1 ps at FF. Every
-figure here is of the routed databases of runs 9 and 20.
+outputs and 480.6 ps on ``scan_out``, and at least 209.1 ps at FF. These
+figures of the slice's views were read on the routed slice of run 9 and
+were not read again on the slice of runs 37 and 51.
 
 The views give each reset port a setup arc against its clock, from the
-recovery check of the synchronizer's first stage (-385.2 ps for
-``core_rst_n`` and -230.5 ps for ``cube_rst_n`` at SS). The top's own
+recovery check of the synchronizer's first stage (-388.2 ps for
+``core_rst_n`` and +44.5 ps for ``cube_rst_n`` at SS in run 52). The top's own
 SDC bounds the reset instead by one period without clock latency and
 checks no hold, because the release is resampled. An integrator times
 the reset ports by the rules of section 4.4, the interface description
@@ -457,25 +461,30 @@ functional mode only, so shift is timed on the netlists and SPEF with
 ``make check-handoff`` times the top on the slice's views against flat
 timing of both levels, at each corner in the functional mode, and the
 top's views against the top's own timing of its ports, and lists every
-difference over 3 ps. On the routed databases of runs 9 and 20 the top
-on the slice's views reads +33.3 ps of setup at SS and +8.7 ps of hold at
-FF, against +21.2 ps and +7.6 ps flat. The following table gives the
-differences over 3 ps, by pin, and their causes.
+difference over 3 ps. On the routed databases of runs 51 and 52 the top
+on the slice's views reads +12.7 ps of setup at SS and +3.4 ps of hold at
+FF, against +4.1 ps and +3.4 ps flat. The setup figures differ on a path
+that does not touch a slice pin: the top's worst, msk_ready to the
+mask's slot registers, takes its input's reference from the mean clock
+arrival of the design that is loaded, which in flat timing counts the
+slices' registers and lies later at SS (section 8.4). The following table
+gives the differences over 3 ps, by pin, and their causes.
 
 ====================  ==========  ================  ===============================================
 Pins                  Corners     Largest (ps)      Cause
 ====================  ==========  ================  ===============================================
-slice ``scan_out``    SS, TT, FF  33.7 setup,       these pins join the top's scan ports directly,
-                                  35.5 hold         whose delays refer to another register in flat
-slice ``scan_in``     SS, TT, FF  4.1 setup,        timing (a slice register, 8 ps earlier at SS
-                                  11.9 hold         and with 36 ps more clock path in common)
-slice ``out_data``    SS          3.4 setup         the view's output slew and load interpolation
-top reset ports       SS, TT, FF  236 to 484        recovery arc of the view against the bound
+slice ``scan_out``    SS, TT, FF  38.4 setup,       these pins join the top's scan ports directly,
+                                  29.3 hold         whose delays refer to another register in flat
+slice ``scan_in``     SS, TT, FF  8.6 setup,        timing (a slice register, and more clock path
+                                  7.7 hold          in common)
+slice ``out_data``    SS          3.3 setup         the view's output slew and load interpolation
+top reset ports       SS, TT, FF  225 to 441        recovery arc of the view against the bound
                                                     without clock latency of the SDC (section 8.3)
 ====================  ==========  ================  ===============================================
 
-Every other slice pin agrees within 2.5 ps of setup and 2.1 ps of hold,
-and every other arc of the top's views within 1.1 ps.
+Every other slice pin agrees within 1.9 ps of setup and 1.9 ps of hold,
+and every other arc of the top's views within 1.2 ps (run 52,
+``make check-handoff``).
 
 8.6 Not in the views
 --------------------

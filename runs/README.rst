@@ -74,6 +74,8 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 50   top      68a9397, trial, run 47        routed       +25.9         0           -7.3        -         0      -           ``clock_estimate_and_hold_eco.rst``
 51   slice    e31dce1, clean run            routed       +27.6         0           +9.7        1 edge    0      4,029.2     ``clock_estimate_and_hold_eco.rst``
 52   top      e31dce1, clean run            routed       +16.2         0           +6.6        1 edge    0      2,461.7     ``clock_estimate_and_hold_eco.rst``
+53   slice    044bbb7, release run 51       release      +27.6         0           +9.7        -         -      4,029.2     ``signoff_excerpts.rst``
+54   top      044bbb7, release run 52       release      +16.2         0           +6.6        -         -      2,461.7     ``signoff_excerpts.rst``
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -130,3 +132,10 @@ timing figures come from the flow's report of the routed database
 the flow's 10 ps of extra hold uncertainty), and run 42's hold from the
 slice's with its 5 ps. Runs 46, 47, 51 and 52 are the two clean runs of
 ``make signoff``, with figures as for runs 35 to 38.
+
+Runs 53 and 54 are the release runs of release 1.0 (``signoff run ...
+--release``) on the layouts of runs 51 and 52, from the same checkout
+brought to the release commit ``044bbb7``, which changed no file that
+the build reads (``doc/release_notes.rst``). Their figures equal those of
+runs 51 and 52, and their record check compared them with
+``runs/signoff.csv``.

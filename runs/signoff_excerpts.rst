@@ -8,10 +8,13 @@ Sign-off run excerpts
 =======================
 
 The lines below are copied from the summaries that the sign-off command
-printed for the whole runs of both levels, with its notes left out. Both
-runs are those of the clean ``make signoff`` at commit ``e31dce1`` (runs
-51 and 52 of the run table), made from a clean clone with an empty build
-folder and no ``-D`` setting.
+printed for the whole runs of both levels, with its notes left out.
+Sections 1 and 2 are the runs of the clean ``make signoff`` at commit
+``e31dce1`` (runs 51 and 52 of the run table), made from a clean clone
+with an empty build folder and no ``-D`` setting, with ``--record``.
+Sections 3 and 4 are the release runs of release 1.0 (runs 53 and 54),
+made with ``--release`` on the same layouts from that checkout brought to
+the release commit ``044bbb7``.
 
 1 Slice
 =======
@@ -96,3 +99,87 @@ folder and no ``-D`` setting.
     PASS  faults       17 of 17 items passed, 174 s
     N/A   record       23 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS orthosie: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+3 Slice, release run
+====================
+
+::
+
+    signoff 1.6d: slice (block, asap7); logs in build/signoff/slice_release
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  structure    6 of 6 items passed, 48 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 232 s
+    PASS  crossings    2 of 2 items passed, 651 s
+    PASS  routing      5 of 5 items passed, 723 s
+    PASS  macros       11 of 11 items passed, 724 s
+    PASS  rtl          7 of 7 items passed, 811 s
+    PASS  electrical   13 of 13 items passed, 872 s
+    PASS  parasitics   3 of 3 items passed, 875 s
+    PASS  corners      11 of 11 items passed, 876 s
+    PASS  slack        36 of 36 items passed, 877 s
+    PASS  power        3 of 3 items passed, 972 s
+    PASS  coverage     3 of 3 items passed, 1269 s
+    PASS  exceptions   3 of 3 items passed, 1308 s
+    PASS  constrained  19 of 19 items passed, 1308 s
+    PASS  clocks       10 of 10 items passed, 1308 s
+    PASS  sdc          20 of 20 items passed, 1309 s
+    PASS  bench        15 of 15 items passed, 1330 s
+    PASS  ir           2 of 2 items passed, 1331 s
+    PASS  gatesim      24 of 24 items passed, 1546 s
+    PASS  drc          3 of 3 items passed, 1771 s
+    PASS  mutants      2 of 2 items passed, 1842 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+4 Top level, release run
+========================
+
+::
+
+    signoff 1.6d: orthosie (block, asap7); logs in build/signoff/top_release
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 45 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  parasitics   3 of 3 items passed, 105 s
+    PASS  electrical   13 of 13 items passed, 106 s
+    PASS  corners      11 of 11 items passed, 106 s
+    PASS  slack        39 of 39 items passed, 107 s
+    PASS  crossings    5 of 5 items passed, 145 s
+    PASS  grid         7 of 7 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 174 s
+    PASS  rtl          6 of 6 items passed, 450 s
+    PASS  exceptions   3 of 3 items passed, 502 s
+    PASS  clocks       16 of 16 items passed, 502 s
+    PASS  constrained  19 of 19 items passed, 535 s
+    PASS  bench        16 of 16 items passed, 536 s
+    PASS  gatesim      24 of 24 items passed, 544 s
+    PASS  sdc          21 of 21 items passed, 544 s
+    PASS  coverage     3 of 3 items passed, 544 s
+    PASS  macros       15 of 15 items passed, 567 s
+    PASS  power        4 of 4 items passed, 599 s
+    PASS  routing      5 of 5 items passed, 736 s
+    PASS  lvs          7 of 7 items passed, 1023 s
+    PASS  ir           2 of 2 items passed, 1073 s
+    PASS  mutants      2 of 2 items passed, 1298 s
+    PASS  drc          3 of 3 items passed, 2782 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 159 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS orthosie: 31 passed; not applicable: frozen, antenna, rebuilt

@@ -21,21 +21,22 @@ macros below. It and `doc/images/slice_routed.png` are drawn by
 `doc/images/orthosie_placed.png` and `slice_placed.png` (runs 8 and 2) by
 `scripts/place_image.py`.
 
-**Status: both levels give SIGNOFF PASS in one clean `make signoff` at
-commit `e31dce1`, and every project script passes.** The run started
-from a clean clone with an empty build folder, took both levels from
-synthesis to GDS, ran both whole sign-off runs (SIGNOFF PASS: the slice
-with 28 checks, run 51; the top with 30, run 52), and every project
-script (four-state, SRAM and gate checks, scan shift, clock trees, SLVT
-share, flat timing, power, hold classes, utilization, channels and drop
-sum), and recorded both levels' figures in `runs/signoff.csv`. It took
-82 minutes on 6 threads; the time of each step is in
-`runs/clock_estimate_and_hold_eco.rst`, section 5, and short excerpts of
-both reports in `runs/signoff_excerpts.rst`. The figures below come from
-that run unless the table names another. Release 1.0 is made from the
-commit that adds these figures: its release runs follow, and their
-results and the release notes (`doc/release_notes.rst`) come in the
-commit after it.
+**Status: release 1.0 is signed off.** Release 1.0 is commit `044bbb7`
+(`doc/release_notes.rst`). One clean `make signoff` at commit `e31dce1`
+started from a clean clone with an empty build folder, took both levels
+from synthesis to GDS, ran both whole sign-off runs (SIGNOFF PASS: the
+slice with 28 checks, run 51; the top with 30, run 52), and every
+project script (four-state, SRAM and gate checks, scan shift, clock
+trees, SLVT share, flat timing, power, hold classes, utilization,
+channels and drop sum), and recorded both levels' figures in
+`runs/signoff.csv`. It took 82 minutes on 6 threads; the time of each
+step is in `runs/clock_estimate_and_hold_eco.rst`, section 5. The same
+checkout, brought to the release commit, which changed no file that the
+build reads, built the hand-off views and made the release runs
+(`signoff run ... --release`): SIGNOFF PASS at both levels with nothing
+open (runs 53 and 54). Short excerpts of all four reports are in
+`runs/signoff_excerpts.rst`. The figures below come from runs 51 and 52
+unless the table names another.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
 RTL. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
@@ -129,7 +130,8 @@ Which tool runs each step, and the tools' versions, are in
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
 - `doc/integration.rst`: outline, pins, power grid, clocking, boundary budgets, scan, size and power, with their derivation.
 - `tests/README.rst`: the testbench runs and the project's own checks.
-- `runs/README.rst`: the table of layout runs and a record of each that decided something; `runs/signoff_excerpts.rst` holds the summaries of both levels' whole sign-off runs.
+- `runs/README.rst`: the table of layout runs and a record of each that decided something; `runs/signoff_excerpts.rst` holds the summaries of both levels' whole sign-off and release runs.
+- `doc/release_notes.rst`: release 1.0, how it was made, its figures and what is closed and open.
 
 ## Closed
 
@@ -143,7 +145,8 @@ Which tool runs each step, and the tools' versions, are in
 - Power figures reconciled: the project's script and the sign-off power agree within 0.6% part by part (integration notes, section 9).
 - The slice's functional scan port entry binds ahead of the catch-all (650 ps).
 - Mutant 107 is caught by a rule of the lane macros' model in every bench run, and mutants 3, 98 and 108 by the project's gate rules and idle gate check.
-- Hand-off views of both levels (`make handoff`) and their comparison (`make check-handoff`), integration notes, section 8.
+- Hand-off views of both levels (`make handoff`, 31 s) and their comparison (`make check-handoff`): every slice pin but the scan pins agrees within 1.9 ps between the slice's views and flat timing at each corner, and every arc of the top's views but the resets within 1.2 ps of the top's own timing; the scan pins and resets differ by known causes (integration notes, section 8).
+- Release 1.0 at `044bbb7`: release runs 53 and 54 SIGNOFF PASS, CI 11 of 11 from a clean clone with an empty home folder (`doc/release_notes.rst`).
 
 ## Open
 
@@ -152,4 +155,4 @@ Which tool runs each step, and the tools' versions, are in
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The slice views ask up to 195.8 ps of setup at SS on the inputs that drive bank-gate enables (integration notes, section 8.3); no core path at the top has less than the sign-off setup slack above.
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
-- Release 1.0: the release runs (`signoff run ... --release`) of both levels, from a clean checkout of this commit, and the release notes.
+- The figures of the slice views' own setup, hold and clock-to-output asks (integration notes, section 8.3) were read on run 9 and not again.
