@@ -64,6 +64,33 @@ check-clocks:
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Clock tree tables
+# ---------------------------------------------------------------------------
+# Where each level's insertion goes, segment by segment, at SS and FF
+# (scripts/clock_tree_table.tcl). The tables go to build/scan/clock_tables.
+CLOCK_TABLE_CORNERS := SS FF
+
+define clock_table
+for corner in $(CLOCK_TABLE_CORNERS); do \
+  log=$(SCAN_DIR)/clock_tables/$(1)_$${corner}.log; \
+  CLOCK_REGIONS="$(6)" CLOCK_CORNER=$$corner CLOCK_MODE=func CLOCK_TOP=$(2) CLOCK_VERILOG="$(3)" CLOCK_SPEF="$(4)" \
+    CLOCK_SDC=$(ROOT)/constraints/$(5)_func.sdc \
+    $(SCAN_TIMER) $(ROOT)/scripts/clock_tree_table.tcl > $$log 2>&1 || status=1; \
+  if grep -q '^TREE TABLE DONE' $$log; then sed -n '/^==== /,$$p' $$log | grep -v '^  [a-z]'; else tail -5 $$log; status=1; fi; \
+done
+endef
+
+.PHONY: clock-tables
+clock-tables:
+	@mkdir -p $(SCAN_DIR)/clock_tables
+	@status=0; \
+	$(call clock_table,slice,orthosie_slice,$(SCAN_SLICE_NETLIST),- $(SCAN_SLICE_SPEF),slice,); \
+	$(if $(SCAN_TOP_ROUTED), \
+	  $(call clock_table,top,orthosie,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),- $(SCAN_TOP_SPEF) $(SCAN_SLICE_PATHS),orthosie,u_slice0 u_slice1 u_slice2 u_slice3), \
+	  echo "the top is not routed yet and has no clock tree table"; status=1); \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # SLVT share
 # ---------------------------------------------------------------------------
 check-vt:
