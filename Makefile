@@ -183,7 +183,7 @@ cts-slice: $(SLICE_RESULTS)/4_cts.odb
 # Routing
 # ---------------------------------------------------------------------------
 $(STAMPS)/slice-route: $(STAMPS)/slice-cts FORCE
-	$(call refresh_stamp,$@,$(STAMPS)/slice-cts,)
+	$(call refresh_stamp,$@,$(STAMPS)/slice-cts $(addprefix $(ROOT)/flow/common/,detail_route_post.tcl fence_join.tcl),)
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice-route
 	rm -f $(SLICE_RESULTS)/[56]_* $(SLICE_LOGS)/[56]_*
@@ -309,6 +309,7 @@ signoff:
 	$(call timed_check,four-state SRAM and gate checks,check-project)
 	$(call timed_check,scan shift,check-scan-shift)
 	$(call timed_check,clock trees,check-clocks)
+	$(call timed_check,clock tree tables,clock-tables)
 	$(call timed_check,SLVT share,check-vt)
 	$(call timed_check,flat timing,check-flat)
 	$(call timed_check,power,power)

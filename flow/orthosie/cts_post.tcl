@@ -503,16 +503,15 @@ estimate_parasitics -placement
 # slice's clock pin plus the slice's mean insertion of those registers,
 # read from the file beside the slice's timing view, plus
 # TOP_SLICE_ROUTE_SHIFT (below). The slice clock pins are aimed first.
-# Then, with the mean of all port registers taken again each round, a
-# leaf whose port registers all arrive more than TOP_PORT_BAND after the
-# mean is fed one buffer nearer the root, and one whose port registers
-# all arrive more than TOP_PORT_BAND before it gets a delay buffer ahead.
-# A core_clk leaf with input-port registers alone is delayed only once it
-# is TOP_PORT_INPUT_BAND before the mean, because every ps of delay there
-# comes back as hold buffers on the inputs, whose minimum delay is 0 ps
-# from the mean arrival. The cube_clk registers are all port registers,
-# and the late leaves of its pass-through tree can seldom be fed nearer
-# the root, so its input-port registers take the common band.
+# Then, each round, every port register is set against its aim (below,
+# from the mean of all the level's registers of its clock, taken again
+# each round): a leaf whose port registers all arrive more than
+# TOP_PORT_BAND after their aims is fed one buffer nearer the root, and
+# one whose port registers all arrive more than TOP_PORT_BAND before them
+# gets a delay buffer ahead. A leaf with input-port registers alone is
+# delayed only once it is TOP_PORT_INPUT_BAND before its aim, because
+# every ps of delay there comes back as hold buffers on the inputs, whose
+# minimum delay is 0 ps from the mean arrival.
 source $::env(ORTHOSIE_ROOT)/flow/orthosie/port_registers.tcl
 set band $::env(TOP_PORT_BAND)
 set input_band $::env(TOP_PORT_INPUT_BAND)
@@ -578,11 +577,49 @@ proc sink_arrivals {sinks} {
 
 lassign [port_cones {cube_in_* cube_out_* cube_rst_n}] cube_registers
 set port_sets [list cube_clk $cube_registers {}]
+set cube_inputs [port_registers {cube_in_* cube_rst_n} INPUT]
+set cube_outputs [port_registers {cube_out_*} OUTPUT]
 set core_patterns {fft_* msk_* cln_* core_rst_n scan_in* scan_out*}
 lassign [port_cones $core_patterns] core_registers core_block_pins
 set core_registers [dict remove $core_registers {*}[dict keys $cube_registers]]
 lappend port_sets core_clk $core_registers $core_block_pins
 set output_registers [port_registers $core_patterns OUTPUT]
+set input_registers [port_registers $core_patterns INPUT]
+
+# Aims. The port budgets count from the mean arrival at all of the level's
+# registers of the clock, so a register on input paths alone is aimed
+# TOP_PORT_INPUT_AIM before that mean, where each ps is a ps of hold on an
+# input that may change at the mean itself, and one on output paths alone
+# TOP_PORT_OUTPUT_AIM after it, where each ps is a ps of hold on an output
+# whose minimum delay is 0 ps. Run 52 had them the other way round: the
+# fft_data registers 30 ps after the mean and the output registers 22 ps
+# before it (make hold-classes). Registers on both sides, and the slices'
+# scan chain ends, are aimed at the mean.
+proc register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 929 "no registers of $clock found"
+  }
+  mean_of $arrivals
+}
+proc sink_aim {name inputs outputs} {
+  set input [dict exists $inputs $name]
+  set output [dict exists $outputs $name]
+  if {$input && !$output} {
+    return [expr {-$::env(TOP_PORT_INPUT_AIM)}]
+  }
+  if {$output && !$input} {
+    return $::env(TOP_PORT_OUTPUT_AIM)
+  }
+  return 0.0
+}
 
 # Slice clock pins
 # The tree builder leaves the four slice clock pins up to 40 ps apart,
@@ -680,13 +717,22 @@ detailed_placement
 estimate_parasitics -placement
 
 puts "\nport registers (ps, slow corner, late arrival)"
-puts [format "%-9s %-7s %-7s %6s %7s %7s %7s %7s %7s" clock round group count min mean max early late]
+puts [format "%-9s %-7s %-7s %6s %7s %7s %7s %7s %7s %7s" clock round group count min mean max early late "all"]
 foreach {clock registers block_pins} $port_sets {
-  # Sinks as clock pin, added insertion and whether on inputs alone
+  # Sinks as clock pin, added insertion, aim from the mean of all
+  # registers and whether on inputs alone
+  if {$clock eq "core_clk"} {
+    set inputs $input_registers
+    set outputs $output_registers
+  } else {
+    set inputs $cube_inputs
+    set outputs $cube_outputs
+  }
   set sinks {}
   dict for {name iterm} $registers {
     if {$iterm ne "NULL"} {
-      lappend sinks [list $iterm 0.0 [expr {$clock eq "core_clk" && ![dict exists $output_registers $name]}]]
+      set aim [sink_aim $name $inputs $outputs]
+      lappend sinks [list $iterm 0.0 $aim [expr {$aim < 0}]]
     }
   }
   set top_count [llength $sinks]
@@ -698,18 +744,19 @@ foreach {clock registers block_pins} $port_sets {
     if {$clock_pin eq "NULL"} {
       utl::error FLW 925 "$name: its block has no core_clk pin"
     }
-    lappend sinks [list $clock_pin [expr {$slice_insertion + $slice_shift}] 0]
+    lappend sinks [list $clock_pin [expr {$slice_insertion + $slice_shift}] 0.0 0]
   }
 
   for {set round 0} {$round <= 10} {incr round} {
     set arrivals [sink_arrivals $sinks]
     set mean [mean_of $arrivals]
+    set reference [register_mean $clock]
     foreach {group first last} [list top 0 [expr {$top_count - 1}] slices $top_count end] {
       set values [lrange $arrivals $first $last]
       if {[llength $values]} {
-        puts [format "%-9s %-7s %-7s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $round $group [llength $values] \
+        puts [format "%-9s %-7s %-7s %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $round $group [llength $values] \
           [tcl::mathfunc::min {*}$values] [mean_of $values] [tcl::mathfunc::max {*}$values] \
-          [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+          [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] $reference]
       }
     }
     if {$round == 10} {
@@ -733,15 +780,18 @@ foreach {clock registers block_pins} $port_sets {
     # make every sink behind that buffer hundreds of ps late.
     set changed 0
     dict for {name leaf_sinks} $leaves {
-      set leaf_arrivals [sink_arrivals $leaf_sinks]
-      set offset [expr {[mean_of $leaf_arrivals] - $mean}]
-      set input_only [expr {[lsearch -index 2 $leaf_sinks 0] < 0}]
+      # Arrivals less each sink's aim, from the mean of all registers
+      set leaf_arrivals [lmap value [sink_arrivals $leaf_sinks] sink $leaf_sinks {
+        expr {$value - $reference - [lindex $sink 2]}
+      }]
+      set offset [mean_of $leaf_arrivals]
+      set input_only [expr {[lsearch -index 3 $leaf_sinks 0] < 0}]
       set leaf [$block findInst $name]
       set move ""
-      if {[tcl::mathfunc::min {*}$leaf_arrivals] - $mean > $band} {
+      if {[tcl::mathfunc::min {*}$leaf_arrivals] > $band} {
         set move [clock_tap_ahead $leaf]
         set kind "fed nearer the root"
-      } elseif {$mean - [tcl::mathfunc::max {*}$leaf_arrivals] > ($input_only ? $input_band : $band)
+      } elseif {-[tcl::mathfunc::max {*}$leaf_arrivals] > ($input_only ? $input_band : $band)
                 && [$leaf getMaster] ne "NULL" && [[$leaf getMaster] isCore] && [$leaf findITerm A] ne "NULL"} {
         set leaf_input [$leaf findITerm A]
         lassign [centre [$leaf getBBox]] x y
@@ -759,7 +809,11 @@ foreach {clock registers block_pins} $port_sets {
       }
       estimate_parasitics -placement
       set after [sink_arrivals $sinks]
-      set moved [expr {[mean_of [sink_arrivals $leaf_sinks]] - $mean}]
+      set moved [expr {[mean_of [lmap value [sink_arrivals $leaf_sinks] sink $leaf_sinks {
+        expr {$value - $reference - [lindex $sink 2]}
+      }]]}]
+      set after_mean [mean_of $after]
+      set port_reach [tcl::mathfunc::max {*}[lmap value $after { expr {abs($value - $after_mean)} }]]
       set bound [expr {max([tcl::mathfunc::max {*}$arrivals] + 5.0, $mean + $band)}]
       set slew 0.0
       foreach load [[[lindex $move 0] getNet] getITerms] {
@@ -769,14 +823,14 @@ foreach {clock registers block_pins} $port_sets {
       }
       if {[tcl::mathfunc::max {*}$after] <= $bound && $slew <= $slew_limit
           && abs($moved) < abs($offset)} {
-        utl::info FLW 927 [format "%s: %+.1f ps from the mean %s port register (%.1f ps) to %+.1f ps, %s" \
-          $name $offset $clock $mean $moved $kind]
+        utl::info FLW 927 [format "%s: %+.1f ps from its aim (%s registers' mean %.1f ps) to %+.1f ps, %s" \
+          $name $offset $clock $reference $moved $kind]
         incr changed
         set arrivals $after
         continue
       }
-      utl::info FLW 928 [format "%s: %+.1f ps from the mean %s port register, left, as %s it went to %+.1f ps, the latest to %+.1f ps and its clock slew to %.1f ps" \
-        $name $offset $clock $kind $moved [expr {[tcl::mathfunc::max {*}$after] - $mean}] $slew]
+      utl::info FLW 928 [format "%s: %+.1f ps from its aim, left, as %s it went to %+.1f ps, the port registers to %.1f ps from their mean, the latest to %+.1f ps and its clock slew to %.1f ps" \
+        $name $offset $kind $moved $port_reach [expr {[tcl::mathfunc::max {*}$after] - $mean}] $slew]
       lassign $move input original added
       $input disconnect
       $input connect $original
@@ -822,7 +876,7 @@ repair_design_helper
 # close to the routed ones. Repaired here on the placement's estimate, it
 # took twice the buffers that the routed paths needed.
 repair_timing_helper -setup
-source $::env(ORTHOSIE_ROOT)/flow/orthosie/fence_join.tcl
+source $::env(ORTHOSIE_ROOT)/flow/common/fence_join.tcl
 join_load_fences $before
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,7 @@
 # repair buffers hundreds of nets over the slices. Setup and hold are
 # repaired here on the global-route parasitics, with the new buffers kept
 # in the fences of their loads.
-source $::env(ORTHOSIE_ROOT)/flow/orthosie/fence_join.tcl
+source $::env(ORTHOSIE_ROOT)/flow/common/fence_join.tcl
 
 set block [ord::get_db_block]
 set before {}

@@ -122,7 +122,8 @@ TOP_REPORT        = run RUN_SCRIPT=$(ROOT)/flow/orthosie/report_route.tcl
 
 $(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place FORCE
 	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(TOP_ROUTE_CONFIG) $(ROOT)/constraints/orthosie_func.sdc \
-	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl cts_post.tcl fence_join.tcl port_registers.tcl report_route.tcl),)
+	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl cts_post.tcl port_registers.tcl report_route.tcl) \
+	  $(ROOT)/flow/common/fence_join.tcl,)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/top-cts
 	rm -f $(TOP_RESULTS)/[456]_* $(TOP_LOGS)/[456]_*
@@ -139,7 +140,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 # when the overflow or the slack is not yet good enough for detailed
 # routing.
 $(TOP_STAMPS)/top-route: $(TOP_STAMPS)/top-cts FORCE
-	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-cts $(addprefix $(ROOT)/flow/orthosie/,global_route_post.tcl detail_route_post.tcl),)
+	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-cts $(ROOT)/flow/orthosie/global_route_post.tcl $(ROOT)/flow/common/detail_route_post.tcl,)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/top-route
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP_LOGS)/[56]_*

@@ -30,7 +30,15 @@ export TOP_PORT_DELAY_BUFFER   = BUFx2_ASAP7_75t_R
 # so a net that feeds a moved leaf stays under the 60 ps that the
 # project's clock check allows at TT.
 export TOP_PORT_BAND           = 12
-export TOP_PORT_INPUT_BAND     = 20
+export TOP_PORT_INPUT_BAND     = 8
+# Aims of registers on one side alone, from the mean of all registers
+# (cts_post.tcl). A leaf of input registers alone is delayed only once it
+# is TOP_PORT_INPUT_BAND before its aim: at 20 ps, the cube_clk input
+# leaves of run 60 stayed 31 ps before the mean, beyond the port register
+# band of 30 ps, so the band shrinks to 8 ps with the aim, and such a leaf
+# stays within 20 ps before the mean.
+export TOP_PORT_INPUT_AIM      = 12
+export TOP_PORT_OUTPUT_AIM     = 8
 export TOP_PORT_SLEW           = 64
 export TOP_SLICE_CLOCK_SPREAD  = 4
 # The slice clock pins came 25 to 30 ps early against the top's port
@@ -79,7 +87,8 @@ export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
 # list of barred cells at this stage, and in run 47 the repair took 80 of
 # the platform's barred HB1xp67 delay cells, so the list goes in under a
 # name of its own.
-export POST_DETAIL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/detail_route_post.tcl
+export POST_DETAIL_ROUTE_TCL   = $(ORTHOSIE_ROOT)/flow/common/detail_route_post.tcl
+export ROUTED_SDC_FILE         = $(TOP_SDC)
 export ROUTED_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_SLACK_MARGIN = 25
 export ROUTED_FLOW_HOLD_MARGIN   = 3

@@ -19,6 +19,14 @@ export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
 export SDC_FILE            = $(ORTHOSIE_ROOT)/constraints/slice_func.sdc
 
 export ASAP7_USE_VT        = RVT LVT
+
+# The flow's estimates of wire delay foretell the routed extraction from
+# the platform's extraction rules (the flow's LAYER_PARASITICS_FILE), as
+# at the top. The port register balance and the macro clock lead after
+# the tree rest on them: with the platform's wire values and an M5 clock
+# estimate, the tree step of run 55 put the mean register arrival at
+# 413 ps at SS, where its routed slice read 350 ps.
+export ESTIMATE_BY_EXTRACTION_RULES = 1
 export CORNER              = WC
 
 # Setup is repaired at the slow corner and hold at both. The macros have a

@@ -59,6 +59,29 @@ proc tree_nets {root} {
   return $found
 }
 
+# Largest rising slew at the loads of a net
+proc net_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max_rise])}]
+    }
+  }
+  return $slew
+}
+
+# Late arrival at each load of a net, by pin name
+proc load_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [get_property [sta_pin $iterm] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -70,9 +93,17 @@ proc centre {box} {
 # tree net, of the macro's own clock, that brings the edge to the pin
 # about SLICE_MACRO_CLOCK_LEAD before the mean arrival at the registers
 # that drive the macro. The macro's 50 ps hold is then covered by that
-# lead and not by hold buffers. The nearest few nets in the arrival window
-# are tried, and the one that comes closest to the target is kept. The
-# pin's 25 fF on a tree net far away would give a slow edge.
+# lead and not by hold buffers. The nearest eight nets in the arrival
+# window are tried, and the one that comes closest to the target is kept. The
+# pin's 25 fF on a tree net far away would give a slow edge. A feed whose
+# loads, the new buffer's input among them, see more than
+# SLICE_CLOCK_SLEW of slew counts ten times its excess against it: the
+# buffer stands at the macro's edge, and in run 42, and again in run 55,
+# the feeds chosen by arrival alone left up to 70 ps at that input at TT,
+# over the project clock check's 60 ps. A feed that makes any of its own
+# loads more than 2 ps later counts ten times the excess too: in run 56
+# three macro buffers on one net under the wake gate made a group gate
+# below it late, and its registers spread over 63 ps at SS.
 set buffer_master [[ord::get_db] findMaster $::env(SLICE_MACRO_CLOCK_BUFFER)]
 set offset [expr {round(1.5 * $dbu)}]
 set report {}
@@ -129,29 +160,39 @@ dict for {name net_name} $::macro_clock_nets {
   set best ""
   foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
     set net [lindex $candidate 1]
+    set loads_before [load_arrivals $net]
     $buffer_input connect $net
     estimate_parasitics -placement
+    set delayed 0.0
+    dict for {load_name arrival} [load_arrivals $net] {
+      if {[dict exists $loads_before $load_name]} {
+        set delayed [expr {max($delayed, $arrival - [dict get $loads_before $load_name])}]
+      }
+    }
     set pin [sta_pin $clock_pin]
     set arrival [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max_rise]
-    set miss [expr {abs($arrival - $target) + max(0.0, $slew - 50.0)}]
+    set feed_slew [net_slew $net]
+    set miss [expr {abs($arrival - $target) + max(0.0, $slew - 50.0)
+                    + 10.0 * max(0.0, $feed_slew - $::env(SLICE_CLOCK_SLEW))
+                    + 10.0 * max(0.0, $delayed - 2.0)}]
     if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net $arrival $slew]
+      set best [list $miss $net $arrival $slew $feed_slew $delayed]
     }
     $buffer_input disconnect
   }
-  lassign $best miss net arrival slew
+  lassign $best miss net arrival slew feed_slew delayed
   $buffer_input connect $net
   set_dont_touch [get_cells [$buffer getName]]
-  lappend report [format "%-56s %-24s %7.1f %7.1f %6.1f %6.1f" $name [$net getName] \
-    $mean $arrival [expr {$mean - $arrival}] $slew]
+  lappend report [format "%-56s %-24s %7.1f %7.1f %6.1f %6.1f %6.1f %6.1f" $name [$net getName] \
+    $mean $arrival [expr {$mean - $arrival}] $slew $feed_slew $delayed]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 puts "\nmacro clock pins (ps, slow corner)"
-puts [format "%-56s %-24s %7s %7s %6s %6s" macro net registers pin lead slew]
+puts [format "%-56s %-24s %7s %7s %6s %6s %6s %6s" macro net registers pin lead slew feed delay]
 puts [join $report \n]
 
 # ---------------------------------------------------------------------------
@@ -222,9 +263,20 @@ set scan_clock_pins [lsearch -all -inline -not [dict values [port_registers $::e
 if {![llength $scan_clock_pins]} {
   utl::error FLW 906 "no scan port registers found for $::env(SLICE_SCAN_PATTERNS)"
 }
+# Registers on input paths alone are aimed SLICE_INPUT_TARGET from the
+# mean instead, early, because every ps that their clock comes before the
+# mean is a ps of hold on the inputs, which change 40 ps after the mean
+# arrival (specification, port budgets), and their setup budgets leave
+# far more than that. The balance moves a group earlier only by feeding
+# it from a buffer nearer the root, never across a gate, so the aim is
+# reached only in part: in run 57 the input registers came 0.8 ps after
+# the mean at SS once routed.
+set output_names [port_registers $::env(SLICE_PORT_PATTERNS) OUTPUT]
 set aims {}
-foreach iterm $port_clock_pins {
-  dict set aims $iterm [list [expr {$register_mean + $::env(SLICE_PORT_TARGET)}] $spread]
+dict for {name iterm} [port_registers $::env(SLICE_PORT_PATTERNS)] {
+  if {$iterm eq "NULL"} { continue }
+  set target [expr {[dict exists $output_names $name] ? $::env(SLICE_PORT_TARGET) : $::env(SLICE_INPUT_TARGET)}]
+  dict set aims $iterm [list [expr {$register_mean + $target}] $spread]
 }
 foreach iterm $scan_clock_pins {
   dict set aims $iterm [list [expr {$register_mean + $::env(SLICE_SCAN_TARGET)}] $::env(SLICE_SCAN_SPREAD)]
@@ -292,7 +344,8 @@ for {set round 0} {$round < 3} {incr round} {
         $buffer swapMaster $master
         estimate_parasitics -placement
         set after [mean_of [lmap iterm $sinks { port_arrival $iterm }]]
-        if {abs($after - $target) < [lindex $best 2]} {
+        set slew [expr {max([net_slew $source], [net_slew [[$buffer findITerm Y] getNet]])}]
+        if {abs($after - $target) < [lindex $best 2] && $slew <= $::env(SLICE_CLOCK_SLEW)} {
           set best [list $source $master [expr {abs($after - $target)}] $after]
         }
       }

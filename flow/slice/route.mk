@@ -20,15 +20,39 @@ export SLICE_MACRO_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
 export SLICE_PORT_REGISTERS_TCL = $(ORTHOSIE_ROOT)/flow/orthosie/port_registers.tcl
 export SLICE_PORT_PATTERNS      = rst_n in_* cfg_* out_* scan_in* scan_out*
 export SLICE_PORT_TARGET        = 0
+export SLICE_INPUT_TARGET       = -12
 export SLICE_PORT_SPREAD        = 10
 export SLICE_SCAN_PATTERNS      = scan_in* scan_out*
 export SLICE_SCAN_TARGET        = 0
 export SLICE_SCAN_SPREAD        = 3
 export SLICE_PORT_DELAY_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+# Slew bound on the nets that the macro clock buffers and the port delay
+# buffers load, at SS on the forecast estimate. On run 55's routed slice
+# the clock pins read 0.89 times their SS slew at TT, where the project's
+# clock check allows 60 ps, so 60 ps at SS leaves some 7 ps for the
+# estimate's error.
+export SLICE_CLOCK_SLEW         = 60
 # The repair margin is given as hold uncertainty in the flow's reading of
-# the constraints (FLOW_HOLD_MARGIN), so that the router adds no padding of
-# its own, which it does at any margin of zero or more.
+# the constraints (FLOW_HOLD_MARGIN, below), so that the router adds no
+# padding of its own, which it does at any margin of zero or more.
 export HOLD_SLACK_MARGIN   = -0.01
-export FLOW_HOLD_MARGIN    = 5
 export SETUP_SLACK_MARGIN  = 5
 
+
+# ---------------------------------------------------------------------------
+# Hold repair on the routed wires
+# ---------------------------------------------------------------------------
+# On the global routes hold is repaired only where it misses with no
+# uncertainty at all (8 ps less than the constraints' 8 ps), because the
+# estimate there read the paths between clock-gate groups about 10 ps
+# short of their routed slack and bought 606 buffers in run 51, 598 of
+# them on paths that met hold once routed. The rest is repaired on the
+# extracted routed wires with 3 ps of extra uncertainty, as at the top
+# (detail_route_post.tcl), and the touched nets are routed again.
+export FLOW_HOLD_MARGIN          = -8
+export POST_DETAIL_ROUTE_TCL     = $(ORTHOSIE_ROOT)/flow/common/detail_route_post.tcl
+export ROUTED_SDC_FILE           = $(SLICE_SDC)
+export ROUTED_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
+export ROUTED_SETUP_SLACK_MARGIN = 5
+export ROUTED_FLOW_HOLD_MARGIN   = 3
+export ROUTED_DONT_USE_CELLS     = $(DONT_USE_CELLS)

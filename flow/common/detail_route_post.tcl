@@ -1,22 +1,27 @@
 # ===========================================================================
 # detail_route_post.tcl : hold repair on the routed wires
 # ===========================================================================
-# Hold is repaired on the global routes (global_route_post.tcl), and the
-# routed wires then differ from their estimate on a few long input nets:
-# in run 41 the routed msk_ready, which reaches the mask's registers from
-# its pin, was up to 13 ps faster than its global route, and nine mask
-# registers missed the flow's hold margin at the fast corner. Here the
+# Both levels use it. At the top, hold is repaired on the global routes
+# (global_route_post.tcl), and the routed wires then differ from their
+# estimate on a few long input nets: in run 41 the routed msk_ready, which
+# reaches the mask's registers from its pin, was up to 13 ps faster than
+# its global route, and nine mask registers missed the flow's hold margin
+# at the fast corner. In the slice, the global routes' estimate read hold
+# between clock-gate groups pessimistically: of run 51's 606 buffers on
+# those paths, the routed slack without them was +10.4 ps at the median
+# and below zero on 8. The slice's repair on the global routes therefore
+# takes only clear misses (route.mk), and this step the rest. Here the
 # routed wires are extracted, hold is repaired once more against them with
 # the flow's extra hold uncertainty cut to ROUTED_FLOW_HOLD_MARGIN, and
 # the nets that the repair touched are routed again. Every cell that
 # stood before keeps its place and footprint: only the new buffers are
 # placed, each in the fence of its loads.
-source $::env(ORTHOSIE_ROOT)/flow/orthosie/fence_join.tcl
+source [file join [file dirname [info script]] fence_join.tcl]
 
 set block [ord::get_db_block]
 set ::env(FLOW_HOLD_MARGIN) $::env(ROUTED_FLOW_HOLD_MARGIN)
 set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
+source $::env(ROUTED_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(ROUTED_DONT_USE_CELLS)
 
