@@ -326,4 +326,22 @@ check-levels:
 	  --lef $(SLICE_LEF)
 	python3 $(ROOT)/scripts/drop_sum.py --slice $(SIGNOFF_SLICE_DIR)/report.json --top $(SIGNOFF_TOP_DIR)/report.json
 
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# Structure of both routed levels, for the README and the integration
+# notes (scripts/structure_image.py, with the Python that has klayout)
+PYTHON_EXE ?= python3
+STRUCTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+  fakeram7_256x32.lef fakeram_256x64.lef)
+
+.PHONY: images
+images:
+	@mkdir -p $(BUILD)/images
+	$(PYTHON_EXE) $(ROOT)/scripts/structure_image.py $(BUILD)/images/orthosie_structure.png $(TOP_FINAL_DEF) \
+	  $(STRUCTURE_LEFS) $(SLICE_LEF) --width 2400 --height 1000
+	$(PYTHON_EXE) $(ROOT)/scripts/structure_image.py $(BUILD)/images/slice_structure.png $(SLICE_RESULTS)/6_final.def \
+	  $(STRUCTURE_LEFS) --width 900 --height 1150
+
 include $(ROOT)/flow/handoff.mk

@@ -111,6 +111,14 @@ if {!$scan_held} {
   set_input_delay {*}$cube_outside -max 0 [get_ports scan_en] -add_delay
   set_input_delay {*}$cube_outside -min 0 [get_ports scan_en] -add_delay
   set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks cube_clk]
+
+  # Sign-off holds scan_en at 0 in this mode and at 1 in shift mode, so no
+  # scan_en path has a setup check there. In the flow its setup within one
+  # cycle stood 35 to 131 ps short at the slices' scan_en pins once the
+  # slices repaired hold on their routed wires (runs 67 to 72), and in
+  # run 67 the setup repair then left cube_clk scan enables at 399 ps of
+  # slew. The flow keeps the hold check, for the shift paths.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------

@@ -351,7 +351,10 @@ estimate_parasitics -placement
 # a buffer moved half way can leave its own output net as long: run 38's
 # moved core_clk buffer then drove a lone buffer 130 um away (60.1 ps at
 # TT), and in run 41 a repeater stood 145 um from its driver once that
-# had moved (94 ps).
+# had moved (94 ps). A clock gate that far from its driver, and a fenced
+# leaf buffer whatever its load, get a repeater too: in run 64 a cube_clk
+# stage gate stood 173 um from its driver (80.8 ps at TT), and two fenced
+# leaves of 30 registers 145 um up a channel (67 ps).
 proc new_clock_buffer {name master input_net sinks x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -404,7 +407,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {$distance > $reach / 2} {
         dict set weak_drivers [$driver getInst] 1
       }
-      if {$distance > $reach && [regexp {^(clkbuf_|clock_spine_buffer_|clock_repeater_)} [[$iterm getInst] getName]]} {
+      if {$distance > $reach && ([regexp {^(clkbuf_|clock_spine_buffer_|clock_repeater_)} [[$iterm getInst] getName]]
+                                 || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
         lappend far_sinks [list $net $iterm [[$driver getInst] getName] $driver_x $driver_y]
       }
     }
@@ -418,14 +422,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
         lappend load_pins $load
       }
     }
-    if {[llength $load_pins] > 4} {
-      continue
-    }
-    set xs [lmap pin $load_pins { lindex [centre [$pin getBBox]] 0 }]
-    set ys [lmap pin $load_pins { lindex [centre [$pin getBBox]] 1 }]
-    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
-    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
-    if {[$inst getGroup] eq "NULL"} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {!$gate && [$inst getGroup] eq "NULL"} {
+      if {[llength $load_pins] > 4} {
+        continue
+      }
+      set xs [lmap pin $load_pins { lindex [centre [$pin getBBox]] 0 }]
+      set ys [lmap pin $load_pins { lindex [centre [$pin getBBox]] 1 }]
+      set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
+      set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
       set master [$inst getMaster]
       $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
@@ -494,6 +499,68 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Clock slew
+# ---------------------------------------------------------------------------
+# The passes above go by distance, and a net within their reach can still
+# be slow: in run 73 a tree buffer behind a merge gate read 70.3 ps of
+# clock slew at TT on the routed top. A tree net whose loads see more than
+# TOP_CLOCK_SLEW at SS on the estimate, which foretells extraction, hands
+# its farther half of loads to a repeater half way from its driver to
+# their centre. The pass is made again, up to three times.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [output_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max_rise])}]
+      }
+    }
+    if {$worst > $::env(TOP_CLOCK_SLEW)} {
+      lappend slow_nets [list $net $driver $worst]
+    }
+  }
+  if {![llength $slow_nets]} {
+    break
+  }
+  foreach slow $slow_nets {
+    lassign $slow net driver worst
+    lassign [centre [$driver getBBox]] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [centre [$iterm getBBox]] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+      }
+    }
+    set loads [lsort -integer -index 0 -decreasing $loads]
+    set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    set xs [lmap load $far { lindex $load 2 }]
+    set ys [lmap load $far { lindex $load 3 }]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
+    set sinks [lmap load $far { lindex $load 1 }]
+    set repeater [new_clock_buffer "clock_repeater_$repeater_index" $::spine_master $net $sinks $x $y]
+    set group [[[lindex $sinks 0] getInst] getGroup]
+    if {[inside_group $group $x $y]} {
+      $group addInst $repeater
+    }
+    incr repeater_index
+    utl::info FLW 932 [format "%s: %.1f ps of clock slew, %d far loads onto a repeater" \
+      [$net getName] $worst [llength $sinks]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
 # Port register balance
 # ---------------------------------------------------------------------------
 # Port registers must arrive within TOP_PORT_SPREAD of their mean, every
@@ -503,15 +570,16 @@ estimate_parasitics -placement
 # slice's clock pin plus the slice's mean insertion of those registers,
 # read from the file beside the slice's timing view, plus
 # TOP_SLICE_ROUTE_SHIFT (below). The slice clock pins are aimed first.
-# Then, each round, every port register is set against its aim (below,
-# from the mean of all the level's registers of its clock, taken again
-# each round): a leaf whose port registers all arrive more than
-# TOP_PORT_BAND after their aims is fed one buffer nearer the root, and
-# one whose port registers all arrive more than TOP_PORT_BAND before them
-# gets a delay buffer ahead. A leaf with input-port registers alone is
-# delayed only once it is TOP_PORT_INPUT_BAND before its aim, because
-# every ps of delay there comes back as hold buffers on the inputs, whose
-# minimum delay is 0 ps from the mean arrival.
+# Then, with the mean of all port registers taken again each round, a
+# leaf whose port registers all arrive more than TOP_PORT_BAND after the
+# mean is fed one buffer nearer the root, and one whose port registers
+# all arrive more than TOP_PORT_BAND before it gets a delay buffer ahead.
+# A core_clk leaf with input-port registers alone is delayed only once it
+# is TOP_PORT_INPUT_BAND before the mean, because every ps of delay there
+# comes back as hold buffers on the inputs, whose minimum delay is 0 ps
+# from the mean arrival. The cube_clk registers are all port registers,
+# and the late leaves of its pass-through tree can seldom be fed nearer
+# the root, so its input-port registers take the common band.
 source $::env(ORTHOSIE_ROOT)/flow/orthosie/port_registers.tcl
 set band $::env(TOP_PORT_BAND)
 set input_band $::env(TOP_PORT_INPUT_BAND)
@@ -577,49 +645,11 @@ proc sink_arrivals {sinks} {
 
 lassign [port_cones {cube_in_* cube_out_* cube_rst_n}] cube_registers
 set port_sets [list cube_clk $cube_registers {}]
-set cube_inputs [port_registers {cube_in_* cube_rst_n} INPUT]
-set cube_outputs [port_registers {cube_out_*} OUTPUT]
 set core_patterns {fft_* msk_* cln_* core_rst_n scan_in* scan_out*}
 lassign [port_cones $core_patterns] core_registers core_block_pins
 set core_registers [dict remove $core_registers {*}[dict keys $cube_registers]]
 lappend port_sets core_clk $core_registers $core_block_pins
 set output_registers [port_registers $core_patterns OUTPUT]
-set input_registers [port_registers $core_patterns INPUT]
-
-# Aims. The port budgets count from the mean arrival at all of the level's
-# registers of the clock, so a register on input paths alone is aimed
-# TOP_PORT_INPUT_AIM before that mean, where each ps is a ps of hold on an
-# input that may change at the mean itself, and one on output paths alone
-# TOP_PORT_OUTPUT_AIM after it, where each ps is a ps of hold on an output
-# whose minimum delay is 0 ps. Run 52 had them the other way round: the
-# fft_data registers 30 ps after the mean and the output registers 22 ps
-# before it (make hold-classes). Registers on both sides, and the slices'
-# scan chain ends, are aimed at the mean.
-proc register_mean {clock} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
-      continue
-    }
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  if {![llength $arrivals]} {
-    utl::error FLW 929 "no registers of $clock found"
-  }
-  mean_of $arrivals
-}
-proc sink_aim {name inputs outputs} {
-  set input [dict exists $inputs $name]
-  set output [dict exists $outputs $name]
-  if {$input && !$output} {
-    return [expr {-$::env(TOP_PORT_INPUT_AIM)}]
-  }
-  if {$output && !$input} {
-    return $::env(TOP_PORT_OUTPUT_AIM)
-  }
-  return 0.0
-}
 
 # Slice clock pins
 # The tree builder leaves the four slice clock pins up to 40 ps apart,
@@ -717,22 +747,13 @@ detailed_placement
 estimate_parasitics -placement
 
 puts "\nport registers (ps, slow corner, late arrival)"
-puts [format "%-9s %-7s %-7s %6s %7s %7s %7s %7s %7s %7s" clock round group count min mean max early late "all"]
+puts [format "%-9s %-7s %-7s %6s %7s %7s %7s %7s %7s" clock round group count min mean max early late]
 foreach {clock registers block_pins} $port_sets {
-  # Sinks as clock pin, added insertion, aim from the mean of all
-  # registers and whether on inputs alone
-  if {$clock eq "core_clk"} {
-    set inputs $input_registers
-    set outputs $output_registers
-  } else {
-    set inputs $cube_inputs
-    set outputs $cube_outputs
-  }
+  # Sinks as clock pin, added insertion and whether on inputs alone
   set sinks {}
   dict for {name iterm} $registers {
     if {$iterm ne "NULL"} {
-      set aim [sink_aim $name $inputs $outputs]
-      lappend sinks [list $iterm 0.0 $aim [expr {$aim < 0}]]
+      lappend sinks [list $iterm 0.0 [expr {$clock eq "core_clk" && ![dict exists $output_registers $name]}]]
     }
   }
   set top_count [llength $sinks]
@@ -744,19 +765,18 @@ foreach {clock registers block_pins} $port_sets {
     if {$clock_pin eq "NULL"} {
       utl::error FLW 925 "$name: its block has no core_clk pin"
     }
-    lappend sinks [list $clock_pin [expr {$slice_insertion + $slice_shift}] 0.0 0]
+    lappend sinks [list $clock_pin [expr {$slice_insertion + $slice_shift}] 0]
   }
 
   for {set round 0} {$round <= 10} {incr round} {
     set arrivals [sink_arrivals $sinks]
     set mean [mean_of $arrivals]
-    set reference [register_mean $clock]
     foreach {group first last} [list top 0 [expr {$top_count - 1}] slices $top_count end] {
       set values [lrange $arrivals $first $last]
       if {[llength $values]} {
-        puts [format "%-9s %-7s %-7s %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $round $group [llength $values] \
+        puts [format "%-9s %-7s %-7s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $round $group [llength $values] \
           [tcl::mathfunc::min {*}$values] [mean_of $values] [tcl::mathfunc::max {*}$values] \
-          [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] $reference]
+          [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
       }
     }
     if {$round == 10} {
@@ -780,18 +800,15 @@ foreach {clock registers block_pins} $port_sets {
     # make every sink behind that buffer hundreds of ps late.
     set changed 0
     dict for {name leaf_sinks} $leaves {
-      # Arrivals less each sink's aim, from the mean of all registers
-      set leaf_arrivals [lmap value [sink_arrivals $leaf_sinks] sink $leaf_sinks {
-        expr {$value - $reference - [lindex $sink 2]}
-      }]
-      set offset [mean_of $leaf_arrivals]
-      set input_only [expr {[lsearch -index 3 $leaf_sinks 0] < 0}]
+      set leaf_arrivals [sink_arrivals $leaf_sinks]
+      set offset [expr {[mean_of $leaf_arrivals] - $mean}]
+      set input_only [expr {[lsearch -index 2 $leaf_sinks 0] < 0}]
       set leaf [$block findInst $name]
       set move ""
-      if {[tcl::mathfunc::min {*}$leaf_arrivals] > $band} {
+      if {[tcl::mathfunc::min {*}$leaf_arrivals] - $mean > $band} {
         set move [clock_tap_ahead $leaf]
         set kind "fed nearer the root"
-      } elseif {-[tcl::mathfunc::max {*}$leaf_arrivals] > ($input_only ? $input_band : $band)
+      } elseif {$mean - [tcl::mathfunc::max {*}$leaf_arrivals] > ($input_only ? $input_band : $band)
                 && [$leaf getMaster] ne "NULL" && [[$leaf getMaster] isCore] && [$leaf findITerm A] ne "NULL"} {
         set leaf_input [$leaf findITerm A]
         lassign [centre [$leaf getBBox]] x y
@@ -809,11 +826,7 @@ foreach {clock registers block_pins} $port_sets {
       }
       estimate_parasitics -placement
       set after [sink_arrivals $sinks]
-      set moved [expr {[mean_of [lmap value [sink_arrivals $leaf_sinks] sink $leaf_sinks {
-        expr {$value - $reference - [lindex $sink 2]}
-      }]]}]
-      set after_mean [mean_of $after]
-      set port_reach [tcl::mathfunc::max {*}[lmap value $after { expr {abs($value - $after_mean)} }]]
+      set moved [expr {[mean_of [sink_arrivals $leaf_sinks]] - $mean}]
       set bound [expr {max([tcl::mathfunc::max {*}$arrivals] + 5.0, $mean + $band)}]
       set slew 0.0
       foreach load [[[lindex $move 0] getNet] getITerms] {
@@ -823,14 +836,14 @@ foreach {clock registers block_pins} $port_sets {
       }
       if {[tcl::mathfunc::max {*}$after] <= $bound && $slew <= $slew_limit
           && abs($moved) < abs($offset)} {
-        utl::info FLW 927 [format "%s: %+.1f ps from its aim (%s registers' mean %.1f ps) to %+.1f ps, %s" \
-          $name $offset $clock $reference $moved $kind]
+        utl::info FLW 927 [format "%s: %+.1f ps from the mean %s port register (%.1f ps) to %+.1f ps, %s" \
+          $name $offset $clock $mean $moved $kind]
         incr changed
         set arrivals $after
         continue
       }
-      utl::info FLW 928 [format "%s: %+.1f ps from its aim, left, as %s it went to %+.1f ps, the port registers to %.1f ps from their mean, the latest to %+.1f ps and its clock slew to %.1f ps" \
-        $name $offset $kind $moved $port_reach [expr {[tcl::mathfunc::max {*}$after] - $mean}] $slew]
+      utl::info FLW 928 [format "%s: %+.1f ps from the mean %s port register, left, as %s it went to %+.1f ps, the latest to %+.1f ps and its clock slew to %.1f ps" \
+        $name $offset $clock $kind $moved [expr {[tcl::mathfunc::max {*}$after] - $mean}] $slew]
       lassign $move input original added
       $input disconnect
       $input connect $original

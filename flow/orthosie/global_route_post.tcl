@@ -16,7 +16,100 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold buffers must leave the setup margin of the repair on the routed
+# wires (route.mk). Repaired together with setup at the flow's 5 ps, run
+# 65 put two hold buffers (73 ps) on the path from msk_ready to the mask's
+# pin gate, whose enable flat timing then read 6.1 ps short at SS, and run
+# 75 left the flow 2.2 ps of setup on msk_ready to the mask's registers.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -verbose
+
+# Long signal wires
+# The design repair runs only before the tree, and the legalizer can then
+# take its buffers far apart: in run 76 one buffer drove the next 414 um
+# away, 445 ps of slew at SS against the sign-off limit of 320 ps. A net
+# whose loads see more than TOP_SIGNAL_SLEW hands its farther half of
+# loads to a repeater half way from its driver to their centre.
+set repeater_master [[ord::get_db] findMaster $::env(TOP_SPINE_BUFFER)]
+set signal_repeaters 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$worst > $::env(TOP_SIGNAL_SLEW)} {
+      lappend slow_nets [list $net $driver $worst]
+    }
+  }
+  if {![llength $slow_nets]} {
+    break
+  }
+  foreach slow $slow_nets {
+    lassign $slow net driver worst
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+      }
+    }
+    set loads [lsort -integer -index 0 -decreasing $loads]
+    set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    set x [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] + $driver_x) / 2}]
+    set y [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / [llength $far] + $driver_y) / 2}]
+    set repeater [odb::dbInst_create $block $repeater_master "signal_repeater_$signal_repeaters"]
+    set repeated [odb::dbNet_create $block "signal_repeater_net_$signal_repeaters"]
+    incr signal_repeaters
+    foreach load $far {
+      [lindex $load 1] disconnect
+      [lindex $load 1] connect $repeated
+    }
+    [$repeater findITerm Y] connect $repeated
+    [$repeater findITerm A] connect $net
+    $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y - [$repeater_master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+
+    # The repeater joins its loads' fence only where it stands inside it,
+    # or the legalizer takes it back beside the loads (run 77)
+    set group [[[lindex $far 0 1] getInst] getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      foreach region_box [[$group getRegion] getBoundaries] {
+        if {$x >= [$region_box xMin] && $x <= [$region_box xMax] && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+          $group addInst $repeater
+          break
+        }
+      }
+    }
+    dict set before [$repeater getName] 1
+    utl::info FLW 933 [format "%s: %.1f ps of slew, %d far loads onto a repeater" [$net getName] $worst [llength $far]]
+  }
+  detailed_placement
+  estimate_parasitics -global_routing
+}
 join_load_fences $before
 detailed_placement
 global_route -end_incremental

@@ -23,6 +23,11 @@ export TOP_LEAF_REACH          = 20
 export TOP_SPINE_SPAN          = 60
 export TOP_SPINE_BUFFER        = BUFx12f_ASAP7_75t_R
 export TOP_CLOCK_REACH         = 100
+# Clock slew bound on the estimate at SS (cts_post.tcl). On the routed
+# slices of runs 55 to 69 clock pins read 0.89 times their SS slew at TT,
+# where the project's clock check allows 60 ps, but in run 75 a cube_clk
+# trunk pin that the estimate put under 60 ps read 66.5 ps at TT.
+export TOP_CLOCK_SLEW          = 50
 export TOP_PORT_SPREAD         = 30
 export TOP_PORT_DELAY_BUFFER   = BUFx2_ASAP7_75t_R
 # TOP_PORT_SLEW is a slow-corner figure on the placement's estimate. Clock
@@ -30,15 +35,7 @@ export TOP_PORT_DELAY_BUFFER   = BUFx2_ASAP7_75t_R
 # so a net that feeds a moved leaf stays under the 60 ps that the
 # project's clock check allows at TT.
 export TOP_PORT_BAND           = 12
-export TOP_PORT_INPUT_BAND     = 8
-# Aims of registers on one side alone, from the mean of all registers
-# (cts_post.tcl). A leaf of input registers alone is delayed only once it
-# is TOP_PORT_INPUT_BAND before its aim: at 20 ps, the cube_clk input
-# leaves of run 60 stayed 31 ps before the mean, beyond the port register
-# band of 30 ps, so the band shrinks to 8 ps with the aim, and such a leaf
-# stays within 20 ps before the mean.
-export TOP_PORT_INPUT_AIM      = 12
-export TOP_PORT_OUTPUT_AIM     = 8
+export TOP_PORT_INPUT_BAND     = 20
 export TOP_PORT_SLEW           = 64
 export TOP_SLICE_CLOCK_SPREAD  = 4
 # The slice clock pins came 25 to 30 ps early against the top's port
@@ -69,6 +66,9 @@ export SETUP_SLACK_MARGIN  = 5
 # buffers out of the pass-through rows (cube_clk from +115 ps to -877 ps).
 # Timing alone is repaired on the global routes (global_route_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew bound for long signal wires on the global routes, at SS, against
+# the sign-off limit of 320 ps (global_route_post.tcl)
+export TOP_SIGNAL_SLEW         = 250
 export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
 
 # ---------------------------------------------------------------------------

@@ -93,8 +93,8 @@ proc centre {box} {
 # tree net, of the macro's own clock, that brings the edge to the pin
 # about SLICE_MACRO_CLOCK_LEAD before the mean arrival at the registers
 # that drive the macro. The macro's 50 ps hold is then covered by that
-# lead and not by hold buffers. The nearest eight nets in the arrival
-# window are tried, and the one that comes closest to the target is kept. The
+# lead and not by hold buffers. The nearest 16 nets in the arrival window
+# are tried, and the one that comes closest to the target is kept. The
 # pin's 25 fF on a tree net far away would give a slow edge. A feed whose
 # loads, the new buffer's input among them, see more than
 # SLICE_CLOCK_SLEW of slew counts ten times its excess against it: the
@@ -103,7 +103,16 @@ proc centre {box} {
 # over the project clock check's 60 ps. A feed that makes any of its own
 # loads more than 2 ps later counts ten times the excess too: in run 56
 # three macro buffers on one net under the wake gate made a group gate
-# below it late, and its registers spread over 63 ps at SS.
+# below it late, and its registers spread over 63 ps at SS. A lead more
+# than 5 ps short of the aim counts ten times its shortfall as well,
+# because a short lead costs hold buffers at FF and a long one only setup
+# slack that the macro paths have: run 57's feeds, chosen without it, gave
+# leads of 52 to 111 ps, and 127 hold buffers stood in front of three
+# macros. Slew over the bound counts a hundred times its excess, so that
+# no lead is bought with it: with ten times, run 66 took a feed of 81 ps.
+# Where the lead still comes out more than 5 ps short, a relay buffer half
+# way from an earlier feed is tried: run 68 left two state macros at 64 ps
+# and one at 55 ps without it.
 set buffer_master [[ord::get_db] findMaster $::env(SLICE_MACRO_CLOCK_BUFFER)]
 set offset [expr {round(1.5 * $dbu)}]
 set report {}
@@ -158,7 +167,7 @@ dict for {name net_name} $::macro_clock_nets {
   }
 
   set best ""
-  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 15] {
     set net [lindex $candidate 1]
     set loads_before [load_arrivals $net]
     $buffer_input connect $net
@@ -174,7 +183,8 @@ dict for {name net_name} $::macro_clock_nets {
     set slew [get_property $pin slew_max_rise]
     set feed_slew [net_slew $net]
     set miss [expr {abs($arrival - $target) + max(0.0, $slew - 50.0)
-                    + 10.0 * max(0.0, $feed_slew - $::env(SLICE_CLOCK_SLEW))
+                    + 10.0 * max(0.0, $arrival - $target - 5.0)
+                    + 100.0 * max(0.0, $feed_slew - $::env(SLICE_CLOCK_SLEW))
                     + 10.0 * max(0.0, $delayed - 2.0)}]
     if {$best eq "" || $miss < [lindex $best 0]} {
       set best [list $miss $net $arrival $slew $feed_slew $delayed]
@@ -182,7 +192,63 @@ dict for {name net_name} $::macro_clock_nets {
     $buffer_input disconnect
   }
   lassign $best miss net arrival slew feed_slew delayed
-  $buffer_input connect $net
+
+  # Relay for a lead still short: a second buffer half way from an
+  # earlier feed, which takes the long wire off the macro buffer's input
+  if {$arrival - $target > 5.0} {
+    set relay [odb::dbInst_create $block $buffer_master "macro_clock_relay_$index"]
+    set relay_net [odb::dbNet_create $block "macro_clock_relay_net_$index"]
+    $relay_net setSigType CLOCK
+    [$relay findITerm Y] connect $relay_net
+    $buffer_input connect $relay_net
+    set relay_input [$relay findITerm A]
+    set relay_best ""
+    foreach net_candidate [tree_nets $root] {
+      set driver [driver_of $net_candidate]
+      if {$driver eq "" || [string match macro_clock_* [$net_candidate getName]]} { continue }
+      set feed_arrival [get_property [sta_pin $driver] arrival_max_rise]
+      if {$feed_arrival < $target - 150 || $feed_arrival > $target - 40} { continue }
+      lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+      $relay setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+      $relay setPlacementStatus PLACED
+      set loads_before [load_arrivals $net_candidate]
+      $relay_input connect $net_candidate
+      estimate_parasitics -placement
+      set relay_delayed 0.0
+      dict for {load_name load_arrival} [load_arrivals $net_candidate] {
+        if {[dict exists $loads_before $load_name]} {
+          set relay_delayed [expr {max($relay_delayed, $load_arrival - [dict get $loads_before $load_name])}]
+        }
+      }
+      set pin [sta_pin $clock_pin]
+      set relay_arrival [get_property $pin arrival_max_rise]
+      set relay_slew [get_property $pin slew_max_rise]
+      set relay_feed [expr {max([net_slew $net_candidate], [net_slew $relay_net])}]
+      set relay_miss [expr {abs($relay_arrival - $target) + max(0.0, $relay_slew - 50.0)
+                            + 10.0 * max(0.0, $relay_arrival - $target - 5.0)
+                            + 100.0 * max(0.0, $relay_feed - $::env(SLICE_CLOCK_SLEW))
+                            + 10.0 * max(0.0, $relay_delayed - 2.0)}]
+      if {$relay_miss < $miss && ($relay_best eq "" || $relay_miss < [lindex $relay_best 0])} {
+        set relay_best [list $relay_miss $net_candidate $relay_arrival $relay_slew $relay_feed $relay_delayed \
+          [$relay getLocation]]
+      }
+      $relay_input disconnect
+    }
+    if {$relay_best ne ""} {
+      lassign $relay_best miss net arrival slew feed_slew delayed location
+      $relay setLocation {*}$location
+      $relay_input connect $net
+      set_dont_touch [get_cells [$relay getName]]
+      set net $relay_net
+    } else {
+      $buffer_input disconnect
+      odb::dbInst_destroy $relay
+      odb::dbNet_destroy $relay_net
+    }
+  }
+  if {[$buffer_input getNet] eq "NULL"} {
+    $buffer_input connect $net
+  }
   set_dont_touch [get_cells [$buffer getName]]
   lappend report [format "%-56s %-24s %7.1f %7.1f %6.1f %6.1f %6.1f %6.1f" $name [$net getName] \
     $mean $arrival [expr {$mean - $arrival}] $slew $feed_slew $delayed]
@@ -286,9 +352,14 @@ set spread_report [list [spread_line before $port_clock_pins] [spread_line "  sc
 set group_report {}
 set feeds {}
 set delay_index 0
-for {set round 0} {$round < 3} {incr round} {
+# Three rounds take every port register, and two more the scan chain ends
+# alone, because each move also shifts the registers around it: in run 69
+# the chain ends spread over 27 ps at SS after the rounds, against 14 ps
+# before, and a slice's chain end read 32.7 ps from the mean of the top's
+# port registers at FF in run 72.
+for {set round 0} {$round < 5} {incr round} {
   set groups {}
-  foreach iterm $port_clock_pins {
+  foreach iterm [expr {$round < 3 ? $port_clock_pins : $scan_clock_pins}] {
     lassign [dict get $aims $iterm] target band
     if {abs([port_arrival $iterm] - $target) > $band} {
       dict lappend groups [list [[$iterm getNet] getName] $target] $iterm
@@ -373,7 +444,11 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   if {!$changed} {
-    break
+    if {$round >= 3} {
+      break
+    }
+    set round 2
+    continue
   }
   detailed_placement
   estimate_parasitics -placement

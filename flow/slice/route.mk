@@ -36,7 +36,12 @@ export SLICE_CLOCK_SLEW         = 60
 # the constraints (FLOW_HOLD_MARGIN, below), so that the router adds no
 # padding of its own, which it does at any margin of zero or more.
 export HOLD_SLACK_MARGIN   = -0.01
-export SETUP_SLACK_MARGIN  = 5
+# Setup is repaired to 35 ps after the tree. The slice's worst paths, in
+# the lanes' multipliers (b_wqpi_high, u2_update_i), came out between
+# +11.5 and +27.7 ps after routing in runs 55 to 68 with a margin of 5 ps,
+# as the tree and the hold buffers moved, against +27.6 ps at sign-off in
+# release 1.0.
+export SETUP_SLACK_MARGIN  = 35
 
 
 # ---------------------------------------------------------------------------
