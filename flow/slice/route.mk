@@ -52,12 +52,14 @@ export SETUP_SLACK_MARGIN  = 35
 # estimate there read the paths between clock-gate groups about 10 ps
 # short of their routed slack and bought 606 buffers in run 51, 598 of
 # them on paths that met hold once routed. The rest is repaired on the
-# extracted routed wires with 3 ps of extra uncertainty, as at the top
-# (detail_route_post.tcl), and the touched nets are routed again.
+# extracted routed wires (detail_route_post.tcl), and the touched nets are
+# routed again. That repair takes 10 ps of extra uncertainty: with 3 ps,
+# as at the top, the slice of run 79 signed off with +4.4 ps of hold at
+# FF, against +9.7 ps in release 1.0.
 export FLOW_HOLD_MARGIN          = -8
 export POST_DETAIL_ROUTE_TCL     = $(ORTHOSIE_ROOT)/flow/common/detail_route_post.tcl
 export ROUTED_SDC_FILE           = $(SLICE_SDC)
 export ROUTED_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_SLACK_MARGIN = 5
-export ROUTED_FLOW_HOLD_MARGIN   = 3
+export ROUTED_FLOW_HOLD_MARGIN   = 10
 export ROUTED_DONT_USE_CELLS     = $(DONT_USE_CELLS)
