@@ -14,6 +14,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# The nets of the ports keep their loads: in run 84 the repair here put a
+# synchronizer's reset pin straight on core_rst_n, beside its port buffer,
+# which sign-off's port buffer check fails.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing_helper -setup
@@ -29,7 +39,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
 # Long signal wires
 # The design repair runs only before the tree, and the legalizer can then
 # take its buffers far apart: in run 76 one buffer drove the next 414 um
-# away, 445 ps of slew at SS against the sign-off limit of 320 ps. A net
+# away, 445 ps of slew at SS against the sign-off limit of 320 ps, and in
+# run 84 a net that read 250 ps here read 338 ps at sign-off. A net
 # whose loads see more than TOP_SIGNAL_SLEW hands its farther half of
 # loads to a repeater half way from its driver to their centre.
 set repeater_master [[ord::get_db] findMaster $::env(TOP_SPINE_BUFFER)]

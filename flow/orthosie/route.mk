@@ -68,7 +68,7 @@ export SETUP_SLACK_MARGIN  = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 # Slew bound for long signal wires on the global routes, at SS, against
 # the sign-off limit of 320 ps (global_route_post.tcl)
-export TOP_SIGNAL_SLEW         = 250
+export TOP_SIGNAL_SLEW         = 200
 export POST_GLOBAL_ROUTE_TCL   = $(ORTHOSIE_FLOW)/global_route_post.tcl
 
 # ---------------------------------------------------------------------------
