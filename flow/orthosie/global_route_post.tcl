@@ -14,12 +14,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# The nets of the ports keep their loads: in run 84 the repair here put a
-# synchronizer's reset pin straight on core_rst_n, beside its port buffer,
-# which sign-off's port buffer check fails.
+# A port net whose one load is its port buffer keeps it alone: in run 84
+# the repair here put a synchronizer's reset pin straight on core_rst_n,
+# beside its port buffer, which sign-off's port buffer check fails. Port
+# nets without a buffer, as of the scan inputs, stay free for hold
+# buffers.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
   }
 }
