@@ -881,6 +881,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# A port net whose one load is its port buffer keeps it alone: in run 84
+# this repair put a synchronizer's reset pin straight on core_rst_n,
+# beside its port buffer, which sign-off's port buffer check fails. Port
+# nets without a buffer, as of the scan inputs, stay free.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Slew and load first, which the flow repairs only before the tree. One
 # enable net of a bank gate had been left at 356 ps of slew across the
 # strip.

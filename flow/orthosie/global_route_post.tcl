@@ -14,11 +14,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# A port net whose one load is its port buffer keeps it alone: in run 84
-# the repair here put a synchronizer's reset pin straight on core_rst_n,
-# beside its port buffer, which sign-off's port buffer check fails. Port
-# nets without a buffer, as of the scan inputs, stay free for hold
-# buffers.
+# A port net whose one load is its port buffer keeps it alone here too
+# (cts_post.tcl). Port nets without a buffer, as of the scan inputs, stay
+# free for hold buffers.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} {
