@@ -9,16 +9,22 @@ Orthosie-IMC plan review
 The plan was reviewed before design work against the customer's
 requirements, by working concrete cases through it. Findings 1 to 13 came
 from the first review, and findings 14 to 19 from a second review of the
-plan. Every finding below held for the plan as first written, and the
-fix is now part of the Orthosie-IMC specification. The testbench runs are
-named by their ``+test`` argument, and the project checks are those of
-the Orthosie-IMC testbench runs, section 6. For every serious finding but
-10, a patch in ``tests/faults`` puts the plan's fault back into the RTL,
-and the sign-off tool's fault check shows that the named run or check
-then fails (section 2). All 17 patches failed as expected in the whole
-sign-off run of the top of run 20 of the Orthosie-IMC run table. The
-reset runs were regenerated after that run, with power-up resets of the
-minimum 16 cycles.
+plan. Each of them held for the plan as first written, and its fix is now
+part of the Orthosie-IMC specification. Findings 20 onwards come from a
+review of the clock structure change of the specification, section 13.5,
+in which concrete cases were worked through sections 13.2 to 13.5 and the
+clock tree steps of both levels. Of that change, the top's port register
+aims were withdrawn after runs 59 to 71 of the Orthosie-IMC run table, so
+findings 22, 23 and 26 no longer arise. That review found no fault in the
+slice's hold repair on the routed wires or in its estimates that foretell
+extraction. The testbench runs are named by their ``+test`` argument, and
+the project checks are those of the Orthosie-IMC testbench runs, section
+6. For every serious finding of 1 to 19 but 10, a patch in
+``tests/faults`` puts the plan's fault back into the RTL, and the sign-off
+tool's fault check shows that the named run or check then fails (section
+2). All 17 patches failed as expected in the whole sign-off run of the top
+of run 20 of the Orthosie-IMC run table. The reset runs were regenerated
+after that run, with power-up resets of the minimum 16 cycles.
 
 1 Findings
 ==========
@@ -90,6 +96,122 @@ No.  Failing case                                 Severity  Fix                 
      chirps.                                                sequence number and a dropped bit.
 19   The gate-enable flop holds itself set, so    serious   The wake flop registers only the wake, and      idle power figure and the idle gate check of
      the slice root gate never closes again.                the busy term excludes both enable flops.       the slice root gates
+20   The slice's macro feed choice counts each    serious   The lead is a lower bound. Only feeds that      Hold buffer classes of run 69: none in front
+     ps of feed slew over 60 ps, or of delay                give at least 95 ps at SS, about 52 ps at FF,   of a macro (make hold-classes). Fixed as a
+     over 2 ps on the feed's other loads, as 10             are weighed for slew and load delay. Where      shortfall counted ten times and a relay
+     ps of lead, and sets no lower bound on the             none does, the macro's buffer is fed through a  buffer, not as a hard bound.
+     lead. Run 57's leads came out at 52 to 111             second buffer from a net nearer the root. A
+     ps at SS against the 100 ps of section                 macro still short stops the tree step with its
+     13.4. A 52 ps lead is about 29 ps at FF,               name, and the report gives each lead at SS and
+     under the 50 ps macro hold, and three                  FF.
+     macros near 55 ps took 127 hold buffers at
+     FF.
+21   The macro leads are set before the port      minor     At both levels a register that drives a macro   Hold buffer classes of run 69: none in front
+     register balance, which then moves                     pin is aimed at the mean, as a register on      of a slice macro. The top aims were withdrawn
+     registers that drive macro pins. In the                both sides is. The leads are read again after   (runs 59 to 71).
+     slice, req_ce, req_we and req_addr take                the balance and given in its report.
+     in_valid, in_sof and in_bin through logic
+     and drive the state and reference macros.
+     They are aimed 12 ps early, and where the
+     aim is met their 100 ps lead falls to 88 ps
+     at SS, about 48 ps at FF. At the top every
+     register that drives the threshold macro
+     takes an fft port, and its 60 ps lead falls
+     to 48 ps, about 26 ps at FF.
+22   On cube_clk every register is a port         serious   The cube_clk aims are taken once, from the      The top aims were withdrawn after runs 59 to
+     register, so the mean that the aims count              mean before the balance, at 10 ps either side   71, so the case no longer arises.
+     from moves with every move, and aims of -12            of it. The balance judges each port register
+     and +8 ps for two stages of 513 registers              rather than each leaf, and the tree step stops
+     can only settle near -10 and +10 ps. A leaf            with an error where one ends more than 24 ps
+     is moved only when all its registers miss,             from the port register mean on the estimate,
+     so single registers lie further out. Run 61            which leaves 6 ps for routing.
+     left cube_clk at -22.8 to +27.3 ps from the
+     mean at the tree step, 2.7 ps inside the 30
+     ps band of section 13.3, against an
+     estimate error of 2.3 ps (standard
+     deviation), and the flow only warns beyond
+     30 ps. Its routed stage 1 came 31 ps after
+     stage 0. At TT and FF the offsets shrink
+     with the tree, so SS is the corner at risk.
+23   Section 13.5 says a register path between    minor     Section 13.5 states the 20 ps that the aims     The top aims were withdrawn after runs 59 to
+     clock-gate groups sees the skew of one                 put on such paths. The scan stitch orders the   71, so the case no longer arises.
+     group, but the aims add 20 ps at SS, about             gate groups of a chain so that no hop runs
+     11 ps at FF, to every path from a register             from a group of input-only port registers into
+     on inputs alone to one on outputs alone. On            one of output-only port registers where the
+     the pass-through these are the 513 stage-0             reverse order is possible.
+     to stage-1 links, whose data crosses about
+     270 um through an inverter and a relay
+     buffer and whose setup gains the 20 ps, so
+     no fault was found there. Where a hop of
+     chains 16 to 18 runs from a group of input
+     registers into a group of output registers,
+     it is a short wire into a scan input and
+     takes the 20 ps as hold in shift.
+24   The aims are set at SS, but input hold       minor     Section 13.5 gives the worth of the aims at FF  Runs 64 and 65 confirmed it (section 13.5).
+     binds at FF, where a 12 ps aim is worth                and the hold buffers that the inputs keep with  The top aims were withdrawn.
+     about 6.5 ps. With run 52's medians at FF              them, in place of a ps of hold for each ps of
+     (derates 20.9 ps, uncertainty 8 ps, hold               aim.
+     time 7.6 ps, data 19.8 ps) each input still
+     lacks about 10 ps. To lack none, an input
+     register must lead by about 17 ps at FF, or
+     31 ps at SS, more than twice the aim. Run
+     61 still carried 2,041 hold buffers from
+     input ports, against 2,415 in run 52.
+25   Three means serve core_clk. The slice clock  minor     The slice clock pins and the balance take one   The top aims were withdrawn. Flat timing (make
+     pins are aimed at the mean of the top's                reference, the block's mean as flat sign-off    check-flat) covers the rest.
+     port registers as the tree left them,                  reads it, midway between early and late and
+     before the balance. The aims count from the            without macros. The figures that the slice
+     late SS mean of the top's own registers,               writes beside its timing views give the count
+     which also takes in the two macros and four            and mean insertion of all its registers for
+     slice clock pins that sign-off leaves out.             that. Section 13.2 names this mean for the
+     Flat sign-off counts the core ports from               top's ports, and FLOW_INPUT_LEAD is set from
+     the block's mean, set by the slices' 24,888            the difference that remains.
+     registers, which the flow settings put 21.8
+     ps after the top's own at SS (run 47) and
+     the constraints 5.7 ps before it at FF. An
+     input register aimed 12 ps early is then
+     about 1 ps before the block mean at FF, and
+     an output register aimed 8 ps late is 13.8
+     ps before it at SS.
+26   Section 13.2 takes each slice input to       minor     A top register that drives a slice pin is       The top aims were withdrawn after runs 59 to
+     change no earlier than 40 ps after the                 aimed at the mean, as a register on both sides  71, so the case no longer arises.
+     slice's mean because it comes from a top               is.
+     register. The top's slice_wake register
+     takes fft_valid, fft_cfg and fft_sof
+     through logic and drives in_wake, so it is
+     aimed 12 ps before the top's mean and may
+     stay 20 ps before it. The wake can then
+     change up to 20 ps earlier than section
+     13.2 reckons, which would take the 65 ps
+     that run 20 held at every slice input down
+     to 45 ps.
+27   The flow leaves scan_en free so that it      minor     In the flow, setup from scan_en is timed over   open. With the release tree the flow met these
+     repairs hold on the shift paths, and so                the 10 ns shift cycle, 10 core or 8 cube        paths, and in run 67 its setup repair left 399
+     times scan_en from a 0 ps input delay                  cycles, and its hold as now. The flow reports   ps of slew on them, which sign-off failed.
+     within one cycle of each clock, which                  the worst setup of the functional paths on a
+     neither sign-off mode does. Run 61 read its            line of its own.
+     core setup at -55.7 ps on these paths. The
+     flow's worst setup, by which the trials are
+     judged, then no longer shows the functional
+     paths, and the setup repair can spend
+     itself on paths that sign-off does not
+     time.
+28   The integration notes, sections 4.2 and      minor     The integration notes, sections 4.2 and 4.3,    Fixed in the integration notes, sections 4.2
+     4.3, still give the balance against the                and section 13.5 describe the aims, bands and   and 4.3.
+     mean of the port registers, the 20 ps input            hold repair of both levels as the change sets
+     band on core_clk alone, the slice's port               them.
+     registers aimed at the mean and the slice's
+     hold repair to a 5 ps margin on the global
+     routes. Section 13.5 does not give the
+     slice's input aim of 12 ps.
+29   The budget table of section 13.5 does not    minor     Each row's stage count and SS figure agree      Fixed in section 13.5.
+     follow from its own rule of 35 ps a buffer             with the rule, the top core_clk row then at
+     stage and 20 to 35 ps a gate. The cube_clk             355 to 385 ps, or the row names the stage that
+     row lists three stages, a gate and two                 the rule leaves out.
+     stages, six in all, yet counts seven and
+     250 ps, where the rule gives 195 to 210 ps.
+     The slice row's five buffer stages and two
+     gates give 215 to 245 ps, not 260 ps.
 ===  ===========================================  ========  ==============================================  ==============================================
 
 2 Fault patches
@@ -122,4 +244,6 @@ Finding  Patch                                  Must fail
 =======  =====================================  =======================================
 
 Finding 10 has no patch, because its fault lies in the supply grid and
-not in the RTL. Findings 11 to 13 are minor and have none.
+not in the RTL. Findings 11 to 13 are minor and have none. Findings 20
+onwards lie in the clock tree steps and the specification, not in the
+RTL, so they have no patch either.

@@ -178,13 +178,23 @@ pin, fed from the tree net that brings the edge nearest the aim.
 The port registers of both levels are balanced on the built tree, so that
 each arrives within 30 ps of the mean of its clock's port registers
 (specification, section 13.3). The slice's tree step aims its port
-registers at the mean arrival of all its registers, within 10 ps, and the
-registers at the ends of its scan chains within 3 ps. It moves the
-registers of a clock net that miss their band onto a buffer of their own,
-fed nearer the root but never across a clock gate. The slice's views then
-write the mean insertion of its port registers and of its chain ends at
-each corner beside the Liberty view (``orthosie_slice_ss_clock.txt``,
-``_tt`` and ``_ff``).
+registers at the mean arrival of all its registers, within 10 ps, its
+registers on input paths alone 12 ps before that mean, and the registers
+at the ends of its scan chains within 3 ps. It moves the registers of a
+clock net that miss their band onto a buffer of their own, fed nearer the
+root but never across a clock gate, and only where the nets it loads keep
+under 60 ps of slew at SS. The slice's views then write the mean
+insertion of its port registers and of its chain ends at each corner
+beside the Liberty view (``orthosie_slice_ss_clock.txt``, ``_tt`` and
+``_ff``).
+
+Each slice macro's clock buffer is fed from the tree net that brings the
+macro's clock pin nearest 100 ps before the registers that drive it. A
+feed counts against it the slew over 60 ps at its loads, the delay over
+2 ps that it puts on its other loads, and a lead more than 5 ps short, so
+that the macro's hold is covered without slowing the tree or its edges.
+Where the lead still comes out short, a relay buffer half way from an
+earlier feed is tried.
 
 The top's tree step takes each slice's chain ends at the arrival on that
 slice's clock pin plus the insertion from the file, and gives a slice
@@ -196,33 +206,48 @@ whose port registers all arrive more than 12 ps before it gets a delay
 buffer. A leaf of input port registers alone on ``core_clk`` is delayed
 only from 20 ps before the mean, because every ps of delay there comes
 back as hold buffers on the inputs, whose earliest change is at the mean
-arrival. The top's estimates of wire delay foretell the routed extraction
-from the platform's extraction rules, which brought the estimated arrival
-of its port registers within 2.3 ps (standard deviation) of the routed one
-after the tree step, against 9.9 ps with the platform's wire values, and
-the slice clock pins within 2 ps of the top's port registers, so the aim
-takes no shift between the two (``runs/clock_estimate_and_hold_eco.rst``).
-A clock net that runs more than 100 um from a tree buffer to a lone buffer,
-spine trunk or repeater gets that sink moved half way to its loads, or a
-repeater half way in a fenced channel, until no such net is left.
+arrival. The estimates of wire delay of both levels foretell the routed
+extraction from the platform's extraction rules, which brought the
+estimated arrival of the top's port registers within 2.3 ps (standard
+deviation) of the routed one after the tree step, against 9.9 ps with the
+platform's wire values (``runs/clock_estimate_and_hold_eco.rst``). A
+clock net that runs more than 100 um from a tree buffer to a lone buffer,
+spine trunk or repeater gets that sink moved half way to its loads, and
+one that reaches a clock gate or a fenced leaf that far gets a repeater
+half way, until no such net is left. A clock net whose loads still see
+more than 50 ps of slew at SS on the estimate then hands its farther half
+of loads to a repeater half way to them. Aiming the top's input and
+output registers away from the mean, in the tree and in the balance, was
+tried in runs 59 to 71 and is not kept
+(``runs/clock_insertion_and_hold.rst``).
 
 4.3 Hold
 --------
 
-Hold is repaired on the global routes, and at the top once more on the
-extracted routed wires. The tree step repairs setup only, because on the
+Hold is repaired on the global routes and again on the extracted routed
+wires at both levels. The tree step repairs setup only, because on the
 placement's wire estimate it took three times the hold buffers that the
-routed paths needed. The repair works to a margin of 5 ps in the slice
-and 10 ps at the top beyond the 8 ps hold uncertainty of the
-constraints, and the router's own margin is set just below zero, because
-at zero or more it pads every hold path that it finds narrow. The top's
-wider margin covers the hold that detailed routing takes from long input
-nets. After detailed routing the top's wires are extracted, hold is
-repaired against them with the same margins and a 5 ps setup margin,
-only the new buffers are placed, and the nets they touch are routed
-again: msk_ready, which reaches the mask's registers from its pin, came
-up to 13 ps faster once routed than on its global route. Sign-off times
-hold with the 8 ps alone.
+routed paths needed. On the global routes the slice repairs only paths
+that miss with no uncertainty at all, because there its estimate read
+the paths between clock-gate groups about 10 ps short of their routed
+slack, and the top repairs to a margin of 10 ps beyond the 8 ps hold
+uncertainty of the constraints, which covers the hold that detailed
+routing takes from long input nets. The top's hold buffers there must
+leave 25 ps of setup, because flat timing's input reference lies about
+22 ps later at SS than the top's own. The router's own margin is set just
+below zero, because at zero or more it pads every hold path that it finds
+narrow. After detailed routing each level's wires are extracted, hold is
+repaired against them with a margin of 10 ps in the slice and 3 ps at
+the top, and a setup margin of 5 ps in the slice and 25 ps at the top.
+Only the new buffers are placed, and the nets they touch are routed
+again. Sign-off times hold with the 8 ps alone.
+
+On the global routes the top also hands the farther half of the loads of
+any signal net over 250 ps of slew at SS to a repeater half way to them,
+because the design repair runs before the tree and the legalizer can take
+its buffers far apart. The flow times no setup from ``scan_en``, which
+sign-off holds constant in both modes, so that its repair leaves the
+scan enables alone.
 
 4.4 Resets
 ----------
@@ -418,13 +443,14 @@ Ports                  Clock      Setup, SS    Hold, FF    Output, SS (max)    O
 ``scan_en``            cube_clk   362.7        161.2
 =====================  =========  ===========  ==========  ==================  ==================
 
-The slice's own views ask at most 195.8 ps of setup at SS on a data input
-(``in_bin``, which the bank's clock gate samples early), 251.9 ps on
-``scan_en``, and 127.0 ps of hold at FF on any input. At the pin's own
-load they give at most 449.5 ps of clock-to-output at SS on the data
-outputs and 480.6 ps on ``scan_out``, and at least 209.1 ps at FF. These
-figures of the slice's views were read on the routed slice of run 9 and
-were not read again on the slice of runs 37 and 51.
+The slice's own views of run 83 ask at most 182.2 ps of setup at SS on a
+data input (``in_bin``, which the bank's clock gate samples early),
+505.5 ps on ``scan_en``, and 181.8 ps of hold at FF on any input
+(``in_data``). At the pin's own load they give at most 531.6 ps of
+clock-to-output at SS on the data outputs and 569.8 ps on ``scan_out``,
+and at least 231.9 ps at FF. Each figure is the first entry of its table,
+at zero slew, over rising and falling data, as ``scripts/view_asks.py``
+reads it. They replace the figures read on the slice of run 9.
 
 The views give each reset port a setup arc against its clock, from the
 recovery check of the synchronizer's first stage (-388.2 ps for

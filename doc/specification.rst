@@ -618,6 +618,67 @@ over 500 ps of setup slack at SS with the longer lead. At the top the
 threshold and mask macros keep a lead of 60 ps, because their few inputs
 need few hold buffers (73 in run 20 of the Orthosie-IMC run table).
 
+13.5 Clock insertion and skew budget
+------------------------------------
+
+Every ps of insertion costs hold on the inputs twice over: the 5% derates
+make the capture clock of an input port register late by 5% of its
+insertion and the mean arrival that the input's budget counts from early
+by 5%, so an input that may change at that mean needs about a tenth of
+the insertion in data delay, on top of the uncertainty and the register's
+own hold time. The budget below derives each level's insertion from the
+structure of its tree, with a buffer stage and its wire taken at 35 ps at
+SS (30 to 45 ps in the clock tree tables of runs 51 and 52, make
+clock-tables) and a clock gate at 20 to 35 ps. FF takes about 0.54 times
+the SS figure.
+
+The following table gives the budget of each level and clock at SS, with
+the insertion of runs 51 and 52 beside it.
+
+==============  ============================================  =============  ==========  ==========
+Level, clock    Structure                                     Stages         Budget      Runs 51/52
+                                                                             (ps, SS)    (ps, SS)
+==============  ============================================  =============  ==========  ==========
+slice           pin to the wake gate, one buffer; wake gate   5 buffers,     215 to 245  334 to 365
+                to 44 group gates over 125 x 166 um, two      2 gates
+                stages; group gate; 427 registers at most in
+                a group and 64 on a leaf buffer, one stage
+                below the gate and the leaf
+top core_clk    pin to the four slice clock pins across       4 buffers,     355 to 385  474 to 549
+                532 um, four stages; then the slice's tree    then slice
+top cube_clk    pin to the two stage gates in three channels  5 buffers,     195 to 210  442 to 482
+                150 um long, three stages; gate; spine and    1 gate
+                leaf, two stages
+==============  ============================================  =============  ==========  ==========
+
+The skew budget follows from the port register band (section 13.3): the
+port registers stay within 30 ps of their mean, and the branches behind
+different clock-gate groups are balanced to within the spread inside one
+group (6 to 7 ps at the mean, 15 to 18 ps at the worst, in the same
+tables), so that a register path between groups sees the skew of one
+group. Inside that band a register on input paths alone would best be
+clocked early and one on output paths alone late, because each ps there
+is a ps of hold on a port whose minimum delay is 0 ps. The slice aims its
+registers on input paths alone 12 ps early, which its balance reaches
+only in part, because it never moves a register across a clock gate. A
+register that drives a slice pin must stay at the mean, because the
+slice takes its inputs to change no earlier than 40 ps after its own mean
+(section 13.2).
+
+The shares of the input hold need at the top come from the hold buffer
+classes of run 52 at FF (make hold-classes, medians of the paths from
+input ports): the capture register's offset from the reference register
+18.6 ps, the derates on the two clock paths 20.9 ps, the uncertainty
+8 ps and the register's hold time 7.6 ps, against 19.8 ps of data delay
+from the pin to the register without hold buffers. A lead set at SS is
+worth only about 0.54 times as much at FF, where hold binds, so the
+inputs keep most of their hold buffers until the insertion itself comes
+down.
+
+The runs that build the trees to this budget, and how far they reach it,
+are given in the record of the clock insertion and hold buffer work
+(runs 55 onwards of the Orthosie-IMC run table).
+
 14 Size
 =======
 
