@@ -76,6 +76,39 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 52   top      e31dce1, clean run            routed       +16.2         0           +6.6        1 edge    0      2,461.7     ``clock_estimate_and_hold_eco.rst``
 53   slice    044bbb7, release run 51       release      +27.6         0           +9.7        -         -      4,029.2     ``signoff_excerpts.rst``
 54   top      044bbb7, release run 52       release      +16.2         0           +6.6        -         -      2,461.7     ``signoff_excerpts.rst``
+55   slice    3b1be98 trial                 routed       +27.0         -           +2.1        -         -      -           ``clock_insertion_and_hold.rst``
+56   slice    3b1be98 trial                 routed       +19.0         -           +2.2        -         -      -           ``clock_insertion_and_hold.rst``
+57   slice    3b1be98 trial                 routed       +27.7         -           +2.2        -         -      -           ``clock_insertion_and_hold.rst``
+58   slice    3b1be98 trial                 routed       +11.5         -           -           -         -      -           ``clock_insertion_and_hold.rst``
+59   top      3b1be98 trial, run 58         tree         -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+60   top      3b1be98 trial, run 58         tree         -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+61   top      3b1be98 trial, run 58         routed       -55.7 (sc.)   -           +0.1        -         -      -           ``clock_insertion_and_hold.rst``
+62   slice    3b1be98, clean run, stopped   views        +27.7         -           +2.2        -         -      -           ``clock_insertion_and_hold.rst``
+63   top      3b1be98, clean run, stopped   placement    -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+64   top      3b1be98 trial, run 62         routed       -60.0 (sc.)   -           -0.2        -         -      -           ``clock_insertion_and_hold.rst``
+65   top      3b1be98 trial, run 62         routed       -117.5 (sc.)  -           +0.3        -         -      -           ``clock_insertion_and_hold.rst``
+66   slice    3b1be98 trial                 routed       +21.6         -           +2.3        -         -      -           ``clock_insertion_and_hold.rst``
+67   top      3b1be98 trial, run 66         routed       -131.3 (sc.)  -           +5.6        -         -      -           ``clock_insertion_and_hold.rst``
+68   slice    3b1be98 trial                 routed       +22.6         -           +2.4        -         -      -           ``clock_insertion_and_hold.rst``
+69   slice    3b1be98 trial                 routed       +35.3         -           +2.3        -         -      -           ``clock_insertion_and_hold.rst``
+70   top      3b1be98 trial                 routed       +19.5         -           -0.2        -         -      -           ``clock_insertion_and_hold.rst``
+71   top      3b1be98 trial, run 69         routed       +39.7         -           +0.4        -         -      -           ``clock_insertion_and_hold.rst``
+72   top      3b1be98 trial, run 69         routed       -92.2 (sc.)   -           +10.8       -         -      -           ``clock_insertion_and_hold.rst``
+73   top      3b1be98 trial, run 69         routed       +18.2         -           +0.5        -         -      -           ``clock_insertion_and_hold.rst``
+74   top      3b1be98 trial, run 69         routed       -0.2          -           +2.6        -         -      -           ``clock_insertion_and_hold.rst``
+75   top      3b1be98 trial, run 69         routed       +2.2          -           +2.5        -         -      -           ``clock_insertion_and_hold.rst``
+76   top      3b1be98 trial, run 69         routed       +27.9         -           +2.3        -         -      -           ``clock_insertion_and_hold.rst``
+77   top      3b1be98 trial, run 69         routed       +28.9         -           +2.4        -         -      -           ``clock_insertion_and_hold.rst``
+78   top      3b1be98 trial, run 69         routed       +29.2         -           +2.3        -         -      -           ``clock_insertion_and_hold.rst``
+79   slice    1c86a29, clean run            routed       +47.7         0           +4.4        -         0      3,983.5     ``clock_insertion_and_hold.rst``
+80   top      1c86a29, clean run, stopped   routed       +29.2         -           +2.3        -         -      -           ``clock_insertion_and_hold.rst``
+81   top      a5f8c00 trial, run 69         tree         -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+82   top      a5f8c00 trial, run 69         routed       +5.0          -           +2.0        -         -      -           ``clock_insertion_and_hold.rst``
+83   slice    9985c79, clean run            routed       +47.7         0           +10.3       -         0      4,022.2     ``clock_insertion_and_hold.rst``
+84   top      9985c79, clean run            routed       -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+85   top      9985c79 trial, run 83         routed       -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+86   top      7c50e73, clean run, stopped   routed       -             -           -132.9      -         -      -           ``clock_insertion_and_hold.rst``
+87   top      1bb0677, clean run            routed       +20.9         0           +11.6       -         0      2,401.1     ``clock_insertion_and_hold.rst``
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -132,6 +165,20 @@ timing figures come from the flow's report of the routed database
 the flow's 10 ps of extra hold uncertainty), and run 42's hold from the
 slice's with its 5 ps. Runs 46, 47, 51 and 52 are the two clean runs of
 ``make signoff``, with figures as for runs 35 to 38.
+
+Runs 55 to 78, 81 and 82 are the trials of ``clock_insertion_and_hold.rst``: the
+slice's hold repair on the routed wires, its macro clock feeds and
+setup margin, and the top's port register aims, clock slew and long
+wires. They ran on commit 3b1be98 with the settings of the record in the
+working tree, the top on the slice of the run named. Their timing
+figures come from the flow's report of the routed database (setup at SS,
+hold at FF with the flow's extra uncertainty of 3 ps); "sc." marks a
+worst setup on the scan_en paths that the flow timed and sign-off does
+not. Runs 62 and 63 were a clean run stopped during the top's placement
+once the top had changed. Runs 79, 80, 83, 84, 86 and 87 are the clean
+runs of ``make signoff`` of that record, section 4, with figures as for
+runs 35 to 38 where their sign-off ran; run 80's and run 86's are the
+flow's, as their sign-off was stopped.
 
 Runs 53 and 54 are the release runs of release 1.0 (``signoff run ...
 --release``) on the layouts of runs 51 and 52, from the same checkout

@@ -8,20 +8,20 @@ orthosie,bench_lanes,2
 orthosie,bench_latency_cycles,13
 orthosie,bench_short_range_end_ns,4393.5
 orthosie,bench_short_range_start_ns,1322.5
-orthosie,cell_area_um2,2461.67
+orthosie,cell_area_um2,2401.09
 orthosie,chirp_cycles_times_lanes,2048
 orthosie,core_area_um2,108154
 orthosie,die_area_um2,113426
 orthosie,excepted_endpoints,8
 orthosie,exceptions,8
-orthosie,hold_slack_ns,0.006573
+orthosie,hold_slack_ns,0.01158
 orthosie,max_delays_ns,2.25
 orthosie,period_ns,1
-orthosie,power_mw,310.222
-orthosie,setup_slack_ns,0.016162
-orthosie,synth_cells,8355
+orthosie,power_mw,309.817
+orthosie,setup_slack_ns,0.020863
+orthosie,synth_cells,8360
 orthosie,timed_endpoints,17110
-orthosie,wire_length_um,498252
+orthosie,wire_length_um,499482
 slice,bench_chirp_cycles,1024
 slice,bench_full_load_end_ns,4392.5
 slice,bench_full_load_start_ns,1321.5

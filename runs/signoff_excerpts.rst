@@ -9,12 +9,13 @@ Sign-off run excerpts
 
 The lines below are copied from the summaries that the sign-off command
 printed for the whole runs of both levels, with its notes left out.
-Sections 1 and 2 are the runs of the clean ``make signoff`` at commit
-``e31dce1`` (runs 51 and 52 of the run table), made from a clean clone
-with an empty build folder and no ``-D`` setting, with ``--record``.
-Sections 3 and 4 are the release runs of release 1.0 (runs 53 and 54),
-made with ``--release`` on the same layouts from that checkout brought to
-the release commit ``044bbb7``.
+Section 1 is the slice of the clean ``make signoff`` at commit
+``9985c79`` (run 83 of the run table), made from a clean clone with an
+empty build folder and no ``-D`` setting. Section 2 is the top of the
+same checkout brought to commit ``1bb0677`` (run 87), with ``--record``,
+which ``make signoff`` redid from its tree step. Sections 3 and 4 are the
+release runs of release 1.0 (runs 53 and 54), made with ``--release`` on
+the layouts of runs 51 and 52 at the release commit ``044bbb7``.
 
 1 Slice
 =======
@@ -22,36 +23,36 @@ the release commit ``044bbb7``.
 ::
 
     signoff 1.6d: slice (block, asap7); logs in build/signoff/slice_full
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 23 s
-    PASS  size         2 of 2 items passed, 34 s
-    PASS  structure    6 of 6 items passed, 35 s
-    PASS  design       14 of 14 items passed, 46 s
-    PASS  crossings    2 of 2 items passed, 107 s
-    PASS  equiv        6 of 6 items passed, 120 s
-    PASS  grid         7 of 7 items passed, 144 s
-    PASS  lvs          7 of 7 items passed, 176 s
-    PASS  bench        15 of 15 items passed, 374 s
-    PASS  routing      5 of 5 items passed, 455 s
-    PASS  macros       11 of 11 items passed, 460 s
-    PASS  parasitics   3 of 3 items passed, 506 s
-    PASS  electrical   13 of 13 items passed, 506 s
-    PASS  corners      11 of 11 items passed, 507 s
-    PASS  slack        36 of 36 items passed, 507 s
-    PASS  power        3 of 3 items passed, 632 s
-    PASS  coverage     3 of 3 items passed, 644 s
-    PASS  ir           2 of 2 items passed, 744 s
-    PASS  exceptions   3 of 3 items passed, 820 s
-    PASS  constrained  19 of 19 items passed, 820 s
-    PASS  clocks       10 of 10 items passed, 820 s
-    PASS  sdc          20 of 20 items passed, 821 s
-    PASS  gatesim      24 of 24 items passed, 829 s
-    PASS  rtl          7 of 7 items passed, 836 s
-    PASS  drc          3 of 3 items passed, 1035 s
-    PASS  mutants      2 of 2 items passed, 1078 s
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 40 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  lvs          7 of 7 items passed, 184 s
+    PASS  equiv        6 of 6 items passed, 195 s
+    PASS  electrical   13 of 13 items passed, 301 s
+    PASS  parasitics   3 of 3 items passed, 301 s
+    PASS  corners      11 of 11 items passed, 302 s
+    PASS  slack        36 of 36 items passed, 303 s
+    PASS  crossings    2 of 2 items passed, 320 s
+    PASS  grid         7 of 7 items passed, 340 s
+    PASS  routing      5 of 5 items passed, 468 s
+    PASS  power        3 of 3 items passed, 620 s
+    PASS  exceptions   3 of 3 items passed, 643 s
+    PASS  clocks       10 of 10 items passed, 643 s
+    PASS  constrained  19 of 19 items passed, 643 s
+    PASS  sdc          20 of 20 items passed, 644 s
+    PASS  bench        15 of 15 items passed, 659 s
+    PASS  macros       11 of 11 items passed, 716 s
+    PASS  coverage     3 of 3 items passed, 730 s
+    PASS  ir           2 of 2 items passed, 766 s
+    PASS  rtl          7 of 7 items passed, 848 s
+    PASS  gatesim      24 of 24 items passed, 929 s
+    PASS  drc          3 of 3 items passed, 1142 s
+    PASS  mutants      2 of 2 items passed, 1180 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -66,37 +67,37 @@ the release commit ``044bbb7``.
     signoff 1.6d: orthosie (block, asap7); logs in build/signoff/top_full
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 40 s
-    PASS  structure    6 of 6 items passed, 44 s
-    PASS  design       14 of 14 items passed, 48 s
-    PASS  equiv        6 of 6 items passed, 98 s
-    PASS  parasitics   3 of 3 items passed, 100 s
-    PASS  electrical   13 of 13 items passed, 100 s
-    PASS  slack        39 of 39 items passed, 102 s
-    PASS  corners      11 of 11 items passed, 103 s
-    PASS  crossings    5 of 5 items passed, 127 s
-    PASS  grid         7 of 7 items passed, 192 s
-    PASS  bench        16 of 16 items passed, 390 s
-    PASS  exceptions   3 of 3 items passed, 440 s
-    PASS  clocks       16 of 16 items passed, 440 s
-    PASS  constrained  19 of 19 items passed, 441 s
-    PASS  rtl          6 of 6 items passed, 450 s
-    PASS  placement    4 of 4 items passed, 450 s
-    PASS  sdc          21 of 21 items passed, 451 s
-    PASS  coverage     3 of 3 items passed, 451 s
-    PASS  macros       15 of 15 items passed, 468 s
-    PASS  gatesim      24 of 24 items passed, 469 s
-    PASS  power        4 of 4 items passed, 476 s
-    PASS  routing      5 of 5 items passed, 576 s
-    PASS  ir           2 of 2 items passed, 801 s
-    PASS  lvs          7 of 7 items passed, 828 s
-    PASS  mutants      2 of 2 items passed, 1117 s
-    PASS  drc          3 of 3 items passed, 2712 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  crossings    5 of 5 items passed, 160 s
+    PASS  grid         7 of 7 items passed, 208 s
+    PASS  equiv        6 of 6 items passed, 360 s
+    PASS  parasitics   3 of 3 items passed, 366 s
+    PASS  electrical   13 of 13 items passed, 397 s
+    PASS  slack        39 of 39 items passed, 398 s
+    PASS  corners      11 of 11 items passed, 402 s
+    PASS  rtl          6 of 6 items passed, 592 s
+    PASS  bench        16 of 16 items passed, 601 s
+    PASS  power        4 of 4 items passed, 634 s
+    PASS  routing      5 of 5 items passed, 672 s
+    PASS  macros       15 of 15 items passed, 714 s
+    PASS  lvs          7 of 7 items passed, 736 s
+    PASS  constrained  19 of 19 items passed, 781 s
+    PASS  clocks       16 of 16 items passed, 781 s
+    PASS  exceptions   3 of 3 items passed, 781 s
+    PASS  sdc          21 of 21 items passed, 783 s
+    PASS  coverage     3 of 3 items passed, 795 s
+    PASS  ir           2 of 2 items passed, 1064 s
+    PASS  gatesim      24 of 24 items passed, 1226 s
+    PASS  mutants      2 of 2 items passed, 3082 s
+    PASS  drc          3 of 3 items passed, 4775 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        6 of 6 items passed, 0 s
-    PASS  faults       17 of 17 items passed, 174 s
+    PASS  faults       17 of 17 items passed, 344 s
     N/A   record       23 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS orthosie: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
