@@ -37,14 +37,16 @@ clock and signal nets through its repairs
 (`runs/clock_insertion_and_hold.rst`, runs 55 to 87). One `make signoff`
 from a clean checkout of `9985c79` gave the slice of run 83 (SIGNOFF PASS,
 28 checks); the same checkout, brought to `1bb0677`, which changes only
-the top's tree and global-route steps, redid the top (run 87): SIGNOFF PASS with 30 checks, faults 17 of 17, and every project script
-passing (four-state, SRAM and gate checks, scan shift, clock trees at
-every corner and mode, SLVT share, flat timing, power and hold classes,
-utilization, channels and drop sum, run on the same layouts beside the sign-off). Both levels hold or improve
-every sign-off margin of release 1.0, but the hold buffers stay above a
-tenth of the flops at both levels (Open).
-The figures below come from runs 83 and 87 unless the table names
-another; release 1.0's are in `doc/release_notes.rst`.
+the top's tree and global-route steps, redid the top (run 87): SIGNOFF
+PASS with 30 checks, faults 17 of 17, and every project script passing
+(four-state, SRAM and gate checks, scan shift, clock trees at every corner
+and mode, SLVT share, flat timing, power and hold classes, utilization,
+channels and drop sum, run on the same layouts beside the sign-off). Both
+levels hold or improve every sign-off setup and hold margin of release 1.0
+and stay within their drop shares (the slice's VDD drop rose from 0.44% to
+0.50% of its 0.8%), but the hold buffers stay above a tenth of the flops
+at both levels (Open). The figures below come from runs 83 and 87 unless
+the table names another; release 1.0's are in `doc/release_notes.rst`.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
 RTL. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
