@@ -606,20 +606,20 @@ which sign-off takes from its own limits and its own parasitics.
 -------------------
 
 The following table gives the project's figures on the routed databases
-of the clean sign-off run (runs 37 and 38).
+of the clean sign-off runs 83 (slice) and 87 (top).
 
 ===========  ===============  ================  ==========  ============  ========================
 Workload     Run              Window (ns)       Core (mW)   Of full load  Limit
 ===========  ===============  ================  ==========  ============  ========================
-Full load    ``workload``     1,321.5 to        59.29       100%          reference
+Full load    ``workload``     1,321.5 to        58.15       100%          reference
                               4,392.5
-Short range  ``short_range``  1,322.5 to        32.59       55.0%         at most 58% of full load
+Short range  ``short_range``  1,322.5 to        31.77       54.6%         at most 58% of full load
                               4,393.5
-Idle         ``idle``         1,984.5 to        0.71        1.2%          at most 15% of full load
+Idle         ``idle``         1,984.5 to        0.65        1.1%          at most 15% of full load
                               3,942.0
 ===========  ===============  ================  ==========  ============  ========================
 
-At full load each slice takes 12.6 mW and the top's core domain 9.1 mW.
+At full load each slice takes 12.5 mW and the top's core domain 8.1 mW.
 In short range slices 2 and 3 take 0.14 mW each, their gates closed, and
 at idle every slice takes 0.05 mW. Of the core flops 27,207 of 27,229
 (99.9%) sit behind a clock gate, 6,219 of 6,222 in each slice and 2,331
