@@ -183,7 +183,7 @@ cts-slice: $(SLICE_RESULTS)/4_cts.odb
 # Routing
 # ---------------------------------------------------------------------------
 $(STAMPS)/slice-route: $(STAMPS)/slice-cts FORCE
-	$(call refresh_stamp,$@,$(STAMPS)/slice-cts $(addprefix $(ROOT)/flow/common/,detail_route_post.tcl fence_join.tcl),)
+	$(call refresh_stamp,$@,$(STAMPS)/slice-cts $(addprefix $(ROOT)/flow/common/,detail_route_post.tcl fence_join.tcl hold_delay_cells.tcl),)
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice-route
 	rm -f $(SLICE_RESULTS)/[56]_* $(SLICE_LOGS)/[56]_*

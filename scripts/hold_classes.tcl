@@ -82,13 +82,15 @@ if {$synth_hold} {
 }
 
 set hold_buffers {}
+set hold_kinds {BUF 0 HB 0}
 set registers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp $pattern [$inst getName]]} {
-    if {![string match BUF* [$master getName]]} {
-      error "hold_classes: [$inst getName] is a [$master getName], no buffer"
+    if {![regexp {^(BUF|HB)} [$master getName] -> kind]} {
+      error "hold_classes: [$inst getName] is a [$master getName], neither buffer nor delay cell"
     }
+    dict incr hold_kinds $kind
     dict set hold_buffers [$inst getName] $inst
   } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
     incr registers
@@ -369,8 +371,8 @@ dict for {name record} $records {
 set out [open $::env(HOLD_TABLE) w]
 set total [dict size $hold_buffers]
 puts $out "design [$block getName], corner $corner, database $::env(HOLD_DB)"
-puts $out [format "hold buffers %d (instances named hold<n>, all BUF cells, none of that name among %d synthesized instances)" \
-  $total $synth_instances]
+puts $out [format "hold buffers %d (instances named hold<n>: %d BUF buffers and %d HB delay cells, none of that name among %d synthesized instances)" \
+  $total [dict get $hold_kinds BUF] [dict get $hold_kinds HB] $synth_instances]
 puts $out [format "registers %d, hold buffers per register %.3f" $registers [expr {double($total) / $registers}]]
 puts $out [format "chains %d, of them %d feeding more than one class; buffers without a timed hold path %d" \
   [dict size $chains] $mixed $untimed]

@@ -17,6 +17,7 @@
 # stood before keeps its place and footprint: only the new buffers are
 # placed, each in the fence of its loads.
 source [file join [file dirname [info script]] fence_join.tcl]
+source [file join [file dirname [info script]] hold_delay_cells.tcl]
 
 set block [ord::get_db_block]
 set ::env(FLOW_HOLD_MARGIN) $::env(ROUTED_FLOW_HOLD_MARGIN)
@@ -67,8 +68,10 @@ global_route -start_incremental
 # or more the repair pads endpoints that meet hold narrowly (1,346 buffers
 # for 78 failing endpoints in run 44), so the margin is given here, and
 # with it the setup margin that the buffers must leave (route.mk).
+hold_delay_cells_free
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) \
   -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -match_cell_footprint -verbose
+hold_delay_cells_bar
 join_load_fences $before
 detailed_placement
 foreach inst $locked {

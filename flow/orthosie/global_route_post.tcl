@@ -7,6 +7,7 @@
 # repaired here on the global-route parasitics, with the new buffers kept
 # in the fences of their loads.
 source $::env(ORTHOSIE_ROOT)/flow/common/fence_join.tcl
+source $::env(ORTHOSIE_ROOT)/flow/common/hold_delay_cells.tcl
 
 set block [ord::get_db_block]
 set before {}
@@ -37,8 +38,10 @@ repair_timing_helper -setup
 # 65 put two hold buffers (73 ps) on the path from msk_ready to the mask's
 # pin gate, whose enable flat timing then read 6.1 ps short at SS, and run
 # 75 left the flow 2.2 ps of setup on msk_ready to the mask's registers.
+hold_delay_cells_free
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) -verbose
+hold_delay_cells_bar
 
 # Long signal wires
 # The design repair runs only before the tree, and the legalizer can then

@@ -140,7 +140,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 # when the overflow or the slack is not yet good enough for detailed
 # routing.
 $(TOP_STAMPS)/top-route: $(TOP_STAMPS)/top-cts FORCE
-	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-cts $(ROOT)/flow/orthosie/global_route_post.tcl $(ROOT)/flow/common/detail_route_post.tcl,)
+	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-cts $(ROOT)/flow/orthosie/global_route_post.tcl $(addprefix $(ROOT)/flow/common/,detail_route_post.tcl hold_delay_cells.tcl),)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/top-route
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP_LOGS)/[56]_*

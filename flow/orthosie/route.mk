@@ -93,6 +93,13 @@ export ROUTED_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_SLACK_MARGIN = 25
 export ROUTED_FLOW_HOLD_MARGIN   = 3
 export ROUTED_DONT_USE_CELLS     = $(DONT_USE_CELLS)
+# Hold repair on the global and the routed wires may take the kit's delay
+# cells (flow/common/hold_delay_cells.tcl). With buffers alone, run 87's
+# repair strung 2,692 buffers in 744 chains of up to seven on the inputs,
+# which may change at the mean clock arrival and need a median of 70 ps of
+# padding at FF. HB4xp67 gives about 36 ps where a BUFx2 gives 15, and run
+# 92 on the same tree took 1,537 cells in all where run 87 took 3,315.
+export HOLD_DELAY_CELLS          = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Finishing

@@ -63,3 +63,8 @@ export ROUTED_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
 export ROUTED_SETUP_SLACK_MARGIN = 5
 export ROUTED_FLOW_HOLD_MARGIN   = 10
 export ROUTED_DONT_USE_CELLS     = $(DONT_USE_CELLS)
+# The kit's delay cells stay barred here (flow/common/hold_delay_cells.tcl).
+# Freed for this repair in run 90, they replaced 567 buffers one for one
+# with HB1xp67: the slice's chains are mostly of one buffer (512 of 628 in
+# run 83), so they gave no fewer cells, and the changed layout moved the
+# top's clock tree out of the port register band.
