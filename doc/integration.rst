@@ -242,8 +242,16 @@ the top, and a setup margin of 5 ps in the slice and 25 ps at the top.
 Only the new buffers are placed, and the nets they touch are routed
 again. Sign-off times hold with the 8 ps alone.
 
+The top's hold repairs may take the kit's delay cells HB1xp67 to HB4xp67,
+which the platform bars with every ``*xp*`` cell. An HB4xp67 gives about
+36 ps at FF where a BUFx2 gives 15, so an input that needs 70 ps of
+padding takes two cells in place of five. The cells are freed for the
+hold repairs alone and barred again before any other repair, because
+they are slow drivers. The slice keeps buffers: most of its hold paths
+need one buffer, and delay cells there replaced them one for one.
+
 On the global routes the top also hands the farther half of the loads of
-any signal net over 250 ps of slew at SS to a repeater half way to them,
+any signal net over 200 ps of slew at SS to a repeater half way to them,
 because the design repair runs before the tree and the legalizer can take
 its buffers far apart. The flow times no setup from ``scan_en``, which
 sign-off holds constant in both modes, so that its repair leaves the
@@ -487,30 +495,32 @@ functional mode only, so shift is timed on the netlists and SPEF with
 ``make check-handoff`` times the top on the slice's views against flat
 timing of both levels, at each corner in the functional mode, and the
 top's views against the top's own timing of its ports, and lists every
-difference over 3 ps. On the routed databases of runs 51 and 52 the top
-on the slice's views reads +12.7 ps of setup at SS and +3.4 ps of hold at
-FF, against +4.1 ps and +3.4 ps flat. The setup figures differ on a path
-that does not touch a slice pin: the top's worst, msk_ready to the
-mask's slot registers, takes its input's reference from the mean clock
-arrival of the design that is loaded, which in flat timing counts the
-slices' registers and lies later at SS (section 8.4). The following table
-gives the differences over 3 ps, by pin, and their causes.
+difference over 3 ps. On the routed databases of runs 93 and 94 (release
+1.1) the top on the slice's views reads +20.5 ps of setup at SS and
++10.2 ps of hold at FF, against +11.2 ps and +10.2 ps flat. The setup
+figures differ on a path that does not touch a slice pin: the top's
+worst, msk_ready to the mask's pin gate, takes its input's reference from
+the mean clock arrival of the design that is loaded, which in flat timing
+counts the slices' registers and lies later at SS (section 8.4). The
+following table gives the differences over 3 ps, by pin, and their
+causes.
 
 ====================  ==========  ================  ===============================================
 Pins                  Corners     Largest (ps)      Cause
 ====================  ==========  ================  ===============================================
-slice ``scan_out``    SS, TT, FF  38.4 setup,       these pins join the top's scan ports directly,
-                                  29.3 hold         whose delays refer to another register in flat
-slice ``scan_in``     SS, TT, FF  8.6 setup,        timing (a slice register, and more clock path
-                                  7.7 hold          in common)
-slice ``out_data``    SS          3.3 setup         the view's output slew and load interpolation
-top reset ports       SS, TT, FF  225 to 441        recovery arc of the view against the bound
+slice ``scan_out``    SS, TT, FF  48.8 setup,       these pins join the top's scan ports directly,
+                                  41.0 hold         whose delays refer to another register in flat
+slice ``scan_in``     SS, TT, FF  9.2 setup,        timing (a slice register, and more clock path
+                                  12.1 hold         in common)
+slice ``out_data``    SS          3.2 setup         the view's output slew and load interpolation
+top reset ports       SS, TT, FF  238 to 452        recovery arc of the view against the bound
                                                     without clock latency of the SDC (section 8.3)
 ====================  ==========  ================  ===============================================
 
-Every other slice pin agrees within 1.9 ps of setup and 1.9 ps of hold,
-and every other arc of the top's views within 1.2 ps (run 52,
-``make check-handoff``).
+Every other slice pin agrees within 2.9 ps of setup and 1.7 ps of hold,
+and every other arc of the top's views within 1.1 ps (runs 93 and 94,
+``make check-handoff``, 13 rows over 3 ps). Release 1.0 (runs 51 and 52)
+had 13 rows too, with the slice's scan pins at up to 38.4 ps.
 
 8.6 Not in the views
 --------------------

@@ -109,6 +109,13 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 85   top      9985c79 trial, run 83         routed       -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
 86   top      7c50e73, clean run, stopped   routed       -             -           -132.9      -         -      -           ``clock_insertion_and_hold.rst``
 87   top      1bb0677, clean run            routed       +20.9         0           +11.6       -         0      2,401.1     ``clock_insertion_and_hold.rst``
+88   slice    b3425cd, clean run            routed       +47.7         0           +10.3       -         0      4,022.2     ``clock_insertion_and_hold.rst``
+89   top      b3425cd, clean run, stopped   routed       -             -           -           -         -      2,401.1     ``clock_insertion_and_hold.rst``
+90   slice    b3425cd trial, run 83         routed       -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+91   top      b3425cd trial, run 90         routed       -             -           -           -         -      -           ``clock_insertion_and_hold.rst``
+92   top      5c95e26 trial, run 83         routed       +24.5         0           +11.7       -         0      2,258.5     ``clock_insertion_and_hold.rst``
+93   slice    5c95e26, clean run            routed       +47.7         0           +10.3       -         0      4,022.2     ``clock_insertion_and_hold.rst``
+94   top      5c95e26, clean run            routed       +24.5         0           +11.7       -         0      2,258.5     ``clock_insertion_and_hold.rst``
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -179,6 +186,15 @@ once the top had changed. Runs 79, 80, 83, 84, 86 and 87 are the clean
 runs of ``make signoff`` of that record, section 4, with figures as for
 runs 35 to 38 where their sign-off ran; run 80's and run 86's are the
 flow's, as their sign-off was stopped.
+
+Runs 88 and 89 are a clean run of ``make signoff`` at ``b3425cd``, whose
+layouts equal those of runs 83 and 87; run 88 signed off, and run 89's
+sign-off was stopped once run 92's change was kept. Runs 93 and 94 are
+the clean run of ``make signoff`` at ``5c95e26`` from which release 1.1
+is made, with ``--record``. Runs 90 to 92 are the trials of
+delay cells for hold repair (``clock_insertion_and_hold.rst``, section
+5): runs 90 and 91 with the flow's own report only, run 92 with the
+layout, timing, power and drop checks of sign-off.
 
 Runs 53 and 54 are the release runs of release 1.0 (``signoff run ...
 --release``) on the layouts of runs 51 and 52, from the same checkout

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. clock_insertion_and_hold.rst : record of runs 55 to 63
+.. clock_insertion_and_hold.rst : record of runs 55 to 96
 .. ===========================================================================
 
 =====================================
@@ -289,6 +289,53 @@ those to output ports from 177 to 0, while those from input ports rose
 from 2,415 to 2,692 and those out of slice pins from 3 to 185, as the
 slice no longer pads its own output paths. The insertion of both levels
 stays where it was.
+
+5 Delay cells for hold repair
+=============================
+
+Runs 88 and 89 are one ``make signoff`` from a clean checkout of
+``b3425cd``, with 6 threads. Both layouts equal those of runs 83 and 87
+(the routed DEF files are the same byte for byte). Run 88 signed off
+again (SIGNOFF PASS, 28 checks); run 89's sign-off was stopped once the
+change below was kept, and the run was not used for the release.
+
+With buffers alone, run 87's hold repair strung 2,692 buffers in 744
+chains on the top's inputs, up to seven in a chain, since those inputs
+need a median of 70.4 ps of padding at FF. The platform bars every cell
+named ``*xp*``, and with them the kit's delay cells HB1xp67 to HB4xp67.
+At FF and light load a BUFx2 gives about 15 ps and an HB4xp67 about
+36 ps, for 1.4 times its area. ``flow/common/hold_delay_cells.tcl`` frees
+the cells named in ``HOLD_DELAY_CELLS`` for the hold repairs alone and
+bars them again before any other repair.
+
+=====  =====================================================  ==============================================
+Run    Change                                                 Result
+=====  =====================================================  ==============================================
+90     delay cells freed for the slice's repair on the        567 HB1xp67 in place of 567 BUFx2, one for
+       routed wires, from run 83's tree                       one: 512 of the slice's 628 chains hold one
+                                                              buffer, so no chain grew shorter
+91     the top on run 90's slice, delay cells freed at        1,848 hold cells; the changed slice views gave
+       the top too                                            a new top netlist and tree, and the clock
+                                                              check failed at SS (a slice register +38.8 ps
+                                                              from the mean, a cube_clk stage register
+                                                              +32.3 ps) and at TT (+30.2 ps)
+92     delay cells freed at the top alone, run 83's slice     1,537 hold cells (run 87: 3,315): inputs 1,020
+       and run 87's tree                                      in 744 chains, between gate groups 251, out of
+                                                              slice pins 151; sign-off setup +24.5 ps core
+                                                              and +74.0 ps cube at SS, hold +11.7 ps at FF;
+                                                              clock check passes at every corner and mode;
+                                                              flat timing +11.2 / +10.2 ps; standard-cell
+                                                              area 2,258.5 um2 (run 87: 2,401.1)
+=====  =====================================================  ==============================================
+
+Runs 90 and 91 ran with 4 threads and again with 6: the layouts were the
+same. The slice keeps its buffers (``flow/slice/route.mk``), since the
+delay cells bought it no fewer cells and its changed views moved the
+top's tree out of the port register band. Run 92's figures come from
+``signoff run signoff/orthosie.toml --only`` with the layout, timing,
+power and drop groups, and from ``make check-clocks``, ``make check-flat``,
+``make check-vt`` and ``make hold-classes``; its bench and goal checks
+were not run. The change was kept (``5c95e26``).
 
 5 Open
 ======
