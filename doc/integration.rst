@@ -557,8 +557,8 @@ Slice sign-off      ``workload``, full-load      the slice's standard cells, its
                     window, ``u_slice0``         their Liberty power, and the macro power of the
                                                  sign-off limits (36 mW)
 Top sign-off        ``workload``, full-load      each slice at the total of its own sign-off run,
-                    window (run 20: the whole    the top's standard cells of both clock domains,
-                    run of 4,701 ns)             its two macros at their Liberty power, and 3 mW
+                    window                       the top's standard cells of both clock domains,
+                                                 its two macros at their Liberty power, and 3 mW
                                                  for each of them from the limits
 Full load           ``workload``, full-load      standard cells of the core domain in the four
                     window                       slices and the top
@@ -570,7 +570,7 @@ The full-load window runs from the second start of chirp to the last beat
 (1,321.5 to 4,392.5 ns of the ``workload`` run). The project's three
 figures leave out every macro and the cube domain of the top, which are
 the pass-through stages with their clock tree and the logic that only
-their ports and registers reach (9,262 cells). The short-range and idle
+their ports and registers reach (6,060 cells in run 94). The short-range and idle
 limits of the specification are shares of the full-load figure.
 
 A macro's Liberty view charges 1.345 pJ on each clock edge, which is
@@ -584,52 +584,54 @@ its standard-cell power, which is 12.8 mW.
 ---------------------------
 
 ``make power`` also gives the full load on the sign-off basis. The
-following table compares it with the sign-off runs of the slice (run 9)
-and the top (run 20), in mW. The slice column of ``make power`` is
-``u_slice0``, and its top total holds each slice's own figure.
+following table compares it with the sign-off runs of the slice (run 93)
+and the top (run 94) of release 1.1, in mW. The slice column of
+``make power`` is ``u_slice0``, and its top total holds each slice's own
+figure.
 
 ===========================  ============  ============  ============  ============
 Part                         Slice,        Slice,        Top,          Top,
                              sign-off      make power    sign-off      make power
 ===========================  ============  ============  ============  ============
-Clock network                2.78          2.83          2.32          2.52
-Sequential                   6.44          6.42          3.86          4.20
-Combinational                3.62          3.66          9.45          9.94
-Standard cells               12.84         12.91         15.63         16.66
+Clock network                2.69          2.75          2.39          2.43
+Sequential                   6.47          6.46          4.22          4.25
+Combinational                3.26          3.30          6.14          6.14
+Standard cells               12.43         12.52         12.75         12.81
 Macros by Liberty            22.71         22.68         5.65          5.65
 Macro power of the limits    36.00         36.00         6.00          6.00
-Four slices                  \-            \-            286.17        286.37
-Total                        71.54         71.59         313.45        314.68
+Four slices                  \-            \-            284.55        284.77
+Total                        71.14         71.19         308.96        309.23
 ===========================  ============  ============  ============  ============
 
-The slice agrees within 0.6% in every part. The top's standard cells read
-1.03 mW more in ``make power`` because run 20 was signed off on the whole
-run, and the core domain is less busy outside the full-load window, in
-reset, the first chirp and the drain after the last beat. On the whole
-run the same netlist and parasitics give 15.72 mW, of which 7.98 mW is the
-core domain and 7.74 mW the cube domain, against 8.93 mW and 7.73 mW in
-the full-load window. The cube domain runs alike in both. What remains,
-under 1% at either level, comes from the port loads and the extraction,
-which sign-off takes from its own limits and its own parasitics.
+Both read the full-load window of the same routed netlists. The totals
+agree within 0.1% at both levels and the parts within 2.0%, the largest
+being the slice's clock network (0.05 mW). The top's sign-off takes each
+slice at the total of the slice's own sign-off run (71.14 mW), where
+``make power`` times each slice inside the top. What remains was not
+traced part by part; sign-off takes the port loads from its limits and
+the parasitics from its own extraction. Release 1.0 read the same
+comparison on runs 9 and 20, within 0.6% for the slice and 1.03 mW apart
+for the top's standard cells, which run 20 had signed off on the whole
+run rather than the full-load window.
 
 9.3 Project figures
 -------------------
 
 The following table gives the project's figures on the routed databases
-of the clean sign-off runs 83 (slice) and 87 (top).
+of the clean sign-off runs 93 (slice) and 94 (top) of release 1.1.
 
 ===========  ===============  ================  ==========  ============  ========================
 Workload     Run              Window (ns)       Core (mW)   Of full load  Limit
 ===========  ===============  ================  ==========  ============  ========================
-Full load    ``workload``     1,321.5 to        58.15       100%          reference
+Full load    ``workload``     1,321.5 to        57.58       100%          reference
                               4,392.5
-Short range  ``short_range``  1,322.5 to        31.77       54.6%         at most 58% of full load
+Short range  ``short_range``  1,322.5 to        31.22       54.2%         at most 58% of full load
                               4,393.5
 Idle         ``idle``         1,984.5 to        0.65        1.1%          at most 15% of full load
                               3,942.0
 ===========  ===============  ================  ==========  ============  ========================
 
-At full load each slice takes 12.5 mW and the top's core domain 8.1 mW.
+At full load each slice takes 12.5 mW and the top's core domain 7.5 mW.
 In short range slices 2 and 3 take 0.14 mW each, their gates closed, and
 at idle every slice takes 0.05 mW. Of the core flops 27,207 of 27,229
 (99.9%) sit behind a clock gate, 6,219 of 6,222 in each slice and 2,331

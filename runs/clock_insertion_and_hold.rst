@@ -241,42 +241,43 @@ that gave them. Hold buffers and their classes come from
 clock power, drop and margins from the sign-off reports, and the power
 figures from ``make power``.
 
-=========================================  ===================  ===================
-Figure                                     Runs 51 and 52       Runs 83 and 87
-=========================================  ===================  ===================
-Slice hold buffers (of 6,230 registers)    882                  749
-  between clock-gate groups                606                  413
-  from input ports                         248                  306
-  scan shift / into macros                 28 / 0               21 / 9
-Top hold buffers (of 3,375 registers)      3,382                3,315
-  from input ports                         2,415                2,692
-  between clock-gate groups                645                  312
-  to output ports                          177                  0
-  scan shift / into macros                 66 / 60              83 / 32
-  into / out of slice pins                 16 / 3               11 / 185
-Slice insertion, SS (ps)                   334.0 to 364.6       334.6 to 373.2
-Slice insertion, FF (ps)                   178.7 to 201.1       173.3 to 204.1
-Slice group spread, SS (ps)                22.1                 22.4
-Top core_clk insertion, SS (ps)            473.8 to 549.0       484.4 to 567.9
-Top core_clk insertion, FF (ps)            258.5 to 310.4       256.9 to 309.3
-Top cube_clk insertion, SS (ps)            442.3 to 482.0       461.8 to 488.6
-Top cube_clk insertion, FF (ps)            249.7 to 290.5       259.8 to 291.9
-Top group spread, SS (ps)                  58.3                 48.4
-Slice standard-cell area (um2)             4,029.2              4,022.2
-Top standard-cell area (um2)               2,461.7              2,401.1
-Slice clock network power, sign-off (mW)   2.73                 2.69
-Top clock network power, sign-off (mW)     2.46                 2.39
-Full load, core domain (mW)                58.6                 58.2
-Short range (mW, of full load)             32.1 (54.7%)         31.8 (54.6%)
-Idle (mW, of full load)                    0.80 (1.4%)          0.65 (1.1%)
-Flat timing setup / hold (ps)              +4.1 / +3.4          +11.1 / +10.5
-Slice sign-off setup / hold (ps)           +27.6 / +9.7         +47.7 / +10.3
-Top sign-off setup core / cube (ps)        +16.2 / +49.4        +20.9 / +75.7
-Top sign-off hold (ps)                     +6.6                 +11.6
-Slice drop VDD / VSS                       0.44% / 0.52%        0.50% / 0.52%
-Top drop VDD / VSS                         1.32% / 1.52%        1.32% / 1.51%
-Clock check, worst port register (ps)      +24.1                +26.8
-=========================================  ===================  ===================
+=========================================  ===================  ===================  ===================
+Figure                                     Runs 51 and 52       Runs 83 and 87       Runs 93 and 94
+=========================================  ===================  ===================  ===================
+Slice hold buffers (of 6,230 registers)    882                  749                  749
+  between clock-gate groups                606                  413                  413
+  from input ports                         248                  306                  306
+  scan shift / into macros                 28 / 0               21 / 9               21 / 9
+Top hold cells (of 3,375 registers)        3,382                3,315                1,537
+  from input ports                         2,415                2,692                1,020
+  between clock-gate groups                645                  312                  251
+  to output ports                          177                  0                    0
+  scan shift / into macros                 66 / 60              83 / 32              69 / 37
+  into / out of slice pins                 16 / 3               11 / 185             9 / 151
+  of them delay cells                      0                    0                    1,510
+Slice insertion, SS (ps)                   334.0 to 364.6       334.6 to 373.2       334.6 to 373.2
+Slice insertion, FF (ps)                   178.7 to 201.1       173.3 to 204.1       173.3 to 204.1
+Slice group spread, SS (ps)                22.1                 22.4                 22.4
+Top core_clk insertion, SS (ps)            473.8 to 549.0       484.4 to 567.9       485.2 to 568.0
+Top core_clk insertion, FF (ps)            258.5 to 310.4       256.9 to 309.3       256.8 to 309.3
+Top cube_clk insertion, SS (ps)            442.3 to 482.0       461.8 to 488.6       461.6 to 488.2
+Top cube_clk insertion, FF (ps)            249.7 to 290.5       259.8 to 291.9       258.8 to 291.5
+Top group spread, SS (ps)                  58.3                 48.4                 47.3
+Slice standard-cell area (um2)             4,029.2              4,022.2              4,022.2
+Top standard-cell area (um2)               2,461.7              2,401.1              2,258.5
+Slice clock network power, sign-off (mW)   2.73                 2.69                 2.69
+Top clock network power, sign-off (mW)     2.46                 2.39                 2.39
+Full load, core domain (mW)                58.6                 58.2                 57.6
+Short range (mW, of full load)             32.1 (54.7%)         31.8 (54.6%)         31.2 (54.2%)
+Idle (mW, of full load)                    0.80 (1.4%)          0.65 (1.1%)          0.65 (1.1%)
+Flat timing setup / hold (ps)              +4.1 / +3.4          +11.1 / +10.5        +11.2 / +10.2
+Slice sign-off setup / hold (ps)           +27.6 / +9.7         +47.7 / +10.3        +47.7 / +10.3
+Top sign-off setup core / cube (ps)        +16.2 / +49.4        +20.9 / +75.7        +24.5 / +74.0
+Top sign-off hold (ps)                     +6.6                 +11.6                +11.7
+Slice drop VDD / VSS                       0.44% / 0.52%        0.50% / 0.52%        0.50% / 0.52%
+Top drop VDD / VSS                         1.32% / 1.52%        1.32% / 1.51%        1.32% / 1.51%
+Clock check, worst port register (ps)      +24.1                +26.8                +26.2
+=========================================  ===================  ===================  ===================
 
 Run 87 and run 83 pass the clock check at every corner and mode, and
 flat timing reaches +11.1 ps of setup and +10.5 ps of hold, against
@@ -288,7 +289,10 @@ top, the buffers between clock-gate groups fell from 645 to 312 and
 those to output ports from 177 to 0, while those from input ports rose
 from 2,415 to 2,692 and those out of slice pins from 3 to 185, as the
 slice no longer pads its own output paths. The insertion of both levels
-stays where it was.
+stays where it was. Runs 93 and 94 (section 5) keep the slice and the
+top's tree of runs 83 and 87, and the top's hold repairs take delay
+cells: its hold cells fall to 1,537, of which 1,020 on input paths, and
+its standard-cell area by 142.6 um2.
 
 5 Delay cells for hold repair
 =============================
@@ -337,15 +341,23 @@ power and drop groups, and from ``make check-clocks``, ``make check-flat``,
 ``make check-vt`` and ``make hold-classes``; its bench and goal checks
 were not run. The change was kept (``5c95e26``).
 
-5 Open
+Runs 93 and 94 are one ``make signoff`` from a clean checkout of
+``5c95e26`` with an empty build folder, 6 threads and ``--record``. Both
+levels gave SIGNOFF PASS (28 and 30 checks, faults 17 of 17) and every
+project script passed. The slice equals run 83 and the top run 92, byte
+for byte in their routed DEF files. Their figures stand in the last
+column of the table of section 4, and release 1.1 is made from them.
+
+6 Open
 ======
 
-- Hold buffers above a tenth at both levels (``signoff/pending``): the
-  slice at 12.0% for release 1.0's hold margin, the top's inputs at 0 ps
-  after the mean on an insertion some 130 ps over the budget.
+- Hold cells above a tenth at both levels (``signoff/pending``): the
+  slice at 12.0% for release 1.0's hold margin, the top at 45.5%, its
+  inputs at 0 ps after the mean on an insertion some 130 ps over the
+  budget, one or two delay cells on each of 744 chains.
 - The insertion budget of the specification, section 13.5, is not met at
   either level; the tree builder overrode gate placement and sizing.
-- The top's clock check passed in run 87 but failed at one corner or more
-  in each of runs 72 to 82, from how the two levels' clock paths scale
-  between SS and FF.
-- Release 1.1 is not made: the hand-off views and the release runs wait.
+- The top's clock check passed in runs 87 and 94 but failed at one corner
+  or more in each of runs 72 to 82 and in run 91, from how the two
+  levels' clock paths scale between SS and FF and from any change of the
+  slice's views.

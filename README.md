@@ -12,7 +12,7 @@ hardened slices of eight SRAM macros under a top level with two more.
 
 ![Top level, structure of the routed layout](doc/images/orthosie_structure.png)
 
-The picture shows the routed top level of run 84 (`runs/README.rst`): the
+The picture shows the routed top level of run 94 (`runs/README.rst`): the
 four slices (light blue) in the north row in the order u_slice0,
 u_slice2, u_slice1, u_slice3, the three channels between them (tan, their
 fenced rows), the pass-through stages in the first and third channels
@@ -20,33 +20,33 @@ fenced rows), the pass-through stages in the first and third channels
 macros (dark blue), the clock tree buffers (red) and clock gates (green),
 and the pins: inputs on the west edge and the south edge (cyan), outputs
 on the east edge and the south edge (magenta) and the clock pins (red).
-It and `doc/images/slice_structure.png` (run 83) are drawn by
+It and `doc/images/slice_structure.png` (run 93) are drawn by
 `scripts/structure_image.py` from the routed DEF files (`make images`).
 The older pictures of the routed wires (`doc/images/orthosie_routed.png`
 and `slice_routed.png`, run 52) were drawn by `scripts/layout_image.py`
 from the GDS files, and the placed views `doc/images/orthosie_placed.png`
 and `slice_placed.png` (runs 8 and 2) by `scripts/place_image.py`.
 
-**Status: release 1.0 is signed off; the clock and hold buffer work toward
-release 1.1 has landed, release 1.1 is not made yet.** Release 1.0 is
-commit `044bbb7` (`doc/release_notes.rst`, runs 51 to 54). Since then the
-slice repairs hold on its extracted routed wires, its estimates foretell
-the extraction, its macro clock feeds heed slew, tree delay and lead, and
-its setup is repaired to 35 ps; the top holds its port buffers and long
-clock and signal nets through its repairs
-(`runs/clock_insertion_and_hold.rst`, runs 55 to 87). One `make signoff`
-from a clean checkout of `9985c79` gave the slice of run 83 (SIGNOFF PASS,
-28 checks); the same checkout, brought to `1bb0677`, which changes only
-the top's tree and global-route steps, redid the top (run 87): SIGNOFF
-PASS with 30 checks, faults 17 of 17, and every project script passing
-(four-state, SRAM and gate checks, scan shift, clock trees at every corner
-and mode, SLVT share, flat timing, power and hold classes, utilization,
-channels and drop sum, run on the same layouts beside the sign-off). Both
-levels hold or improve every sign-off setup and hold margin of release 1.0
-and stay within their drop shares (the slice's VDD drop rose from 0.44% to
-0.50% of its 0.8%), but the hold buffers stay above a tenth of the flops
-at both levels (Open). The figures below come from runs 83 and 87 unless
-the table names another; release 1.0's are in `doc/release_notes.rst`.
+**Status: release 1.1 is made from one clean `make signoff` at `5c95e26`
+(runs 93 and 94): SIGNOFF PASS at both levels, with every project script
+passing.** Release 1.0 is commit `044bbb7` (`doc/release_notes.rst`, runs
+51 to 54). Since then the slice repairs hold on its extracted routed
+wires, its estimates foretell the extraction, its macro clock feeds heed
+slew, tree delay and lead, and its setup is repaired to 35 ps; the top
+holds its port buffers and long clock and signal nets through its
+repairs, and its hold repairs take the kit's delay cells
+(`runs/clock_insertion_and_hold.rst`, runs 55 to 94). The slice of run 93
+signed off with 28 checks and the top of run 94 with 30, faults 17 of 17,
+and every project script passed (four-state, SRAM and gate checks, scan
+shift, clock trees at every corner and mode, clock tree tables, SLVT
+share, flat timing, power and hold classes, utilization, channels and
+drop sum). Both levels hold or improve every sign-off setup and hold
+margin of release 1.0 and stay within their drop shares (the slice's VDD
+drop rose from 0.44% to 0.50% of its 0.8%). The top's hold cells fell
+from 3,382 to 1,537 and the slice's from 882 to 749, but both stay above
+a tenth of the flops (Open). The figures below come from runs 93 and 94
+unless the table names another; release 1.0's are in
+`doc/release_notes.rst`.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
 RTL. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
@@ -60,29 +60,29 @@ figure measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +47.7 ps, top +20.9 ps by the sign-off timing; flat across both levels +11.1 ps | runs 83 and 87, `make check-flat` |
-| Cube clock, setup at SS with 5% OCV | 800 MHz | +75.7 ps by the sign-off timing | run 87 |
-| Hold at SS and FF | no violation, 8 ps uncertainty | slice +10.3 ps, top +11.6 ps (at FF) by the sign-off timing; flat +10.5 ps at FF | runs 83 and 87, `make check-flat` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +47.7 ps, top +24.5 ps by the sign-off timing; flat across both levels +11.2 ps | runs 93 and 94, `make check-flat` |
+| Cube clock, setup at SS with 5% OCV | 800 MHz | +74.0 ps by the sign-off timing | run 94 |
+| Hold at SS and FF | no violation, 8 ps uncertainty | slice +10.3 ps, top +11.7 ps (at FF) by the sign-off timing; flat +10.2 ps at FF | runs 93 and 94, `make check-flat` |
 | Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes; 2,048 at one lane | testbench runs `workload`, `make bench-one-lane` |
 | Latency | at most 15 cycles | 13 cycles in every run, at both lane counts | all twelve testbench runs |
-| Slice utilization | 53% | 53.1% placed; 53.7% routed with the clock tree and 749 hold buffers | runs 2 and 83 |
+| Slice utilization | 53% | 53.1% placed; 53.7% routed with the clock tree and 749 hold buffers | runs 2 and 93 |
 | Channels between slices | at most 12 um | 10.152 um | run 8, `make check-levels` |
-| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 83 and 87 |
-| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 83 and 87 |
+| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 93 and 94 |
+| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 93 and 94 |
 | SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
-| Full-load power | reference | 58.2 mW core-domain standard cells, run `workload`; 309.8 mW by sign-off with macros and the cube domain | `make power` on runs 83 and 87 |
-| Short-range power | at most 58% of full load | 31.8 mW, 54.6%, run `short_range` | `make power` on runs 83 and 87 |
-| Idle power | at most 15% of full load | 0.65 mW, 1.1%, run `idle` | `make power` on runs 83 and 87 |
-| Static IR drop | slice 0.8%, top 1.6% at full load (3% at 1.25 times full load in all) | slice 0.50% (VDD), 0.52% (VSS); top 1.32% (VDD), 1.51% (VSS); sum 2.03%, 2.54% at 1.25 times full load | runs 83 and 87 |
-| Port registers within 30 ps of their mean | every corner | worst +26.8 ps (core_clk, SS, a slice chain end), cube +20.1 ps; no clock pin over 60 ps of slew at TT | `make check-clocks` on runs 83 and 87 |
-| Size | about 114,000 instances | 114,775 routed instances with taps, fill and hold buffers (96,700 RVT, 18,041 LVT, 34 macros) | `make check-vt` on runs 83 and 87 |
-| Line and branch coverage | 90% | top 99.5% and 96.7%, slice 98.9% and 97.5% | `signoff` runs 83 and 87 |
-| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 16 of 20, slice 28 of 30 and 17 of 20 | `signoff` runs 83 and 87 |
+| Full-load power | reference | 57.6 mW core-domain standard cells, run `workload`; 309.0 mW by sign-off with macros and the cube domain | `make power` on runs 93 and 94 |
+| Short-range power | at most 58% of full load | 31.2 mW, 54.2%, run `short_range` | `make power` on runs 93 and 94 |
+| Idle power | at most 15% of full load | 0.65 mW, 1.1%, run `idle` | `make power` on runs 93 and 94 |
+| Static IR drop | slice 0.8%, top 1.6% at full load (3% at 1.25 times full load in all) | slice 0.50% (VDD), 0.52% (VSS); top 1.32% (VDD), 1.51% (VSS); sum 2.03%, 2.54% at 1.25 times full load | runs 93 and 94 |
+| Port registers within 30 ps of their mean | every corner | worst +26.2 ps (core_clk, SS, a slice chain end), cube +20.2 ps; no clock pin over 60 ps of slew at TT | `make check-clocks` on runs 93 and 94 |
+| Size | about 114,000 instances | 113,001 routed instances with taps, fill and hold cells (94,927 RVT, 18,040 LVT, 34 macros) | `make check-vt` on runs 93 and 94 |
+| Line and branch coverage | 90% | top 99.5% and 96.7%, slice 98.9% and 97.5% | `signoff` runs 93 and 94 |
+| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 16 of 20, slice 28 of 30 and 17 of 20 | `signoff` runs 93 and 94 |
 
 The power figures come from gate-level runs of the routed netlists of
 both levels, with their extracted parasitics, at the typical corner. They
 count the standard cells of the core domain only, while the sign-off
-power (71.1 mW for a slice, 309.8 mW for the top) also counts the macros,
+power (71.1 mW for a slice, 309.0 mW for the top) also counts the macros,
 by their Liberty and again by the limits' macro power, and the cube
 domain. Section 9 of the integration notes states what each figure
 includes and compares them part by part.
@@ -143,7 +143,7 @@ Which tool runs each step, and the tools' versions, are in
 - `doc/integration.rst`: outline, pins, power grid, clocking, boundary budgets, scan, size and power, with their derivation.
 - `tests/README.rst`: the testbench runs and the project's own checks.
 - `runs/README.rst`: the table of layout runs and a record of each that decided something; `runs/signoff_excerpts.rst` holds the summaries of both levels' whole sign-off and release runs.
-- `doc/release_notes.rst`: release 1.0, how it was made, its figures and what is closed and open.
+- `doc/release_notes.rst`: releases 1.0 and 1.1, how each was made, its figures and what is closed and open.
 - `runs/clock_insertion_and_hold.rst`: where the clock insertion goes, the trials on clock trees and hold buffers, and the figures before and after.
 
 ## Closed
@@ -162,14 +162,16 @@ Which tool runs each step, and the tools' versions, are in
 - Release 1.0 at `044bbb7`: release runs 53 and 54 SIGNOFF PASS, CI 11 of 11 from a clean clone with an empty home folder (`doc/release_notes.rst`).
 - Where the clock insertion goes, segment by segment at SS and FF (`make clock-tables`), and an insertion and skew budget derived from the trees' structure (specification, section 13.5), with a review of the clock structure change as findings 20 to 29 of the plan review.
 - The slice repairs hold on its extracted routed wires, its estimates foretell the extraction, and its macro clock feeds heed slew, tree delay and lead, with a relay where the lead comes out short: no pin over 60 ps of clock slew at TT (run 42 had six), 9 hold buffers in front of the macros (run 57: 127), setup +47.7 ps and hold +10.3 ps at sign-off (run 83; release 1.0: +27.6 and +9.7 ps) with 749 hold buffers (882).
-- The top keeps its port buffers and splits slow clock and long signal nets through its repairs, and its hold buffers on the global routes leave 25 ps of setup: sign-off setup +20.9 ps core and +75.7 ps cube (run 87; release 1.0: +16.2 and +49.4 ps), flat timing +11.1 ps setup and +10.5 ps hold (+4.1 and +3.4 ps), the clock check passing at every corner and mode.
-- The slice views' own setup, hold and clock-to-output asks read again on run 83 (`scripts/view_asks.py`, integration notes, section 8.3), and the mutation figures of `tests/README.rst` taken from committed runs (83 and 87).
+- The top keeps its port buffers and splits slow clock and long signal nets through its repairs, and its hold buffers on the global routes leave 25 ps of setup: sign-off setup +24.5 ps core and +74.0 ps cube (run 94; release 1.0: +16.2 and +49.4 ps), flat timing +11.2 ps setup and +10.2 ps hold (+4.1 and +3.4 ps), the clock check passing at every corner and mode.
+- The top's hold repairs take the kit's delay cells, freed for those repairs alone: 1,537 hold cells where run 87 had 3,315 with buffers alone, and 2,258.5 um2 of standard cells where it had 2,401.1 (runs 92 and 94).
+- The slice views' own setup, hold and clock-to-output asks read again on run 83, whose slice run 93 equals (`scripts/view_asks.py`, integration notes, section 8.3), the hand-off comparison and the power tables of the integration notes read on runs 93 and 94, and the mutation figures of `tests/README.rst` taken from committed runs (93 and 94).
+- Release 1.1: one clean `make signoff` at `5c95e26` (runs 93 and 94) with `--record`, SIGNOFF PASS at both levels and every project script passing; `make handoff` and `make check-handoff` (13 rows over 3 ps, each with its cause) on the same layouts.
 
 ## Open
 
-- Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (run 83) and 3,315 for 3,375 registers (98%) at the top (run 87). In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79). At the top, 2,692 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, on an insertion of 484 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
+- Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (run 93) and 1,537 for 3,375 registers (45.5%) at the top (run 94). In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79), and 512 of its 628 chains hold one buffer, so the kit's delay cells gave it no fewer (run 90). At the top, 1,020 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, one or two delay cells on each of 744 chains, on an insertion of 485 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
 - The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57).
-- The top's clock check passes in run 87, but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far.
-- Release 1.1 is not made: the hand-off views, `make check-handoff` and the release runs are not yet run on runs 83 and 87, and `runs/signoff.csv` holds the slice's figures of run 51 and the top's of run 87.
+- The top's clock check passes in run 94, but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far. Run 91, whose slice took delay cells, failed it too (a slice register +38.8 ps from the mean at SS).
+- Release 1.1's release runs (`signoff run ... --release` at both levels) and CI on the release commit come after the commit of these figures; `doc/release_notes.rst` gives their outcome once they have run.
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
