@@ -152,3 +152,157 @@ abstracts alone.
   again.
 - The memory macros have a typical timing view only, and their power in
   the drop analysis adds the limits' macro power to their Liberty power.
+
+8 Release 1.1
+=============
+
+Release 1.1 of Orthosie-IMC is commit ``2b20e02`` of the main branch,
+made on 2026-12-27 and tagged ``release-1.1``. It is a clock and hold
+release: the RTL is that of release 1.0 (frozen at ``100f3f3``), the
+testbench is unchanged, and the layout flow of both levels, the project's
+scripts and the documents have changed. Release 1.0 stays at its tag,
+``release-1.0`` (``044bbb7``).
+
+8.1 How it was made
+-------------------
+
+The following table gives the steps in the order in which they were
+made.
+
+===  ====================================================  ==================================
+No.  Step                                                  Result
+===  ====================================================  ==================================
+1    ``make signoff NUM_CORES=6 SIGNOFF_RECORD=--record``  runs 93 (slice) and 94 (top):
+     in a clean clone of ``5c95e26`` with an empty         SIGNOFF PASS at both levels, every
+     build folder                                          project script passed, 108 minutes
+2    commits ``9a21fad`` and ``2b20e02``: the records      no file that the build reads
+     written by step 1 (``runs/signoff.csv``), run         changed
+     records, excerpts, pictures, README, integration
+     notes, tests/README.rst and the project's open row
+3    the clone of step 1 brought to ``2b20e02``;           ``make handoff`` and
+     ``make handoff`` and ``make check-handoff``           ``make check-handoff`` pass: 13
+                                                           rows over 3 ps, each with its cause
+                                                           (integration notes, 8.5)
+4    ``signoff run signoff/slice.toml --release`` and      SIGNOFF PASS at both levels:
+     ``signoff run signoff/orthosie.toml --release``       slice 29 checks (run 95, 28
+     in the same checkout (runs 95 and 96)                 minutes), top 31 (run 96, 63
+                                                           minutes), the record check
+                                                           among them
+5    CI (``.ci/run``, which calls ``make ci``) from a      11 of 11 steps passed in 17
+     clean clone of ``2b20e02`` with an empty home         minutes
+     folder
+===  ====================================================  ==================================
+
+Step 2 changed only records, documents, pictures and the project's own
+open row, which no sign-off check reads, so the layouts and sign-off runs
+of step 1 are those of the release commit. The structure pictures drawn
+again in that checkout (``make images``) equal the committed ones byte
+for byte.
+
+8.2 Sign-off status
+-------------------
+
+Release 1.1 is signed off: both release runs gave SIGNOFF PASS, with
+nothing open at either level, and their record checks found their
+figures within the bars of those that runs 93 and 94 wrote to
+``runs/signoff.csv``. The last lines of all four runs are in
+``runs/signoff_excerpts.rst``, sections 1 to 4. ``signoff/pending``
+holds one row, the project's own (section 8.6), which no sign-off check
+reads.
+
+8.3 Figures before and after
+----------------------------
+
+The following table gives the figures of release 1.0 and release 1.1,
+with the runs that gave them. Hold cells come from ``make hold-classes``
+at FF, the clock check from ``make check-clocks``, flat timing from
+``make check-flat``, power from ``make power``, and the rest from the
+sign-off runs. The run record ``runs/clock_insertion_and_hold.rst``
+gives insertion and spread for each clock and level, and the trials.
+
+==========================================  ====================  ====================
+Figure                                      Release 1.0 (51, 52)  Release 1.1 (93, 94)
+==========================================  ====================  ====================
+Slice sign-off setup / hold (ps)            +27.6 / +9.7          +47.7 / +10.3
+Top sign-off setup core / cube (ps)         +16.2 / +49.4         +24.5 / +74.0
+Top sign-off hold (ps)                      +6.6                  +11.7
+Flat timing setup / hold (ps)               +4.1 / +3.4           +11.2 / +10.2
+Clock check, worst port register (ps)       +24.1                 +26.2
+Slice hold buffers (of 6,230 registers)     882 (14.2%)           749 (12.0%)
+Top hold cells (of 3,375 registers)         3,382 (100%)          1,537 (45.5%)
+  from input ports                          2,415                 1,020
+  between clock-gate groups                 645                   251
+  to output ports                           177                   0
+Slice standard-cell area (um2)              4,029.2               4,022.2
+Top standard-cell area (um2)                2,461.7               2,258.5
+Instances, whole block                      115,878               113,001
+Full load, core domain (mW)                 58.6                  57.6
+Short range (mW, of full load)              32.1 (54.7%)          31.2 (54.2%)
+Idle (mW, of full load)                     0.80 (1.4%)           0.65 (1.1%)
+Sign-off power, slice / top (mW)            71.2 / 310.2          71.1 / 309.0
+Slice drop VDD / VSS                        0.44% / 0.52%         0.50% / 0.52%
+Top drop VDD / VSS                          1.32% / 1.52%         1.32% / 1.51%
+Drop sum at 1.25 times full load            2.54%                 2.54%
+SLVT share                                  0%                    0%
+==========================================  ====================  ====================
+
+Every sign-off setup and hold margin of release 1.0 holds or improves,
+each level stays within its drop share, and flat timing reaches the aim
+of +10 ps in setup and hold. The slice's VDD drop rose from 0.44% to
+0.50% of its 0.8% share.
+
+8.4 What changed
+----------------
+
+- The slice repairs hold on its extracted routed wires with 10 ps of
+  margin, and only clear misses on the global routes; its estimates
+  foretell the extraction; its macro clock feeds weigh slew, the delay
+  they add to the tree and their lead, with a relay buffer where the lead
+  comes out short; setup is repaired to 35 ps.
+- The top adds a repeater for clock gates and fenced leaves far from
+  their drivers, splits slow clock nets and long signal nets, holds a
+  port net whose only load is its port buffer through the repairs, leaves
+  25 ps of setup to its hold repairs, and takes the kit's delay cells
+  HB1xp67 to HB4xp67 for its hold repairs alone.
+- The flow times no setup from ``scan_en``, which sign-off holds
+  constant in both modes.
+- ``make clock-tables`` gives each level's clock insertion segment by
+  segment; the specification, section 13.5, derives an insertion and skew
+  budget; findings 20 to 29 of the plan review cover the clock change.
+- ``make images`` draws the structure pictures of both routed levels.
+
+8.5 Closed
+----------
+
+- Both levels signed off from one clean ``make signoff`` (runs 93 and
+  94), with every project script passing.
+- Every sign-off margin of release 1.0 held or improved, flat timing at
+  +11.2 ps setup and +10.2 ps hold.
+- The top's hold cells cut from 3,382 to 1,537, the class to output
+  ports emptied, and the slice's TT clock slew break of run 42 fixed at
+  its cause.
+- The slice views' own asks (integration notes, 8.3, run 83, whose slice
+  run 93 equals), the hand-off comparison (8.5) and the power tables
+  (section 9) read again; the mutation figures of ``tests/README.rst``
+  taken from runs 93 and 94.
+
+8.6 Open
+--------
+
+- Hold cells stay above a tenth of each level's flops: 749 in a slice
+  (12.0%) and 1,537 at the top (45.5%). The slice needs a routed margin
+  of 10 ps to hold release 1.0's sign-off hold, and most of its chains
+  already hold one buffer. At the top 1,020 mend inputs that may change
+  0 ps after the mean clock arrival, on an insertion of 485 to 568 ps at
+  SS. This is the project's own row in ``signoff/pending``, with the
+  attempts that left it there.
+- The clock insertion stays 100 to 130 ps over the budget of the
+  specification, section 13.5, at both levels.
+- The top's clock check passes with a narrow margin: each routed top of
+  runs 72 to 82 failed it at one corner at least, and so did run 91,
+  whose slice views had changed.
+- Mutants 3, 98 and 108 survive the sign-off mutation check and are
+  caught by the project's checks; mutants 101 and 103 change nothing at
+  any port or enable.
+- The memory macros have a typical timing view only, and their power in
+  the drop analysis adds the limits' macro power to their Liberty power.

@@ -116,6 +116,8 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 92   top      5c95e26 trial, run 83         routed       +24.5         0           +11.7       -         0      2,258.5     ``clock_insertion_and_hold.rst``
 93   slice    5c95e26, clean run            routed       +47.7         0           +10.3       -         0      4,022.2     ``clock_insertion_and_hold.rst``
 94   top      5c95e26, clean run            routed       +24.5         0           +11.7       -         0      2,258.5     ``clock_insertion_and_hold.rst``
+95   slice    2b20e02, release run 93       release      +47.7         0           +10.3       -         -      4,022.2     ``signoff_excerpts.rst``
+96   top      2b20e02, release run 94       release      +24.5         0           +11.7       -         -      2,258.5     ``signoff_excerpts.rst``
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -201,4 +203,6 @@ Runs 53 and 54 are the release runs of release 1.0 (``signoff run ...
 brought to the release commit ``044bbb7``, which changed no file that
 the build reads (``doc/release_notes.rst``). Their figures equal those of
 runs 51 and 52, and their record check compared them with
-``runs/signoff.csv``.
+``runs/signoff.csv``. Runs 95 and 96 are the release runs of release 1.1
+on the layouts of runs 93 and 94, in the same way, at the release commit
+``2b20e02``.

@@ -346,7 +346,9 @@ Runs 93 and 94 are one ``make signoff`` from a clean checkout of
 levels gave SIGNOFF PASS (28 and 30 checks, faults 17 of 17) and every
 project script passed. The slice equals run 83 and the top run 92, byte
 for byte in their routed DEF files. Their figures stand in the last
-column of the table of section 4, and release 1.1 is made from them.
+column of the table of section 4, and release 1.1 is made from them:
+its release runs 95 and 96 at ``2b20e02`` gave SIGNOFF PASS at both
+levels (``doc/release_notes.rst``, section 8).
 
 6 Open
 ======

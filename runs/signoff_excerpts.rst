@@ -13,8 +13,10 @@ Sections 1 and 2 are the slice and the top of the clean ``make signoff``
 at commit ``5c95e26`` (runs 93 and 94 of the run table), made with
 ``--record`` from a clean clone with an empty build folder and no ``-D``
 setting; release 1.1 is made from them. Sections 3 and 4 are the release
-runs of release 1.0 (runs 53 and 54), made with ``--release`` on the
-layouts of runs 51 and 52 at the release commit ``044bbb7``.
+runs of release 1.1 (runs 95 and 96), made with ``--release`` on those
+layouts at the release commit ``2b20e02``. Sections 5 and 6 are the
+release runs of release 1.0 (runs 53 and 54), made with ``--release`` on
+the layouts of runs 51 and 52 at the release commit ``044bbb7``.
 
 1 Slice
 =======
@@ -106,6 +108,90 @@ layouts of runs 51 and 52 at the release commit ``044bbb7``.
 ::
 
     signoff 1.6d: slice (block, asap7); logs in build/signoff/slice_release
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 49 s
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  lvs          7 of 7 items passed, 191 s
+    PASS  macros       11 of 11 items passed, 459 s
+    PASS  electrical   13 of 13 items passed, 481 s
+    PASS  parasitics   3 of 3 items passed, 482 s
+    PASS  corners      11 of 11 items passed, 483 s
+    PASS  slack        36 of 36 items passed, 484 s
+    PASS  crossings    2 of 2 items passed, 493 s
+    PASS  exceptions   3 of 3 items passed, 792 s
+    PASS  constrained  19 of 19 items passed, 793 s
+    PASS  clocks       10 of 10 items passed, 793 s
+    PASS  sdc          20 of 20 items passed, 793 s
+    PASS  routing      5 of 5 items passed, 807 s
+    PASS  coverage     3 of 3 items passed, 816 s
+    PASS  bench        15 of 15 items passed, 904 s
+    PASS  power        3 of 3 items passed, 911 s
+    PASS  rtl          7 of 7 items passed, 1024 s
+    PASS  ir           2 of 2 items passed, 1081 s
+    PASS  gatesim      24 of 24 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 1616 s
+    PASS  mutants      2 of 2 items passed, 1659 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+4 Top level, release run
+========================
+
+::
+
+    signoff 1.6d: orthosie (block, asap7); logs in build/signoff/top_release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  equiv        6 of 6 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 212 s
+    PASS  crossings    5 of 5 items passed, 496 s
+    PASS  placement    4 of 4 items passed, 502 s
+    PASS  coverage     3 of 3 items passed, 511 s
+    PASS  rtl          6 of 6 items passed, 542 s
+    PASS  parasitics   3 of 3 items passed, 551 s
+    PASS  electrical   13 of 13 items passed, 552 s
+    PASS  corners      11 of 11 items passed, 553 s
+    PASS  slack        39 of 39 items passed, 553 s
+    PASS  bench        16 of 16 items passed, 583 s
+    PASS  power        4 of 4 items passed, 594 s
+    PASS  routing      5 of 5 items passed, 646 s
+    PASS  macros       15 of 15 items passed, 648 s
+    PASS  gatesim      24 of 24 items passed, 648 s
+    PASS  exceptions   3 of 3 items passed, 849 s
+    PASS  clocks       16 of 16 items passed, 850 s
+    PASS  constrained  19 of 19 items passed, 850 s
+    PASS  sdc          21 of 21 items passed, 856 s
+    PASS  lvs          7 of 7 items passed, 875 s
+    PASS  ir           2 of 2 items passed, 1018 s
+    PASS  mutants      2 of 2 items passed, 1973 s
+    PASS  drc          3 of 3 items passed, 3493 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 286 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS orthosie: 31 passed; not applicable: frozen, antenna, rebuilt
+
+5 Slice, release run of release 1.0
+===================================
+
+::
+
+    signoff 1.6d: slice (block, asap7); logs in build/signoff/slice_release
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
@@ -142,8 +228,8 @@ layouts of runs 51 and 52 at the release commit ``044bbb7``.
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-4 Top level, release run
-========================
+6 Top level, release run of release 1.0
+=======================================
 
 ::
 

@@ -27,10 +27,12 @@ and `slice_routed.png`, run 52) were drawn by `scripts/layout_image.py`
 from the GDS files, and the placed views `doc/images/orthosie_placed.png`
 and `slice_placed.png` (runs 8 and 2) by `scripts/place_image.py`.
 
-**Status: release 1.1 is made from one clean `make signoff` at `5c95e26`
-(runs 93 and 94): SIGNOFF PASS at both levels, with every project script
-passing.** Release 1.0 is commit `044bbb7` (`doc/release_notes.rst`, runs
-51 to 54). Since then the slice repairs hold on its extracted routed
+**Status: release 1.1 is signed off.** Release 1.1 is commit `2b20e02`
+(tag `release-1.1`, `doc/release_notes.rst`, section 8): one clean `make
+signoff` at `5c95e26` (runs 93 and 94) gave SIGNOFF PASS at both levels
+with every project script passing, and the release runs on the release
+commit (runs 95 and 96) SIGNOFF PASS; CI passed 11 of 11 steps on it.
+Release 1.0 is commit `044bbb7` (tag `release-1.0`, runs 51 to 54). Since then the slice repairs hold on its extracted routed
 wires, its estimates foretell the extraction, its macro clock feeds heed
 slew, tree delay and lead, and its setup is repaired to 35 ps; the top
 holds its port buffers and long clock and signal nets through its
@@ -165,13 +167,12 @@ Which tool runs each step, and the tools' versions, are in
 - The top keeps its port buffers and splits slow clock and long signal nets through its repairs, and its hold buffers on the global routes leave 25 ps of setup: sign-off setup +24.5 ps core and +74.0 ps cube (run 94; release 1.0: +16.2 and +49.4 ps), flat timing +11.2 ps setup and +10.2 ps hold (+4.1 and +3.4 ps), the clock check passing at every corner and mode.
 - The top's hold repairs take the kit's delay cells, freed for those repairs alone: 1,537 hold cells where run 87 had 3,315 with buffers alone, and 2,258.5 um2 of standard cells where it had 2,401.1 (runs 92 and 94).
 - The slice views' own setup, hold and clock-to-output asks read again on run 83, whose slice run 93 equals (`scripts/view_asks.py`, integration notes, section 8.3), the hand-off comparison and the power tables of the integration notes read on runs 93 and 94, and the mutation figures of `tests/README.rst` taken from committed runs (93 and 94).
-- Release 1.1: one clean `make signoff` at `5c95e26` (runs 93 and 94) with `--record`, SIGNOFF PASS at both levels and every project script passing; `make handoff` and `make check-handoff` (13 rows over 3 ps, each with its cause) on the same layouts.
+- Release 1.1: one clean `make signoff` at `5c95e26` (runs 93 and 94) with `--record`, SIGNOFF PASS at both levels and every project script passing; `make handoff` and `make check-handoff` (13 rows over 3 ps, each with its cause) on the same layouts; release runs 95 (slice, 29 checks) and 96 (top, 31 checks) SIGNOFF PASS at the release commit `2b20e02`, and CI 11 of 11 steps from a clean clone of it with an empty home folder.
 
 ## Open
 
 - Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (run 93) and 1,537 for 3,375 registers (45.5%) at the top (run 94). In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79), and 512 of its 628 chains hold one buffer, so the kit's delay cells gave it no fewer (run 90). At the top, 1,020 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, one or two delay cells on each of 744 chains, on an insertion of 485 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
 - The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57).
 - The top's clock check passes in run 94, but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far. Run 91, whose slice took delay cells, failed it too (a slice register +38.8 ps from the mean at SS).
-- Release 1.1's release runs (`signoff run ... --release` at both levels) and CI on the release commit come after the commit of these figures; `doc/release_notes.rst` gives their outcome once they have run.
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
