@@ -8,8 +8,9 @@ Orthosie-IMC interface description
 
 This description gives what is seen at the ports of Orthosie-IMC and its
 slice. It is part of the Orthosie-IMC specification, whose section
-numbers it cites. Every value is sampled at the rising edge of the clock
-of its port.
+numbers it cites. It describes release 1.2 and names release 1.1 where
+that release differs. Every value is sampled at the rising edge of the
+clock of its port.
 
 1 Top-level ports
 =================
@@ -136,19 +137,26 @@ section 3). Only the bits that the table names are taken from the value,
 and a write to any other address has no effect. A core reset returns
 every register to its reset value.
 
-=======  ==========  ======  ======  ==============================================================
-Address  Name        Bits    Reset   Meaning
-=======  ==========  ======  ======  ==============================================================
-0x00     SLICE_EN    [3:0]   0xF     slice s is enabled when bit s is set
-0x01     LMS_SHIFT   [3:0]   8       weight step shift k
-0x02     REF_SHIFT   [3:0]   6       reference step shift r
-0x03     REF_FLOOR   [15:0]  1       reference floor F; a write of 0 stores 1
-0x04     CHIRP_BINS  [9:0]   512     bins of a chirp; below 16 stores 16, above 512 stores 512
-=======  ==========  ======  ======  ==============================================================
+=======  ===========  ======  ======  ==============================================================
+Address  Name         Bits    Reset   Meaning
+=======  ===========  ======  ======  ==============================================================
+0x00     SLICE_EN     [3:0]   0xF     slice s is enabled when bit s is set
+0x01     LMS_SHIFT    [3:0]   8       weight step shift k
+0x02     REF_SHIFT    [3:0]   6       reference step shift r
+0x03     REF_FLOOR    [15:0]  1       reference floor F; a write of 0 stores 1
+0x04     CHIRP_BINS   [9:0]   512     bins of a chirp; below 16 stores 16, above 512 stores 512
+0x05     ALARM_LIMIT  [9:0]   512     alarm limit of the status word (specification, section 5.2)
+=======  ===========  ======  ======  ==============================================================
+
+``ALARM_LIMIT`` is stored as written, without the limits of
+``CHIRP_BINS``, so 513 to 1023 keep the alarm clear like the reset value.
+Value bits above bit 9 are ignored, so a write of 1024 stores 0. Release
+1.1 has no register at 0x05, and a write to that address has no effect
+there, as a write to any other unnamed address.
 
 A clear packet makes the next chirp start with a primed length of 0 in
-every slice (specification, section 2.9). The threshold profile is not
-reset.
+every slice (specification, section 2.9). The threshold profile and the
+registers are not changed by it.
 
 4 Mask port words
 =================
@@ -169,15 +177,18 @@ status          [25:16]        bins: one more than the last bin of the chirp of 
 status          [35:32]        the SLICE_EN value that the chirp ran with
 status          [36]           overrun: the chirp's read-out was cut short
 status          [37]           dropped: at least one earlier chirp was dropped without any word
+status          [38]           alarm: the replaced bins of at least one channel, as the counter
+                               words give them, exceed the ALARM_LIMIT that the chirp ran with
 status          [63:48]        discards: data beats discarded after the previous chirp's end
                                (or the core reset) and before this chirp's end, saturating at
                                65,535
 ==============  =============  ==================================================================
 
-Bits that the table does not name are zero. A mask bit of a bin that the
-chirp does not hold, or of a channel whose beat was not accepted, is zero.
-A lone even beat discarded at a start of chirp counts in the status word
-of the chirp that it would have ended.
+Bits that the table does not name are zero, and in release 1.1 bit 38 is
+zero as well. A mask bit of a bin that the chirp does not hold, or of a
+channel whose beat was not accepted, is zero. A lone even beat discarded
+at a start of chirp counts in the status word of the chirp that it would
+have ended.
 
 The port is a valid/ready port. A word is transferred at an edge where
 ``msk_valid`` and ``msk_ready`` are both high. While ``msk_valid`` is high and
@@ -245,7 +256,8 @@ Slice enabled at a start of chirp         The slice starts that chirp with a pri
 6.1 Ports
 ---------
 
-The following table gives the ports of ``orthosie_slice``. All are on
+The slice and its ports are the same in releases 1.1 and 1.2. The
+following table gives the ports of ``orthosie_slice``. All are on
 ``core_clk``, and every input and output is registered at the slice
 boundary. An output's reset value holds from the second rising edge of
 ``core_clk`` after ``rst_n`` falls, because the slice registers ``rst_n``

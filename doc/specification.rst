@@ -10,10 +10,12 @@ Orthosie-IMC removes interference from the beat spectra of a 16-channel
 automotive imaging radar. It sits between the range FFT and the radar-cube
 writer, takes one 256-bit beat per cycle at 1.0 GHz, replaces bins that are
 corrupted by interference with a prediction from the previous chirp, and
-reports a per-chirp mask of the replaced bins. It is built in ASAP7 as four
-hardened slices under one top level. This document is the specification.
-The ports, registers and word formats are given in the Orthosie-IMC
-interface description, which is part of it.
+reports a per-chirp mask of the replaced bins, with an alarm for chirps in
+which many bins were replaced. It is built in ASAP7 as four hardened slices
+under one top level. This document is the specification of release 1.2.
+Where release 1.1 behaves differently, the section says so, and section 15
+lists the releases. The ports, registers and word formats are given in the
+Orthosie-IMC interface description, which is part of it.
 
 1 Data flow
 ===========
@@ -224,8 +226,10 @@ A register write goes to a staged copy of the register. The staged values
 become active for the first chirp that starts after the packet, also when
 its start-of-chirp beat follows the packet in the very next cycle, and
 each pipeline stage switches to them as that beat passes. Bins of the open
-chirp keep the values that they started with. A clear also waits for the
-next start of chirp (section 2.9).
+chirp keep the values that they started with. Of two writes to one
+register before a start of chirp, the later one takes effect. A clear also
+waits for the next start of chirp (section 2.9), and it changes no
+register.
 
 A threshold write changes the threshold word at once. It applies to every
 bin pair whose first data beat is accepted after the packet, and never to
@@ -245,7 +249,8 @@ sent as zero, and a bin of the chirp with only its even beat has zero
 flags for channels 8 to 15. The counter words give, for each channel, the
 number of replaced bins of the chirp. A disabled slice's channels report
 zero. The status word gives the chirp's sequence number, bin count, slice
-enables, discard count and the overrun and dropped bits.
+enables, discard count, the overrun and dropped bits and, from release
+1.2, the alarm bit (section 5.2).
 
 4.2 Read-out
 ------------
@@ -270,18 +275,99 @@ The received words of a cut chirp are therefore a prefix of its 132 mask
 and counter words, followed by its status word. A cut read-out may already have
 read up to three mask words ahead of the port, which are then not sent.
 
+The counter words and the status word that a cut chirp sends are its own.
+A counter word takes its counts from the read-out set (section 5.1) when
+it moves to the port register. The next chirp's end replaces that set in
+the cycle after the cut, and from the cut on no counter word of the cut
+chirp moves to the port. A counter word that is presented at the cut was
+therefore taken before it. The status word of a cut chirp carries its own
+alarm bit, also when none of its counter words was sent, and never that
+of the chirp that cut it.
+
 When a chirp ends while an older ended chirp has not started its read-out,
 the older chirp is dropped without any word, and the newer chirp's status
-word has the dropped bit set. The sequence numbers in the status words
-show which chirps were dropped. No stall of the mask port ever reaches
-the FFT stream or the cleaned output.
+word has the dropped bit set. The dropped chirp's alarm is lost with its
+words. The sequence numbers in the status words show which chirps were
+dropped. No stall of the mask port ever reaches the FFT stream or the
+cleaned output.
 
-5 Counters
-==========
+5 Counters and alarm
+====================
+
+5.1 Counters
+------------
 
 There are 16 per-channel counters of replaced bins. They are cleared at
 each start of chirp at the merge and copied at the chirp's end into a
-read-out set, from which the counter words are sent.
+read-out set, from which the counter words are sent. A chirp ends at the
+merge in the cycle in which its last beat (end by count) or the next
+chirp's start-of-chirp beat (end by start of chirp) is in the merge
+stage. This cycle is called T below. The counters take the replace flags
+from a register one cycle behind the merge, because the slice outputs
+reach the top strip late. The read-out set is therefore written in cycle
+T+1, and it then holds the final counts, the flags of the chirp's last
+beat included, whichever way the chirp ended.
+
+5.2 Interference alarm
+----------------------
+
+From release 1.2 the status word carries an alarm bit. It is set when
+the count of at least one of the 16 channels, as the chirp's counter word
+carries it, is greater than the ``ALARM_LIMIT`` that the chirp ran with.
+``ALARM_LIMIT`` is staged like every register (section 3). A channel
+counts at most 512 bins in a chirp, so the reset value 512 and any value
+above it keep the bit clear. A limit of 0 sets it when any bin of the
+chirp was replaced, and a count equal to the limit does not set it. A
+disabled slice's channels count zero and never set it. In release 1.1 the
+bit is always zero and there is no ``ALARM_LIMIT``.
+
+The merge takes each chirp's limit with its start-of-chirp beat and
+latches it in cycle T, together with the chirp's other end fields (last
+bin, slice enables, discard count). In cycle T+1 it compares the final
+counts, the values that the read-out set takes in that cycle, with the
+latched limit. For a chirp that ends by start of chirp, the merge has
+already taken the next chirp's limit in cycle T, and that limit is never
+used in the compare. The result is written in cycle T+1 into the status
+record that holds the chirp, whether the chirp is then under read-out or
+waiting for it, and the clock gate of the status records is also opened
+in that cycle. The bit then stays with the chirp until its status word is
+sent, through a cut (section 4.3) as well.
+
+5.3 Alarm cases
+---------------
+
+The following table gives the alarm bit in the cases that can meet it.
+Counts and limits are those of the chirp named in the case.
+
+=========================================  =========================================================
+Case                                       Alarm bit
+=========================================  =========================================================
+Chirp ended by count, the only replaced    Set with limit 0. The compare in cycle T+1 includes the
+bin on its last beat                       last beat, as the counter word does.
+Chirp ended by the next start of chirp,    Set with limit 0. The last beat is in the counters by
+the only replaced bin on its last beat     the end of cycle T, and the compare uses the ending
+                                           chirp's limit.
+Limit written mid-chirp or directly        The open chirp keeps its limit. The chirp that the next
+before the next start of chirp             start of chirp opens runs with the new one.
+Two writes before one start of chirp       The later value counts.
+Clear packet                               No effect on the limit.
+Limit 0                                    Set when any bin of the chirp was replaced.
+Limit equal to the highest count           Clear.
+Limit 512 (reset) or 513 to 1023           Clear.
+Disabled slice                             Its channels never set the bit. The enabled slices'
+                                           channels set it as usual.
+Chirp cut short by an overrun              Its status word carries its own alarm. The chirp that
+                                           cut it reports its own alarm in its own status word.
+Chirp that ends as the previous status     The bit follows the chirp when its record moves to the
+word is accepted                           read-out one cycle later.
+Dropped chirp                              Lost with its words. The next status word has the
+                                           dropped bit and its own alarm.
+Core reset mid-chirp                       The open chirp sends no word. The limit returns to 512,
+                                           and chirps after the reset run with it until a write.
+Core reset mid-read-out                    The read-out stops without a status word, so the alarm
+                                           of that chirp and of a waiting chirp is not sent.
+One lane in each slice                     As at two lanes.
+=========================================  =========================================================
 
 6 Pipeline and latency
 ======================
@@ -693,3 +779,20 @@ Whole block              114,000      34
 =======================  ===========  ======
 
 The placed and routed sizes are given in the integration notes, section 7.
+
+15 Release history
+==================
+
+The following table gives the releases and their function. How each
+release was made is given in the Orthosie-IMC release notes.
+
+=======  =======  ==================================================================
+Release  Commit   Function
+=======  =======  ==================================================================
+1.0      044bbb7  as specified, without the interference alarm
+1.1      2b20e02  as release 1.0, with the clock trees and hold repairs of both
+                  levels changed
+1.2               interference alarm (``ALARM_LIMIT`` and status word bit 38),
+                  made as a functional change of the routed top of release 1.1,
+                  with the slice of release 1.1
+=======  =======  ==================================================================

@@ -235,20 +235,21 @@
      .test_enable (scan_en),
      .gated_clk   (record_clk)
    );
-@@ -286,6 +293,23 @@
+@@ -286,6 +293,24 @@
        current_overrun  <= 1'b1;
      end
  
 +    // The alarm of the chirp that ended in the cycle before goes to the
 +    // record that took the chirp, or along with it if that record is
-+    // promoted now. A chirp dropped before its alarm arrives loses it.
++    // promoted now. Chirp ends lie at least two cycles apart, so no other
++    // chirp takes a record in that cycle.
 +    if (promote) begin
 +      current_alarm <= (alarm_write & alarm_to_pending) ? alarm : pending_alarm;
 +    end else if (alarm_write & !alarm_to_pending) begin
 +      current_alarm <= alarm;
 +    end
 +
-+    if (alarm_write & alarm_to_pending & !queue_new & !start_new) begin
++    if (alarm_write & alarm_to_pending) begin
 +      pending_alarm <= alarm;
 +    end
 +
@@ -259,7 +260,7 @@
      if (queue_new) begin
        pending_sequence <= chirp_count;
        pending_last_bin <= end_last_bin;
-@@ -357,7 +381,7 @@
+@@ -357,7 +382,7 @@
    // =========================================================================
  
    wire [9:0]  current_bins = {1'b0, current_last_bin} + 10'd1;
