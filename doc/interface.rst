@@ -177,8 +177,9 @@ status          [25:16]        bins: one more than the last bin of the chirp of 
 status          [35:32]        the SLICE_EN value that the chirp ran with
 status          [36]           overrun: the chirp's read-out was cut short
 status          [37]           dropped: at least one earlier chirp was dropped without any word
-status          [38]           alarm: the replaced bins of at least one channel, as the counter
-                               words give them, exceed the ALARM_LIMIT that the chirp ran with
+status          [38]           alarm: the chirp's final count of replaced bins of at least one
+                               channel, which its counter words carry when they are sent,
+                               exceeds the ALARM_LIMIT that the chirp ran with
 status          [63:48]        discards: data beats discarded after the previous chirp's end
                                (or the core reset) and before this chirp's end, saturating at
                                65,535
@@ -248,6 +249,9 @@ Core and cube resets                      Independent. Either may be asserted or
                                           time against the other, because no signal passes
                                           between the clocks.
 Slice enabled at a start of chirp         The slice starts that chirp with a primed length of 0.
+Alarm write against a promote, cut or     From release 1.2, the alarm goes to the record that holds
+drop of a status record                   the chirp in cycle T+1 (specification, sections 5.2 and
+                                          5.3).
 ========================================  ==========================================================
 
 6 Slice ports

@@ -11,7 +11,7 @@ automotive imaging radar. It sits between the range FFT and the radar-cube
 writer, takes one 256-bit beat per cycle at 1.0 GHz, replaces bins that are
 corrupted by interference with a prediction from the previous chirp, and
 reports a per-chirp mask of the replaced bins, with an alarm for chirps in
-which many bins were replaced. It is built in ASAP7 as four hardened slices
+which one channel had more replaced bins than a set limit. It is built in ASAP7 as four hardened slices
 under one top level. This document is the specification of release 1.2.
 Where release 1.1 behaves differently, the section says so, and section 15
 lists the releases. The ports, registers and word formats are given in the
@@ -76,8 +76,8 @@ each lane owns two channels. A lane receives both of its bins in one cycle
 and processes them in consecutive cycles, so it works at one bin per cycle
 at full load. At one lane, a single lane serves all four channels of its
 slice, and the block carries a half-rate stream of at most one beat in two
-cycles. At one lane an ``fft_sof`` beat must also follow a lone even beat by
-at least four cycles. The block's behaviour when either rule is broken at
+cycles. At one lane an ``fft_sof`` beat must also follow an even beat that
+ends a chirp by at least four cycles. The block's behaviour when either rule is broken at
 one lane is not specified.
 
 The cleaned output carries every accepted data beat, in order, exactly 13
@@ -301,8 +301,9 @@ There are 16 per-channel counters of replaced bins. They are cleared at
 each start of chirp at the merge and copied at the chirp's end into a
 read-out set, from which the counter words are sent. A chirp ends at the
 merge in the cycle in which its last beat (end by count) or the next
-chirp's start-of-chirp beat (end by start of chirp) is in the merge
-stage. This cycle is called T below. The counters take the replace flags
+chirp's start-of-chirp beat (end by start of chirp) leaves the last stage
+of the delay line and is at the input of the merge register. This cycle
+is called T below. The counters take the replace flags
 from a register one cycle behind the merge, because the slice outputs
 reach the top strip late. The read-out set is therefore written in cycle
 T+1, and it then holds the final counts, the flags of the chirp's last
@@ -315,23 +316,33 @@ From release 1.2 the status word carries an alarm bit. It is set when
 the count of at least one of the 16 channels, as the chirp's counter word
 carries it, is greater than the ``ALARM_LIMIT`` that the chirp ran with.
 ``ALARM_LIMIT`` is staged like every register (section 3). A channel
-counts at most 512 bins in a chirp, so the reset value 512 and any value
-above it keep the bit clear. A limit of 0 sets it when any bin of the
+counts at most 512 bins in a chirp, so the reset value 512 and any stored
+value above it keep the bit clear. The register stores bits [9:0] of the
+written value, so a write of 1024 stores 0. A limit of 0 sets it when any bin of the
 chirp was replaced, and a count equal to the limit does not set it. A
 disabled slice's channels count zero and never set it. In release 1.1 the
 bit is always zero and there is no ``ALARM_LIMIT``.
 
-The merge takes each chirp's limit with its start-of-chirp beat and
-latches it in cycle T, together with the chirp's other end fields (last
-bin, slice enables, discard count). In cycle T+1 it compares the final
-counts, the values that the read-out set takes in that cycle, with the
-latched limit. For a chirp that ends by start of chirp, the merge has
-already taken the next chirp's limit in cycle T, and that limit is never
+The limit travels with each beat through the delay line, and the merge's
+chirp limit register takes it from the start-of-chirp beat. During cycle T
+that register still holds the ending chirp's limit. The edge that closes
+cycle T copies it into the end limit register, together with the chirp's
+other end fields (last bin, slice enables, discard count), and for an end
+by start of chirp the same edge loads the next chirp's limit. In cycle T+1
+the merge compares the final counts, the values that the read-out set
+takes in that cycle, with the end limit. The next chirp's limit is never
 used in the compare. The result is written in cycle T+1 into the status
 record that holds the chirp, whether the chirp is then under read-out or
 waiting for it, and the clock gate of the status records is also opened
 in that cycle. The bit then stays with the chirp until its status word is
 sent, through a cut (section 4.3) as well.
+
+Chirp ends at the merge lie at least two cycles apart, because a
+start of chirp in the very next cycle makes the beat before it a lone
+even beat. They can be exactly two cycles apart, for a chirp of a single
+even beat followed by one cycle without a data beat. The compare and the
+record write must therefore both be made in cycle T+1, on the read-out
+set's inputs, before the next chirp end can move or replace a record.
 
 5.3 Alarm cases
 ---------------
@@ -354,14 +365,22 @@ Clear packet                               No effect on the limit.
 Limit 0                                    Set when any bin of the chirp was replaced.
 Limit equal to the highest count           Clear.
 Limit 512 (reset) or 513 to 1023           Clear.
+Write of 1024 or more                      Bits [9:0] are stored, so 1024 acts as limit 0.
 Disabled slice                             Its channels never set the bit. The enabled slices'
                                            channels set it as usual.
 Chirp cut short by an overrun              Its status word carries its own alarm. The chirp that
                                            cut it reports its own alarm in its own status word.
 Chirp that ends as the previous status     The bit follows the chirp when its record moves to the
 word is accepted                           read-out one cycle later.
-Dropped chirp                              Lost with its words. The next status word has the
-                                           dropped bit and its own alarm.
+Dropped chirp                              Lost with its words. The next status word that is sent
+                                           has the dropped bit and its own alarm.
+Chirp ends two cycles after the previous   Each chirp's bit goes to its own record, also when the
+one                                        second end cuts, drops or promotes the first.
+First chirp after a clear packet, a core   Its bins are priming bins in the slices concerned
+reset or a slice enable                    (section 2.9), which raise no flag, so those channels
+                                           never set the bit.
+Chirp after a chirp of fewer than 16 bins  Its first 16 bins' flags are not specified (section
+                                           1.2), so neither are its counts and alarm bit.
 Core reset mid-chirp                       The open chirp sends no word. The limit returns to 512,
                                            and chirps after the reset run with it until a write.
 Core reset mid-read-out                    The read-out stops without a status word, so the alarm
