@@ -23,6 +23,24 @@ def   = "$top_build/alarm/eco/orthosie_alarm.def"
 gds   = "$top_build/alarm/eco/orthosie_alarm.gds"
 
 # ---------------------------------------------------------------------------
+# Bench
+# ---------------------------------------------------------------------------
+
+# A design description takes twelve runs, and the copy has seventeen. These
+# five release 1.1 runs count here for coverage and mutants, and every
+# run of the copy passes in both simulators and at one lane by make.
+[[extra_bench]]
+top      = "orthosie_tb"
+files    = ["build/alarm/src/tb/orthosie_tb.sv"]
+plusargs = [
+  "+test=idle +cases=build/alarm/src/tests/cases",
+  "+test=priming +cases=build/alarm/src/tests/cases",
+  "+test=floor +cases=build/alarm/src/tests/cases",
+  "+test=reset_cube +cases=build/alarm/src/tests/cases",
+  "+test=wake +cases=build/alarm/src/tests/cases",
+]
+
+# ---------------------------------------------------------------------------
 # Change against release 1.1
 # ---------------------------------------------------------------------------
 
@@ -144,7 +162,7 @@ reason = "both resets are held inactive while the chains shift"
 # cleaned beat to the run's last cleaned beat, as in the slice's own run.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
 sources.VDD = [
