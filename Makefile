@@ -299,8 +299,32 @@ define timed_check
 	  printf '%-44s %6d s  %s\n' '$(1)' $$(( $$(date +%s) - start )) $$status >> $(SIGNOFF_TIMES)
 endef
 
-.PHONY: signoff check-levels
+.PHONY: signoff signoff-frozen check-levels
+
+# Release 1.2: the slice, the frozen top rebuilt as the ECO's start, the
+# alarm ECO on it, and the changed top's sign-off and project scripts
 signoff:
+	@mkdir -p $(dir $(SIGNOFF_TIMES))
+	@printf 'stage times, started %s, %s threads\n' "$$(date -u '+%F %T UTC')" '$(NUM_CORES)' > $(SIGNOFF_TIMES)
+	$(call timed_step,slice synthesis to GDS and views,gds-slice slice-views)
+	$(call timed_pair,slice sign-off beside top synthesis to GDS and ECO,signoff-slice,gds-top alarm-eco $(addprefix -o ,$(SLICE_LEF) $(SLICE_LIBS)))
+	$(call timed_step,changed top sign-off,signoff-alarm)
+	$(call timed_check,copy bench in both simulators,alarm-bench alarm-bench-four-state alarm-one-lane)
+	$(call timed_check,ECO equivalence,alarm-equiv)
+	$(call timed_check,scan shift,$(ALARM_TOP_VARS) check-scan-shift)
+	$(call timed_check,clock trees,$(ALARM_TOP_VARS) check-clocks)
+	$(call timed_check,clock tree tables,$(ALARM_TOP_VARS) clock-tables)
+	$(call timed_check,SLVT share,$(ALARM_TOP_VARS) check-vt)
+	$(call timed_check,flat timing,$(ALARM_TOP_VARS) check-flat)
+	$(call timed_check,power,$(ALARM_TOP_VARS) power)
+	$(call timed_check,hold buffers by class,$(ALARM_TOP_VARS) hold-classes)
+	$(call timed_check,utilization channels and drop sum,$(ALARM_TOP_VARS) check-levels)
+	@cat $(SIGNOFF_TIMES)
+	@! grep -q FAILED $(SIGNOFF_TIMES)
+
+# Release 1.1 as it was signed off: both levels, the frozen top's own run
+# and the project's scripts on it
+signoff-frozen:
 	@mkdir -p $(dir $(SIGNOFF_TIMES))
 	@printf 'stage times, started %s, %s threads\n' "$$(date -u '+%F %T UTC')" '$(NUM_CORES)' > $(SIGNOFF_TIMES)
 	$(call timed_step,slice synthesis to GDS and views,gds-slice slice-views)
@@ -345,3 +369,48 @@ images:
 	  $(STRUCTURE_LEFS) --width 900 --height 1150
 
 include $(ROOT)/flow/handoff.mk
+
+# ===========================================================================
+# Release 1.2: interference alarm
+# ===========================================================================
+# The change is a patch on a copy of the sources (tests/alarm.mk) and an
+# ECO on the routed release 1.1 top (flow/alarm/alarm.mk). The project's
+# scripts run on the changed top by taking its files in place of the
+# frozen top's, with folders of their own.
+ALARM_DIR         := $(BUILD)/alarm
+ALARM_ECO_DIR     := $(ALARM_DIR)/eco
+ALARM_DEF         := $(ALARM_ECO_DIR)/orthosie_alarm.def
+ALARM_GDS         := $(ALARM_ECO_DIR)/orthosie_alarm.gds
+SIGNOFF_ALARM_DIR := $(BUILD)/signoff/alarm_full
+
+ALARM_TOP_VARS = TOP_RESULTS=$(ALARM_ECO_DIR) TOP_FINAL_DEF=$(ALARM_DEF) TOP_FINAL_GDS=$(ALARM_GDS) \
+  SIGNOFF_TOP_DIR=$(SIGNOFF_ALARM_DIR) SCAN_DIR=$(ALARM_DIR)/scan FLAT_DIR=$(ALARM_DIR)/flat \
+  HOLD_CLASS_DIR=$(ALARM_DIR)/hold_class POWER_DIR=$(ALARM_DIR)/power HANDOFF_DIR=$(ALARM_DIR)/handoff
+
+include $(ROOT)/tests/alarm.mk
+include $(ROOT)/flow/alarm/alarm.mk
+
+.PHONY: signoff-alarm alarm-checks alarm-handoff
+
+$(SIGNOFF_ALARM_DIR)/report.json: $(ALARM_GDS) $(ROOT)/signoff/orthosie_alarm.toml \
+    $(ROOT)/constraints/orthosie_func.sdc $(ROOT)/constraints/orthosie_shift.sdc
+	@mkdir -p $(@D)
+	cd $(ROOT) && signoff run signoff/orthosie_alarm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(@D) \
+	  $(SIGNOFF_TOP_VARS) > $(@D).txt 2>&1 \
+	  || { tail -40 $(@D).txt; exit 1; }
+	tail -40 $(@D).txt
+
+signoff-alarm: $(SIGNOFF_ALARM_DIR)/report.json
+
+# The project's scripts on the changed top, each run whatever the others gave
+ALARM_CHECKS := check-scan-shift check-clocks clock-tables check-vt check-flat power hold-classes check-levels
+
+alarm-checks:
+	@status=0; \
+	for check in $(ALARM_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ALARM_TOP_VARS) $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+alarm-handoff:
+	$(MAKE) --no-print-directory $(ALARM_TOP_VARS) handoff check-handoff

@@ -45,14 +45,20 @@ plusargs = [
 # ---------------------------------------------------------------------------
 
 # Only the ECO's own cells may differ from the routed release 1.1 top. The
-# added flops join clock trees that exist, which the clock tree keep counts
-# as changed sinks.
+# 133 new flops join the clock trees of the gates of their groups, which the
+# clock tree keep counts as added sinks. Four gates are removed: _09687_
+# drove the status records' gate enable and _10437_ to _10439_ the input of
+# msk_data[38], and the patched cones of both left them driving nothing.
 [frozen]
 start  = "$top_build/flow_top/orthosie_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = []
-reason = "the alarm's new flops are added as sinks of the clock gates of the groups that they join"
+except = [
+  "u_input.staged_alarm_limit*", "u_input.beat_limit*", "u_merge.limit_line*", "u_merge.chirp_limit*",
+  "u_merge.end_limit*", "u_mask.current_alarm*", "u_mask.pending_alarm*", "u_mask.alarm_to_pending*",
+  "_09687_", "_10437_", "_10438_", "_10439_",
+]
+reason = "the alarm's 133 new flops join existing clock gates, and four gates whose cones the patch replaced drive nothing"
 
 # Bounds set from the patched top's synthesized size before the first ECO
 # run. Synthesis gave 498 cells more than release 1.1, 133 of them flops.

@@ -11,6 +11,7 @@ PLACED_DEF    = $(SLICE_WORK)/placed.def
 
 CI_SLICE_CHECKS := lock,design,bench
 CI_TOP_CHECKS   := lock,design,bench,coverage,mutants
+CI_ALARM_CHECKS := lock,design,bench,coverage,mutants
 
 # The project checks join the run once tests/checks.mk defines them
 CI_CHECKS := $(shell grep -qs '^check-project:' $(ROOT)/tests/checks.mk && echo checks)
@@ -22,7 +23,8 @@ CI_CHECKS := $(shell grep -qs '^check-project:' $(ROOT)/tests/checks.mk && echo 
 # run and counts as failed. The layout goes first, so that a broken
 # constraint or floorplan shows within minutes.
 CI_STEPS := flow place:flow equivalence:place slice-early:place floorplan:place \
-            synth-top:place top-early:synth-top signoff-slice signoff-top one-lane $(CI_CHECKS)
+            synth-top:place top-early:synth-top signoff-slice signoff-top one-lane $(CI_CHECKS) \
+            alarm-copy signoff-alarm:alarm-copy
 
 .PHONY: ci $(addprefix ci-step-,$(foreach step,$(CI_STEPS),$(firstword $(subst :, ,$(step)))))
 
@@ -94,3 +96,12 @@ ci-step-one-lane:
 
 ci-step-checks:
 	$(CI_SUB_MAKE) check-project
+
+# ---------------------------------------------------------------------------
+# Release 1.2 on the patched copy
+# ---------------------------------------------------------------------------
+ci-step-alarm-copy:
+	$(CI_SUB_MAKE) alarm-copy
+
+ci-step-signoff-alarm:
+	$(call signoff_verdict,signoff/orthosie_alarm.toml,$(BUILD)/signoff/ci_alarm,--only $(CI_ALARM_CHECKS))
