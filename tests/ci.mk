@@ -5,7 +5,7 @@
 include $(ROOT)/tools/ci_tools.mk
 
 CI_DIR        = $(BUILD)/ci
-CI_CORES     ?= 4
+CI_CORES     ?= 8
 CI_SUB_MAKE   = $(MAKE) --no-print-directory -C $(ROOT)
 PLACED_DEF    = $(SLICE_WORK)/placed.def
 
