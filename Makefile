@@ -390,7 +390,7 @@ ALARM_TOP_VARS = TOP_RESULTS=$(ALARM_ECO_DIR) TOP_FINAL_DEF=$(ALARM_DEF) TOP_FIN
 include $(ROOT)/tests/alarm.mk
 include $(ROOT)/flow/alarm/alarm.mk
 
-.PHONY: signoff-alarm alarm-checks alarm-handoff
+.PHONY: signoff-alarm alarm-checks alarm-handoff alarm-images
 
 $(SIGNOFF_ALARM_DIR)/report.json: $(ALARM_GDS) $(ROOT)/signoff/orthosie_alarm.toml \
     $(ROOT)/constraints/orthosie_func.sdc $(ROOT)/constraints/orthosie_shift.sdc
@@ -414,3 +414,12 @@ alarm-checks:
 
 alarm-handoff:
 	$(MAKE) --no-print-directory $(ALARM_TOP_VARS) handoff check-handoff
+
+# The changed top with the ECO's cells marked, whole and in the top strip
+.PHONY: alarm-images
+alarm-images:
+	@mkdir -p $(BUILD)/images
+	$(PYTHON_EXE) $(ROOT)/scripts/structure_image.py $(BUILD)/images/alarm_structure.png $(ALARM_DEF) \
+	  $(STRUCTURE_LEFS) $(SLICE_LEF) --width 2400 --height 1000 --start $(TOP_FINAL_DEF)
+	$(PYTHON_EXE) $(ROOT)/scripts/structure_image.py $(BUILD)/images/alarm_strip.png $(ALARM_DEF) \
+	  $(STRUCTURE_LEFS) $(SLICE_LEF) --width 2400 --height 560 --start $(TOP_FINAL_DEF) --window 180,-2,534,78

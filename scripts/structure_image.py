@@ -6,12 +6,15 @@
 
 Usage:
     structure_image.py OUT.png LAYOUT.def LEF... [--width W --height H]
+                       [--start START.def] [--window X0,Y0,X1,Y1]
 
 Run with a Python that has the klayout module ($PYTHON_EXE). The picture
 shows the outline, the hardened blocks and macros, the fenced regions,
 the standard cells, with the pass-through stages (u_cube_stage*), the
 clock tree cells and the clock gates in colours of their own, and the
-pins by group on their sides. The LEF files give the cells' sizes.
+pins by group on their sides. The LEF files give the cells' sizes. With
+--start, the cells that the start layout lacks (an ECO's) are drawn on top
+in a colour of their own, and --window draws a part of the die.
 """
 import argparse
 import re
@@ -30,6 +33,7 @@ KINDS = [
     ("gate", 0x108010, "clock gates"),
     ("block", 0x5B7FC8, "slices"),
     ("macro", 0x1F3A80, "macros"),
+    ("added", 0xF0C000, "cells added since the start"),
     ("pin_in", 0x0080C0, "input pins"),
     ("pin_out", 0xC000C0, "output pins"),
     ("pin_clock", 0xD02020, "clock pins"),
@@ -105,11 +109,16 @@ def main(argv):
     parser.add_argument("--blocks", default="orthosie_slice", help="masters drawn as hardened blocks")
     parser.add_argument("--width", type=int, default=2400)
     parser.add_argument("--height", type=int, default=1000)
+    parser.add_argument("--start", help="DEF of the layout before an ECO")
+    parser.add_argument("--window", help="part of the die to draw, in um")
     args = parser.parse_args(argv[1:])
 
     sizes = read_lef_sizes(args.lefs)
     die, components, regions, pins = read_def(args.layout)
     blocks = set(args.blocks.split(","))
+    start_names = None
+    if args.start:
+        start_names = {name for name, _, _, _, _ in read_def(args.start)[1]}
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -131,6 +140,8 @@ def main(argv):
         kind = kind_of(name, master, sizes, blocks)
         if kind is None:
             continue
+        if start_names is not None and name not in start_names:
+            kind = "added"
         if master not in sizes:
             missing.add(master)
             continue
@@ -164,7 +175,10 @@ def main(argv):
         view.set_layer_properties(iterator, properties)
         iterator.next()
     view.max_hier()
-    view.zoom_box(db.DBox(x0 - 2 * mark, y0 - 2 * mark, x1 + 2 * mark, y1 + 2 * mark))
+    if args.window:
+        view.zoom_box(db.DBox(*[float(value) for value in args.window.split(",")]))
+    else:
+        view.zoom_box(db.DBox(x0 - 2 * mark, y0 - 2 * mark, x1 + 2 * mark, y1 + 2 * mark))
     view.save_image(args.out, args.width, args.height)
     legend = ", ".join(f"{text} {counts.get(kind, 0) if not kind.startswith('pin') else ''}".strip()
                        for kind, _, text in KINDS if text)
