@@ -344,11 +344,13 @@ signoff-frozen:
 
 # Utilization and channels of both routed levels, and the drop of a slice
 # and of the top added up against the specification's 3%
+DROP_TOP_REPORT ?= $(SIGNOFF_TOP_DIR)/report.json
+
 check-levels:
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(SLICE_RESULTS)/6_final.def --config $(ROOT)/flow/slice/config.mk
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(TOP_FINAL_DEF) --config $(ROOT)/flow/orthosie/config.mk \
 	  --lef $(SLICE_LEF)
-	python3 $(ROOT)/scripts/drop_sum.py --slice $(SIGNOFF_SLICE_DIR)/report.json --top $(SIGNOFF_TOP_DIR)/report.json
+	python3 $(ROOT)/scripts/drop_sum.py --slice $(SIGNOFF_SLICE_DIR)/report.json --top $(DROP_TOP_REPORT)
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -384,7 +386,7 @@ ALARM_GDS         := $(ALARM_ECO_DIR)/orthosie_alarm.gds
 SIGNOFF_ALARM_DIR := $(BUILD)/signoff/alarm_full
 
 ALARM_TOP_VARS = TOP_RESULTS=$(ALARM_ECO_DIR) TOP_FINAL_DEF=$(ALARM_DEF) TOP_FINAL_GDS=$(ALARM_GDS) \
-  SIGNOFF_TOP_DIR=$(SIGNOFF_ALARM_DIR) SCAN_DIR=$(ALARM_DIR)/scan FLAT_DIR=$(ALARM_DIR)/flat \
+  DROP_TOP_REPORT=$(SIGNOFF_ALARM_DIR)/report.json SCAN_DIR=$(ALARM_DIR)/scan FLAT_DIR=$(ALARM_DIR)/flat \
   HOLD_CLASS_DIR=$(ALARM_DIR)/hold_class POWER_DIR=$(ALARM_DIR)/power HANDOFF_DIR=$(ALARM_DIR)/handoff
 
 include $(ROOT)/tests/alarm.mk
