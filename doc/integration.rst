@@ -522,6 +522,13 @@ and every other arc of the top's views within 1.1 ps (runs 93 and 94,
 ``make check-handoff``, 13 rows over 3 ps). Release 1.0 (runs 51 and 52)
 had 13 rows too, with the slice's scan pins at up to 38.4 ps.
 
+Release 1.2's changed top gives its views by ``make alarm-handoff``, which
+runs the same steps on the ECO's database. On run 102 it lists 12 rows
+over 3 ps, all of the pins and causes of the table above: the slice's
+scan pins (up to 31.2 ps of setup and 26.5 ps of hold at SS), one slice
+``out_data`` row of 3.2 ps at SS and the reset ports. The new logic adds
+no port and no arc to the views.
+
 8.6 Not in the views
 --------------------
 

@@ -64,7 +64,7 @@ and sign-off step up to date and ran the project's scripts again.
 Release 1.0 is signed off: both release runs gave SIGNOFF PASS, with
 nothing open at either level, and their figures agree with those
 recorded by runs 51 and 52. The last lines of both runs are in
-``runs/signoff_excerpts.rst``, sections 3 and 4. ``signoff/pending``
+``runs/signoff_excerpts.rst``, sections 9 and 10. ``signoff/pending``
 holds one row, the project's own (section 7), which no sign-off check
 reads.
 
@@ -206,7 +206,7 @@ Release 1.1 is signed off: both release runs gave SIGNOFF PASS, with
 nothing open at either level, and their record checks found their
 figures within the bars of those that runs 93 and 94 wrote to
 ``runs/signoff.csv``. The last lines of all four runs are in
-``runs/signoff_excerpts.rst``, sections 1 to 4. ``signoff/pending``
+``runs/signoff_excerpts.rst``, sections 5 to 8. ``signoff/pending``
 holds one row, the project's own (section 8.6), which no sign-off check
 reads.
 
@@ -306,3 +306,153 @@ of +10 ps in setup and hold. The slice's VDD drop rose from 0.44% to
   any port or enable.
 - The memory macros have a typical timing view only, and their power in
   the drop analysis adds the limits' macro power to their Liberty power.
+
+9 Release 1.2
+=============
+
+Release 1.2 of Orthosie-IMC adds the interference alarm: register
+``ALARM_LIMIT`` at address 0x05 and status word bit 38 (specification,
+sections 5.2 and 5.3). It is made as a functional ECO on the routed top
+of release 1.1 (commit ``2b20e02``), whose RTL, constraints, layout
+scripts and testbench are frozen and locked, so that make still rebuilds
+release 1.1's layouts byte for byte. The change is a patch set on a copy
+of the sources (``eco/alarm``) and a scripted ECO stage on the routed top
+(``flow/alarm``, ``runs/alarm_eco.rst``). The slice is that of release
+1.1. A clone of the main branch carries no tags, so the releases are
+named here by their commits: release 1.0 is ``044bbb7`` and release 1.1
+``2b20e02``, and both still build from them.
+
+9.1 How it was made
+-------------------
+
+The following table gives the steps in the order in which they were
+made.
+
+===  ====================================================  ==================================
+No.  Step                                                  Result
+===  ====================================================  ==================================
+1    ``make signoff NUM_CORES=6 SIGNOFF_RECORD=--record``  runs 100 (slice), 101 (release 1.1
+     in a clean clone of ``23cbc1b`` with an empty         top rebuilt) and 102 (changed top):
+     build folder                                          SIGNOFF PASS of the slice (28
+                                                           checks) and the changed top (31),
+                                                           every project script passed, 131
+                                                           minutes
+2    the commits after ``23cbc1b``: records, run record,   no input of a layout stage or of a
+     excerpts, pictures, documents, the picture target     sign-off check changed
+     and the changed top's drop sum variable
+3    ``make alarm-handoff`` in the clone of step 1         the changed top's views; 12 rows
+                                                           over 3 ps, each of a known cause
+                                                           (integration notes, 8.5)
+4    ``signoff run signoff/slice.toml --release`` and      SIGNOFF PASS at both: slice 29
+     ``signoff run signoff/orthosie_alarm.toml             checks (run 103, 24 minutes),
+     --release`` in the same clone (runs 103 and 104)      changed top 32 (run 104, 65
+                                                           minutes), the record check among
+                                                           them
+5    CI (``.ci/run``, which calls ``make ci``) from a      13 of 13 steps passed; the time is
+     clean clone of the release commit with an empty       given in section 9.2
+     home folder
+===  ====================================================  ==================================
+
+The routed DEF of the release 1.1 top that step 1 rebuilt, the ECO's
+start, equals run 94's byte for byte, and so does the slice's routed DEF
+run 93's. The changed top's routed DEF equals that of run 99, the ECO at
+``2a22420`` on copies of those layouts. The release runs were started
+once the slice's and the changed top's runs of step 1 had passed, the
+changed top's while the project scripts of step 1 still ran; its record
+check read the figures that step 1 had written. The commits of step 2
+changed records, documents, pictures, the picture target and the
+variable by which the changed top's drop sum is found, none of them an
+input of a layout stage or a sign-off check.
+
+9.2 Sign-off status
+-------------------
+
+Release 1.2 is signed off: the release runs of the slice (run 103) and
+of the changed top under ``orthosie-alarm`` (run 104) gave SIGNOFF PASS
+with nothing open, their frozen check and goals included, and their
+record checks found their figures within the bars of those that runs 100
+and 102 wrote to ``runs/signoff.csv``. Release 1.1's own top
+configuration (``orthosie``) still signs off release 1.1's layout, which
+make rebuilds unchanged; it was not run again. The last lines of the
+four runs are in ``runs/signoff_excerpts.rst``, sections 1 to 4. CI
+passed 13 of 13 steps in 19 minutes on ``c03f760``, which differs from
+the release commit in records and documents only, from a clean clone
+with an empty home folder.
+
+9.3 Figures before and after
+----------------------------
+
+The following table gives the figures of the changed top against release
+1.1, with the runs that gave them. Hold cells come from ``make
+hold-classes`` at FF, the clock check from ``make check-clocks``, flat
+timing from ``make check-flat``, power from ``make power``, all run on the
+changed top by ``make signoff``, and the rest from the sign-off runs.
+
+==========================================  ====================  ====================
+Figure                                      Release 1.1 (93, 94)  Release 1.2 (100, 102)
+==========================================  ====================  ====================
+Slice sign-off setup / hold (ps)            +47.7 / +10.3         +47.7 / +10.3
+Top sign-off setup core / cube (ps)         +24.5 / +74.0         +20.6 / +73.9
+Top sign-off hold (ps)                      +11.7                 +11.8
+Flat timing setup / hold (ps)               +11.2 / +10.2         +11.7 / +10.3
+Clock check, worst port register (ps)       +26.2                 +25.8
+Top hold cells (of registers)               1,537 of 3,375        1,556 of 3,508
+                                            (45.5%)               (44.4%)
+Instances, whole block                      113,001               113,572
+Full load, core domain (mW)                 57.6                  57.8
+Short range (mW, of full load)              31.2 (54.2%)          31.5 (54.4%)
+Idle (mW, of full load)                     0.65 (1.1%)           0.65 (1.1%)
+Clock-gated core flops                      27,207 of 27,229      27,340 of 27,362
+Sign-off power, top (mW)                    309.0                 309.5
+Top drop VDD / VSS                          1.32% / 1.51%         1.32% / 1.51%
+Drop sum at 1.25 times full load            2.54%                 2.54%
+SLVT share                                  0%                    0%
+==========================================  ====================  ====================
+
+Every margin of release 1.1 holds within 5 ps: the core_clk setup fell
+by 3.9 ps, on the frozen msk_ready input, whose budget counts from the
+block's mean clock arrival that the new registers moved. The other
+margins held or improved.
+
+9.4 What changed
+----------------
+
+- ``ALARM_LIMIT`` and status word bit 38, in the specification, the
+  interface description and, as patches, in the RTL, the reference model,
+  the vector generator and the testbench. Five new bench runs cover the
+  cases of the specification, section 5.3, and the findings 30 to 42 of
+  the design review, with a fault patch for each serious one.
+- The ECO: the netlist comparison (133 new registers, one changed
+  register, one changed clock-gate enable), the copied cones, scan, clock,
+  placement, incremental routing, repair with frozen cells held, fill and
+  GDS, proved equal to the patched RTL. Its frozen figures: 575 cells
+  added, 4 removed, 14 resized, none moved and 942 nets rerouted, against
+  goals of 1,000, 20, 20, 0 and 3,000 set before the first ECO run.
+- ``signoff/orthosie_alarm.toml`` (``orthosie-alarm``), ``make signoff``
+  and CI for the changed top, and the project's scripts run on it.
+
+9.5 Closed
+----------
+
+- The changed top signed off from one clean ``make signoff`` with its
+  frozen check passing against the rebuilt release 1.1 top, every project
+  script passing on it, and every margin of release 1.1 held within 5 ps.
+- The slice's sign-off stands: run 100 equals run 93.
+- The change's review (findings 30 to 42) with each finding's test, and
+  the A1 and A2 faults failing the copy's bench.
+
+9.6 Open
+--------
+
+- The open rows of release 1.1 stand (section 8.6). The change did not
+  widen them: the top's hold cells rose by the 19 on the new logic to
+  1,556, a smaller share of its registers (44.4% against 45.5%); the
+  clock check's worst port register stands at +25.8 ps against +26.2 ps;
+  the insertion did not change.
+- The sign-off bench takes twelve runs, so five release 1.1 runs of the
+  copy count in the sign-off only for coverage and mutants, and not at a
+  release. All 17 runs pass by make in both simulators and at one lane.
+- The bench has no mark for a word that the specification leaves open,
+  so the chirp after one of fewer than 16 bins is judged as the model
+  gives it (finding 39). No status bit tells the host that a dropped
+  chirp's alarm was lost (finding 40).

@@ -118,6 +118,14 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 94   top      5c95e26, clean run            routed       +24.5         0           +11.7       -         0      2,258.5     ``clock_insertion_and_hold.rst``
 95   slice    2b20e02, release run 93       release      +47.7         0           +10.3       -         -      4,022.2     ``signoff_excerpts.rst``
 96   top      2b20e02, release run 94       release      +24.5         0           +11.7       -         -      2,258.5     ``signoff_excerpts.rst``
+97   top      ECO trial on run 94           ECO          +20.1         0           +8.8        -         -      2,348.1     ``alarm_eco.rst``
+98   top      ECO trial on run 94, stopped  ECO          -             -           -           -         -      -           ``alarm_eco.rst``
+99   top      2a22420, ECO on run 94        ECO          +20.6         0           +11.8       -         0      2,349.4     ``alarm_eco.rst``
+100  slice    23cbc1b, clean run            routed       +47.7         0           +10.3       -         0      4,022.2     ``alarm_eco.rst``
+101  top      23cbc1b, clean run            routed       -             -           -           -         -      2,258.5     ``alarm_eco.rst``
+102  top      23cbc1b, clean run, ECO       ECO          +20.6         0           +11.8       -         0      2,349.4     ``alarm_eco.rst``
+103  slice    23cbc1b, release run 100      release      +47.7         0           +10.3       -         -      4,022.2     ``signoff_excerpts.rst``
+104  top      23cbc1b, release run 102      release      +20.6         0           +11.8       -         -      2,349.4     ``signoff_excerpts.rst``
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
@@ -206,3 +214,17 @@ runs 51 and 52, and their record check compared them with
 ``runs/signoff.csv``. Runs 95 and 96 are the release runs of release 1.1
 on the layouts of runs 93 and 94, in the same way, at the release commit
 ``2b20e02``.
+
+Runs 97 to 104 belong to release 1.2, the interference alarm, made as an
+ECO on the routed top of run 94 (``alarm_eco.rst``). Runs 97 and 98 were
+trials of the ECO scripts before they were committed, judged by sign-off
+runs of some checks (97) and of all but the DRC (98). Run 99 is the ECO
+at ``2a22420`` in a build folder that held copies of the layouts of runs
+93 and 94, with a whole sign-off run. Runs 100 to 102 are the clean run
+of ``make signoff`` at ``23cbc1b`` with ``--record``: the slice (100),
+whose routed DEF equals run 93's, the release 1.1 top rebuilt as the
+ECO's start (101), whose routed DEF equals run 94's and which is not
+signed off again, and the changed top (102), whose routed DEF equals run
+99's. Runs 103 and 104 are release 1.2's release runs on the layouts of
+runs 100 and 102, in the same checkout.
+

@@ -7,8 +7,11 @@ flags the bins whose magnitude exceeds a per-bin threshold times a
 recursive reference, replaces them with a one-tap LMS prediction from the
 previous chirp, and reports a per-chirp mask of the replaced bins on a
 64-bit valid/ready port. It also carries the cube memory's 512-bit read
-bus through two register stages at 800 MHz. It is built in ASAP7 as four
-hardened slices of eight SRAM macros under a top level with two more.
+bus through two register stages at 800 MHz. From release 1.2 the status
+word of each chirp also carries an interference alarm, set when one
+channel had more replaced bins than the register `ALARM_LIMIT`. It is
+built in ASAP7 as four hardened slices of eight SRAM macros under a top
+level with two more.
 
 ![Top level, structure of the routed layout](doc/images/orthosie_structure.png)
 
@@ -27,27 +30,34 @@ and `slice_routed.png`, run 52) were drawn by `scripts/layout_image.py`
 from the GDS files, and the placed views `doc/images/orthosie_placed.png`
 and `slice_placed.png` (runs 8 and 2) by `scripts/place_image.py`.
 
-**Status: release 1.1 is signed off.** Release 1.1 is commit `2b20e02`
-(tag `release-1.1`, `doc/release_notes.rst`, section 8): one clean `make
-signoff` at `5c95e26` (runs 93 and 94) gave SIGNOFF PASS at both levels
-with every project script passing, and the release runs on the release
-commit (runs 95 and 96) SIGNOFF PASS; CI passed 11 of 11 steps on it.
-Release 1.0 is commit `044bbb7` (tag `release-1.0`, runs 51 to 54). Since then the slice repairs hold on its extracted routed
-wires, its estimates foretell the extraction, its macro clock feeds heed
-slew, tree delay and lead, and its setup is repaired to 35 ps; the top
-holds its port buffers and long clock and signal nets through its
-repairs, and its hold repairs take the kit's delay cells
-(`runs/clock_insertion_and_hold.rst`, runs 55 to 94). The slice of run 93
-signed off with 28 checks and the top of run 94 with 30, faults 17 of 17,
-and every project script passed (four-state, SRAM and gate checks, scan
-shift, clock trees at every corner and mode, clock tree tables, SLVT
-share, flat timing, power and hold classes, utilization, channels and
-drop sum). Both levels hold or improve every sign-off setup and hold
-margin of release 1.0 and stay within their drop shares (the slice's VDD
-drop rose from 0.44% to 0.50% of its 0.8%). The top's hold cells fell
-from 3,382 to 1,537 and the slice's from 882 to 749, but both stay above
-a tenth of the flops (Open). The figures below come from runs 93 and 94
-unless the table names another; release 1.0's are in
+![Changed top of release 1.2, the ECO's cells marked](doc/images/alarm_strip.png)
+
+The second picture shows the top strip of release 1.2's changed top (run
+102), east of x = 180 um, with the 575 cells that the alarm ECO added in
+yellow: the staged limit and the first stage of its line near the input
+logic, the limit line along the strip to the merge, and the compare and
+the alarm flops among the merge and mask logic by the mask macro. The
+whole changed top is `doc/images/alarm_structure.png`; both are drawn by
+`make alarm-images`.
+
+**Status: release 1.2 is signed off.** Release 1.2 adds the interference
+alarm (`ALARM_LIMIT` at register 0x05, status word bit 38) as a
+functional ECO on the routed top of release 1.1, whose RTL, constraints,
+layout scripts and testbench stay frozen and locked
+(`doc/release_notes.rst`, section 9; `runs/alarm_eco.rst`). One clean
+`make signoff` at `23cbc1b` rebuilt the slice (run 100) and release 1.1's
+top (run 101) byte for byte as runs 93 and 94, ran the ECO and signed
+off the changed top with its own configuration `orthosie-alarm` (run
+102); every project script passed on the changed top, and the release
+runs 103 (slice) and 104 (changed top) gave SIGNOFF PASS. The ECO added
+575 cells, removed 4, resized 14 and moved none, against goals set before
+its first run, and is proved equal to the patched RTL. Every sign-off
+margin of release 1.1 holds within 5 ps (core_clk setup +20.6 ps against
++24.5 ps). Release 1.1 is commit `2b20e02` (runs 93 to 96) and release
+1.0 commit `044bbb7` (runs 51 to 54); a clone carries no tags, so the
+documents name releases by their commits. The figures below come from
+runs 100 and 102 unless the table names another, and the figures of this
+README from commit `23cbc1b` and its runs; release 1.1's and 1.0's are in
 `doc/release_notes.rst`.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
@@ -62,29 +72,30 @@ figure measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +47.7 ps, top +24.5 ps by the sign-off timing; flat across both levels +11.2 ps | runs 93 and 94, `make check-flat` |
-| Cube clock, setup at SS with 5% OCV | 800 MHz | +74.0 ps by the sign-off timing | run 94 |
-| Hold at SS and FF | no violation, 8 ps uncertainty | slice +10.3 ps, top +11.7 ps (at FF) by the sign-off timing; flat +10.2 ps at FF | runs 93 and 94, `make check-flat` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +47.7 ps, top +20.6 ps by the sign-off timing; flat across both levels +11.7 ps | runs 100 and 102, `make check-flat` |
+| Cube clock, setup at SS with 5% OCV | 800 MHz | +73.9 ps by the sign-off timing | run 102 |
+| Hold at SS and FF | no violation, 8 ps uncertainty | slice +10.3 ps, top +11.8 ps (at FF) by the sign-off timing; flat +10.3 ps at FF | runs 100 and 102, `make check-flat` |
 | Throughput | 1,024 cycles a chirp at two lanes | 1,024 cycles, two lanes; 2,048 at one lane | testbench runs `workload`, `make bench-one-lane` |
-| Latency | at most 15 cycles | 13 cycles in every run, at both lane counts | all twelve testbench runs |
+| Latency | at most 15 cycles | 13 cycles in every run, at both lane counts | all twelve testbench runs, and all 17 of the alarm copy |
 | Slice utilization | 53% | 53.1% placed; 53.7% routed with the clock tree and 749 hold buffers | runs 2 and 93 |
 | Channels between slices | at most 12 um | 10.152 um | run 8, `make check-levels` |
-| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 93 and 94 |
-| Clock-gated core flops | at least 95% | 27,207 of 27,229 (99.9%): slice 6,219 of 6,222 each, top 2,331 of 2,341 | `make power` on runs 93 and 94 |
-| SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs | `make check-project` |
-| Full-load power | reference | 57.6 mW core-domain standard cells, run `workload`; 309.0 mW by sign-off with macros and the cube domain | `make power` on runs 93 and 94 |
-| Short-range power | at most 58% of full load | 31.2 mW, 54.2%, run `short_range` | `make power` on runs 93 and 94 |
-| Idle power | at most 15% of full load | 0.65 mW, 1.1%, run `idle` | `make power` on runs 93 and 94 |
-| Static IR drop | slice 0.8%, top 1.6% at full load (3% at 1.25 times full load in all) | slice 0.50% (VDD), 0.52% (VSS); top 1.32% (VDD), 1.51% (VSS); sum 2.03%, 2.54% at 1.25 times full load | runs 93 and 94 |
-| Port registers within 30 ps of their mean | every corner | worst +26.2 ps (core_clk, SS, a slice chain end), cube +20.2 ps; no clock pin over 60 ps of slew at TT | `make check-clocks` on runs 93 and 94 |
-| Size | about 114,000 instances | 113,001 routed instances with taps, fill and hold cells (94,927 RVT, 18,040 LVT, 34 macros) | `make check-vt` on runs 93 and 94 |
-| Line and branch coverage | 90% | top 99.5% and 96.7%, slice 98.9% and 97.5% | `signoff` runs 93 and 94 |
-| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 16 of 20, slice 28 of 30 and 17 of 20 | `signoff` runs 93 and 94 |
+| SLVT share | at most 32% of instances | 0% at both levels | `make check-vt` on runs 100 and 102 |
+| Clock-gated core flops | at least 95% | 27,340 of 27,362 (99.9%): slice 6,219 of 6,222 each, top 2,464 of 2,474 | `make power` on runs 100 and 102 |
+| SRAM enabled only with a bin | every cycle, whole workload | holds in all twelve runs, and in all 17 of the alarm copy | `make check-project`, `make alarm-bench-four-state` |
+| Full-load power | reference | 57.8 mW core-domain standard cells, run `workload`; 309.2 mW by sign-off with macros and the cube domain | `make power` on runs 100 and 102, run 102 |
+| Short-range power | at most 58% of full load | 31.5 mW, 54.4%, run `short_range` | `make power` on runs 100 and 102 |
+| Idle power | at most 15% of full load | 0.65 mW, 1.1%, run `idle` | `make power` on runs 100 and 102 |
+| Static IR drop | slice 0.8%, top 1.6% at full load (3% at 1.25 times full load in all) | slice 0.50% (VDD), 0.52% (VSS); top 1.32% (VDD), 1.51% (VSS); sum 2.03%, 2.54% at 1.25 times full load | runs 100 and 102 |
+| Port registers within 30 ps of their mean | every corner | worst +25.8 ps (core_clk, SS, a slice register), cube +20.3 ps; no clock pin over 60 ps of slew at TT (worst 50.4 ps, a new flop of the limit line) | `make check-clocks` on runs 100 and 102 |
+| Size | about 114,000 instances | 113,572 routed instances with taps, fill and hold cells (95,335 RVT, 18,203 LVT, 34 macros) | `make check-vt` on runs 100 and 102 |
+| Line and branch coverage | 90% | changed top 99.5% and 96.1% by its own runs, slice 98.9% and 97.5% | `signoff` runs 100 and 102 |
+| Mutants caught | 85% of all, 70% of control | changed top 29 of 30 and 15 of 20 by its own runs, slice 28 of 30 and 17 of 20 | `signoff` runs 100 and 102 |
+| Interference alarm (release 1.2) | bit 38 of every status word as the specification, sections 5.2 and 5.3 | 17 of 17 runs of the alarm copy pass in Verilator, in the four-state simulator and at one lane; the review's faults 30 and 31 fail the copy's bench | `make alarm-bench`, `alarm-bench-four-state`, `alarm-one-lane`, run 102 |
 
 The power figures come from gate-level runs of the routed netlists of
 both levels, with their extracted parasitics, at the typical corner. They
 count the standard cells of the core domain only, while the sign-off
-power (71.1 mW for a slice, 309.0 mW for the top) also counts the macros,
+power (71.1 mW for a slice, 309.2 mW for the changed top) also counts the macros,
 by their Liberty and again by the limits' macro power, and the cube
 domain. Section 9 of the integration notes states what each figure
 includes and compares them part by part.
@@ -128,8 +139,13 @@ the project's own checks. Other targets:
 | `make clock-tables` | where each level's clock insertion goes, segment by segment, at SS and FF |
 | `make images` | the structure pictures of both routed levels (with `PYTHON_EXE` set to a Python that has klayout) |
 | `make check-levels` | floorplan rules of both routed levels and the two levels' drops added up |
-| `make signoff` | both levels from synthesis to GDS, their whole sign-off runs and every project script, with the time of each step; `SIGNOFF_RECORD=--record` writes the figures |
+| `make signoff` | the slice and release 1.1's top from synthesis to GDS, the alarm ECO, the slice's and the changed top's whole sign-off runs and every project script on the changed top, with the time of each step; `SIGNOFF_RECORD=--record` writes the figures |
 | `make handoff`, `make check-handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and their abstracts against flat and port timing |
+| `make signoff-frozen` | release 1.1's sequence: both levels, the frozen top's own sign-off and every project script on it |
+| `make alarm-copy` | the patched copy of the sources for release 1.2 in `build/alarm/src`, with its vectors |
+| `make alarm-bench`, `make alarm-bench-four-state`, `make alarm-one-lane` | the copy's 17 runs in Verilator, in the four-state simulator with the project checks, and at one lane |
+| `make alarm-eco`, `make alarm-equiv` | the resynthesis, netlist comparison and ECO of the changed top, and its equivalence proof |
+| `make signoff-alarm`, `make alarm-checks`, `make alarm-handoff`, `make alarm-images` | the changed top's sign-off, every project script and the hand-off views on it, and its pictures |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-slice`, `make slice-views` | slice layout through detailed placement, and its views |
 | `make floorplan-top`, `make ir-top`, `make place-top` | top layout through detailed placement |
@@ -145,7 +161,8 @@ Which tool runs each step, and the tools' versions, are in
 - `doc/integration.rst`: outline, pins, power grid, clocking, boundary budgets, scan, size and power, with their derivation.
 - `tests/README.rst`: the testbench runs and the project's own checks.
 - `runs/README.rst`: the table of layout runs and a record of each that decided something; `runs/signoff_excerpts.rst` holds the summaries of both levels' whole sign-off and release runs.
-- `doc/release_notes.rst`: releases 1.0 and 1.1, how each was made, its figures and what is closed and open.
+- `doc/release_notes.rst`: releases 1.0, 1.1 and 1.2, how each was made, its figures and what is closed and open.
+- `eco/alarm/README.rst`: the patch set of release 1.2, its vectors, runs, faults and targets; `runs/alarm_eco.rst`: the ECO, its figures against their goals, the worst paths through the new logic and the failed trials.
 - `runs/clock_insertion_and_hold.rst`: where the clock insertion goes, the trials on clock trees and hold buffers, and the figures before and after.
 
 ## Closed
@@ -169,10 +186,14 @@ Which tool runs each step, and the tools' versions, are in
 - The slice views' own setup, hold and clock-to-output asks read again on run 83, whose slice run 93 equals (`scripts/view_asks.py`, integration notes, section 8.3), the hand-off comparison and the power tables of the integration notes read on runs 93 and 94, and the mutation figures of `tests/README.rst` taken from committed runs (93 and 94).
 - Release 1.1: one clean `make signoff` at `5c95e26` (runs 93 and 94) with `--record`, SIGNOFF PASS at both levels and every project script passing; `make handoff` and `make check-handoff` (13 rows over 3 ps, each with its cause) on the same layouts; release runs 95 (slice, 29 checks) and 96 (top, 31 checks) SIGNOFF PASS at the release commit `2b20e02`, and CI 11 of 11 steps from a clean clone of it with an empty home folder.
 
+- Release 1.2, the interference alarm: the specification and interface description for it, reviewed with findings 30 to 42 of the design review; the patch set on a copy of the sources with five new bench runs (17 of 17 pass in both simulators and at one lane); the netlist comparison (133 new registers, one changed register, one changed clock-gate enable); the scripted ECO on the routed release 1.1 top, proved equal to the patched RTL, its frozen check passing with 575 cells added, 4 removed, 14 resized, none moved and 942 nets rerouted against goals of 1,000, 20, 20, 0 and 3,000; one clean `make signoff` at `23cbc1b` (runs 100 to 102) and the release runs 103 and 104, SIGNOFF PASS, with every project script passing on the changed top and every release 1.1 margin held within 5 ps.
+
 ## Open
 
-- Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (run 93) and 1,537 for 3,375 registers (45.5%) at the top (run 94). In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79), and 512 of its 628 chains hold one buffer, so the kit's delay cells gave it no fewer (run 90). At the top, 1,020 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, one or two delay cells on each of 744 chains, on an insertion of 485 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
+- Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (runs 93 and 100), 1,537 for 3,375 registers (45.5%) at release 1.1's top (run 94) and 1,556 for 3,508 (44.4%) at release 1.2's changed top (run 102), where the ECO added 19 on its new logic. In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79), and 512 of its 628 chains hold one buffer, so the kit's delay cells gave it no fewer (run 90). At the top, 1,020 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, one or two delay cells on each of 744 chains, on an insertion of 485 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
 - The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57).
-- The top's clock check passes in run 94, but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far. Run 91, whose slice took delay cells, failed it too (a slice register +38.8 ps from the mean at SS).
+- The top's clock check passes in runs 94 and 102 (+26.2 and +25.8 ps against 30 ps), but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far. Run 91, whose slice took delay cells, failed it too (a slice register +38.8 ps from the mean at SS).
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
+- Release 1.2's sign-off bench takes twelve runs, so five release 1.1 runs of the alarm copy count in the sign-off only for coverage and mutants, and not at a release; all 17 runs pass by make. The bench has no mark for words that the specification leaves open (design review, finding 39), and no status bit tells the host that a dropped chirp's alarm was lost (finding 40).
+- The changed top's core_clk setup margin is +20.6 ps, 3.9 ps below release 1.1's, on the frozen `msk_ready` input, whose budget counts from the block's mean clock arrival that the new registers moved (`runs/alarm_eco.rst`, section 4).
