@@ -310,7 +310,8 @@ of +10 ps in setup and hold. The slice's VDD drop rose from 0.44% to
 9 Release 1.2
 =============
 
-Release 1.2 of Orthosie-IMC adds the interference alarm: register
+Release 1.2 of Orthosie-IMC is commit ``87a623b`` of the main branch,
+made on 2026-12-27. It adds the interference alarm: register
 ``ALARM_LIMIT`` at address 0x05 and status word bit 38 (specification,
 sections 5.2 and 5.3). It is made as a functional ECO on the routed top
 of release 1.1 (commit ``2b20e02``), whose RTL, constraints, layout
@@ -375,9 +376,8 @@ and 102 wrote to ``runs/signoff.csv``. Release 1.1's own top
 configuration (``orthosie``) still signs off release 1.1's layout, which
 make rebuilds unchanged; it was not run again. The last lines of the
 four runs are in ``runs/signoff_excerpts.rst``, sections 1 to 4. CI
-passed 13 of 13 steps in 19 minutes on ``c03f760``, which differs from
-the release commit in records and documents only, from a clean clone
-with an empty home folder.
+passed 13 of 13 steps in 16 minutes on the release commit ``87a623b``,
+from a clean clone with an empty home folder.
 
 9.3 Figures before and after
 ----------------------------

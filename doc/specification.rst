@@ -811,7 +811,7 @@ Release  Commit   Function
 1.0      044bbb7  as specified, without the interference alarm
 1.1      2b20e02  as release 1.0, with the clock trees and hold repairs of both
                   levels changed
-1.2               interference alarm (``ALARM_LIMIT`` and status word bit 38),
+1.2      87a623b  interference alarm (``ALARM_LIMIT`` and status word bit 38),
                   made as a functional change of the routed top of release 1.1,
                   with the slice of release 1.1
 =======  =======  ==================================================================

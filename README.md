@@ -40,7 +40,7 @@ the alarm flops among the merge and mask logic by the mask macro. The
 whole changed top is `doc/images/alarm_structure.png`; both are drawn by
 `make alarm-images`.
 
-**Status: release 1.2 is signed off.** Release 1.2 adds the interference
+**Status: release 1.2 is signed off.** Release 1.2 is commit `87a623b`. It adds the interference
 alarm (`ALARM_LIMIT` at register 0x05, status word bit 38) as a
 functional ECO on the routed top of release 1.1, whose RTL, constraints,
 layout scripts and testbench stay frozen and locked
@@ -61,7 +61,8 @@ README from commit `23cbc1b` and its runs; release 1.1's and 1.0's are in
 `doc/release_notes.rst`.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
-RTL. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
+RTL. Release 1.2's change of the top units is a patch on a copy
+(`eco/alarm/rtl.patch`), and `rtl/` stays as frozen. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
 die is 532.44 by 213.03 um (113,425.7 um2, 2.5:1). An RTL change needs a
 reason from a report, a review or a failing test.
 
