@@ -13,7 +13,10 @@ ECO. The frozen RTL, constraints and layout scripts still rebuild release
 (``eco/alarm``) with a scripted ECO stage on that top (``flow/alarm``).
 The slice is not touched. Runs 97 to 99 are the trials, runs 100 to 102
 the clean ``make signoff`` of release 1.2 and runs 103 and 104 its
-release runs (``runs/README.rst``).
+release runs (``runs/README.rst``). The ECO's start, the routed release
+1.1 top that the clean run rebuilt from the frozen scripts (run 101),
+equals run 94's routed DEF byte for byte, and the changed top of run 102
+equals that of run 99.
 
 1 Netlist difference
 ====================
