@@ -26,4 +26,10 @@ ROUTER_EXE := /usr/local/bin/laypnr
 # Variables for a run of the OpenROAD flow scripts. rc_rules.tcl reads the
 # platform's wire values and, for a level that asks for it, has the
 # estimates foretell extraction.
-ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER_EXE) LAYER_PARASITICS_FILE=$(TOOLS_DIR)/rc_rules.tcl
+ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER_EXE) LAYER_PARASITICS_FILE=$(TOOLS_DIR)/rc_rules.tcl \
+  TREE_BUILDER_KEEP_ARGS=-keep_tree
+
+# A level whose clock levels are all built by script runs the flow's tree
+# step with TREE_BUILDER_KEEP_ARGS as its tree builder arguments: laypnr's
+# clock_tree_synthesis then builds nothing, keeps the standing tree and
+# makes the clocks propagated.
