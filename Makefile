@@ -22,6 +22,14 @@ SHELL      := /bin/bash
 
 BUILD     ?= $(ROOT)/build
 NUM_CORES ?= 6
+
+# Clock structure of each level: "scripted", the levels built by rule of
+# release 1.3 (flow/slice/clock_structure.tcl, flow/orthosie/
+# clock_structure.tcl), or "builder", the tree builder's trees of release
+# 1.2
+SLICE_CLOCK_STRUCTURE ?= scripted
+TOP_CLOCK_STRUCTURE   ?= scripted
+export SLICE_CLOCK_STRUCTURE TOP_CLOCK_STRUCTURE
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -70,10 +78,27 @@ synth-top:   $(TOP_NETLIST)
 $(STAMPS)/synth-slice: FORCE | $(BUILD)
 	$(call refresh_stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/slice_func.sdc,$(NUM_CORES))
 
-# The top reads the slice's timing view, so the slices stay cells of their
-# own in its netlist.
-$(STAMPS)/synth-top: $(SLICE_LIB) FORCE | $(BUILD)
-	$(call refresh_stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/orthosie_func.sdc $(SLICE_LIB),$(NUM_CORES))
+# The top reads a slice timing view, so the slices stay cells of their
+# own in its netlist. That view is the one of the slice laid out with the
+# tree builder's tree of release 1.2 (SLICE_CLOCK_STRUCTURE builder),
+# built beside the slice in SYNTH_VIEW_BUILD, so that the top's netlist,
+# and every name in it that the alarm ECO uses, stays that of release
+# 1.2: synthesized against the views of the slice with the scripted
+# clock levels, the netlist came out with other gates (16,109 lines
+# differ). The slice laid out with the scripted levels, and its views,
+# serve the top's layout and sign-off.
+SYNTH_VIEW_BUILD := $(BUILD)/synth_view
+SLICE_SYNTH_LIB  := $(SYNTH_VIEW_BUILD)/flow_slice/orthosie_slice_ss.lib
+
+.PHONY: slice-synth-view
+slice-synth-view:
+	$(MAKE) --no-print-directory -C $(ROOT) BUILD=$(SYNTH_VIEW_BUILD) SLICE_CLOCK_STRUCTURE=builder \
+	  NUM_CORES=$(NUM_CORES) $(SLICE_SYNTH_LIB)
+
+$(SLICE_SYNTH_LIB): slice-synth-view
+
+$(STAMPS)/synth-top: slice-synth-view FORCE | $(BUILD)
+	$(call refresh_stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/orthosie_func.sdc $(SLICE_SYNTH_LIB),$(NUM_CORES))
 
 $(SLICE_NETLIST): $(STAMPS)/synth-slice
 	@mkdir -p $(@D)
@@ -84,7 +109,7 @@ $(SLICE_NETLIST): $(STAMPS)/synth-slice
 
 $(TOP_NETLIST): $(STAMPS)/synth-top
 	@mkdir -p $(@D)
-	cd $(ROOT) && SLICE_LIBERTY=$(SLICE_LIB) $(call synthesize,top,$(@D),$(RTL_FILES)) > $(@D)/synth.log 2>&1 \
+	cd $(ROOT) && SLICE_LIBERTY=$(SLICE_SYNTH_LIB) $(call synthesize,top,$(@D),$(RTL_FILES)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	mv $(@D)/synth.v $@
 	$(call synthesis_summary,$(@D)/synth.log)
@@ -167,8 +192,8 @@ SLICE_AFTER_PLACE   = $(SLICE_FLOORPLAN_DONE) $(SLICE_GLOBAL_DONE) $(SLICE_PLACE
 
 $(STAMPS)/slice-cts: $(STAMPS)/slice-place FORCE
 	$(call refresh_stamp,$@,$(STAMPS)/slice-place $(SLICE_ROUTE_CONFIG) $(ROOT)/constraints/slice_func.sdc \
-	  $(addprefix $(ROOT)/flow/slice/,cts_pre.tcl cts_post.tcl report_route.tcl) \
-	  $(ROOT)/flow/orthosie/port_registers.tcl,)
+	  $(addprefix $(ROOT)/flow/slice/,cts_pre.tcl clock_structure.tcl cts_post.tcl report_route.tcl) \
+	  $(ROOT)/flow/orthosie/port_registers.tcl $(ROOT)/flow/common/clock_trunk.tcl,$(SLICE_CLOCK_STRUCTURE))
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice-cts
 	rm -f $(SLICE_RESULTS)/[456]_* $(SLICE_LOGS)/[456]_*
@@ -301,13 +326,15 @@ endef
 
 .PHONY: signoff signoff-frozen check-levels
 
-# Release 1.2: the slice, the frozen top rebuilt as the ECO's start, the
-# alarm ECO on it, and the changed top's sign-off and project scripts
+# Release 1.3: the slice, the base top laid out on it, the alarm ECO on
+# that top, the sign-off of all three and the project scripts on the
+# changed top
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_TIMES))
 	@printf 'stage times, started %s, %s threads\n' "$$(date -u '+%F %T UTC')" '$(NUM_CORES)' > $(SIGNOFF_TIMES)
 	$(call timed_step,slice synthesis to GDS and views,gds-slice slice-views)
 	$(call timed_pair,slice sign-off beside top synthesis to GDS and ECO,signoff-slice,gds-top alarm-eco $(addprefix -o ,$(SLICE_LEF) $(SLICE_LIBS)))
+	$(call timed_step,base top sign-off,signoff-top)
 	$(call timed_step,changed top sign-off,signoff-alarm)
 	$(call timed_check,copy bench in both simulators,alarm-bench alarm-bench-four-state alarm-one-lane)
 	$(call timed_check,ECO equivalence,alarm-equiv)
@@ -369,6 +396,10 @@ images:
 	  $(STRUCTURE_LEFS) $(SLICE_LEF) --width 2400 --height 1000
 	$(PYTHON_EXE) $(ROOT)/scripts/structure_image.py $(BUILD)/images/slice_structure.png $(SLICE_RESULTS)/6_final.def \
 	  $(STRUCTURE_LEFS) --width 900 --height 1150
+	$(PYTHON_EXE) $(ROOT)/scripts/clock_image.py $(BUILD)/images/orthosie_clock.png $(TOP_FINAL_DEF) \
+	  $(STRUCTURE_LEFS) $(SLICE_LEF) --width 2400
+	$(PYTHON_EXE) $(ROOT)/scripts/clock_image.py $(BUILD)/images/slice_clock.png $(SLICE_RESULTS)/6_final.def \
+	  $(STRUCTURE_LEFS) --width 1600
 
 include $(ROOT)/flow/handoff.mk
 

@@ -24,8 +24,10 @@ ALARM_START     = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RE
 # Settings
 # ---------------------------------------------------------------------------
 ALARM_CORES        ?= 4
-# Fewest new sinks that a clock leaf may take (eco_clock.tcl)
+# Fewest new sinks that a clock leaf may take, and most sinks a leaf may
+# carry for each unit of its cell's drive (eco_clock.tcl)
 ALARM_LEAF_ADDS    ?= 4
+ALARM_LEAF_LOAD    ?= 8
 # Frozen gates on late paths into the new logic that may move to the faster
 # flavour in place (eco_repair.tcl). The sign-off goals allow 20 resized
 # cells.
@@ -51,12 +53,13 @@ ALARM_LIBERTY = $(foreach flavour,RVT LVT, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(SLICE_LIB)
 
-ALARM_SETTINGS = $(ALARM_CORES) $(ALARM_LEAF_ADDS) $(ALARM_FROZEN_SWAPS) $(ALARM_END_SETUP_UNCERTAINTY) \
-  $(ALARM_END_HOLD_UNCERTAINTY)
+ALARM_SETTINGS = $(ALARM_CORES) $(ALARM_LEAF_ADDS) $(ALARM_LEAF_LOAD) $(ALARM_FROZEN_SWAPS) \
+  $(ALARM_END_SETUP_UNCERTAINTY) $(ALARM_END_HOLD_UNCERTAINTY)
 
 # The top's own flow settings, in a work folder of the change
 ALARM_FLOW = $(TOP_FLOW) WORK_HOME=$(ALARM_WORK) NUM_CORES=$(ALARM_CORES) \
-  ALARM_PATCH=$(ALARM_PATCH) ALARM_LEAF_ADDS=$(ALARM_LEAF_ADDS) ALARM_FROZEN_SWAPS=$(ALARM_FROZEN_SWAPS) \
+  ALARM_PATCH=$(ALARM_PATCH) ALARM_LEAF_ADDS=$(ALARM_LEAF_ADDS) ALARM_LEAF_LOAD=$(ALARM_LEAF_LOAD) \
+  ALARM_FROZEN_SWAPS=$(ALARM_FROZEN_SWAPS) \
   ALARM_END_SETUP_UNCERTAINTY=$(ALARM_END_SETUP_UNCERTAINTY) ALARM_END_HOLD_UNCERTAINTY=$(ALARM_END_HOLD_UNCERTAINTY)
 
 # $(call alarm_session,SCRIPT,LOG_STEM): one session of the router in the
@@ -73,15 +76,15 @@ endef
 # Resynthesis
 # ---------------------------------------------------------------------------
 # The patched copy of the RTL comes from alarm-copy (tests/alarm.mk).
-$(STAMPS)/alarm-synth: $(ALARM_COPY_DONE) FORCE
+$(STAMPS)/alarm-synth: $(ALARM_COPY_DONE) slice-synth-view FORCE
 	@for file in $(ALARM_RTL_FILES); do \
 	  test -f $$file || { echo "$$file is missing: the patched copy (make alarm-copy) comes first"; exit 1; }; \
 	done
-	$(call refresh_stamp,$@,$(ALARM_RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/orthosie_func.sdc $(SLICE_LIB),$(NUM_CORES))
+	$(call refresh_stamp,$@,$(ALARM_RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/orthosie_func.sdc $(SLICE_SYNTH_LIB),$(NUM_CORES))
 
 $(ALARM_NETLIST): $(STAMPS)/alarm-synth
 	@mkdir -p $(@D)
-	cd $(ROOT) && SLICE_LIBERTY=$(SLICE_LIB) $(call synthesize,top,$(@D),$(ALARM_RTL_FILES)) > $(@D)/synth.log 2>&1 \
+	cd $(ROOT) && SLICE_LIBERTY=$(SLICE_SYNTH_LIB) $(call synthesize,top,$(@D),$(ALARM_RTL_FILES)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	mv $(@D)/synth.v $@
 	$(call synthesis_summary,$(@D)/synth.log)
@@ -93,7 +96,7 @@ alarm-synth: $(ALARM_NETLIST)
 # ---------------------------------------------------------------------------
 # The report lists what the ECO must change, and the patch holds the cones.
 $(STAMPS)/alarm-compare: $(ALARM_NETLIST) FORCE
-	$(call refresh_stamp,$@,$(TOP_NETLIST) $(ALARM_NETLIST) $(SLICE_LIB) $(ROOT)/scripts/compare_netlists.py,)
+	$(call refresh_stamp,$@,$(TOP_NETLIST) $(ALARM_NETLIST) $(SLICE_SYNTH_LIB) $(ROOT)/scripts/compare_netlists.py,)
 
 $(ALARM_PATCH): $(STAMPS)/alarm-compare
 	@mkdir -p $(@D)

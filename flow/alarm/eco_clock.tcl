@@ -6,10 +6,14 @@
 # added load would move those registers against the port budgets. The new
 # flops of a gate are shared over its other leaves, each taking at least
 # ALARM_LEAF_ADDS and no more than its even share and one. A leaf driven
-# by less than a x6 cell, or with four sinks per unit of drive, takes none:
-# four far flops on a BUFx4 leaf of two sinks read 86 ps of slew at TT,
-# where the project's clock check allows 60, and BUFx10 leaves with 39
-# sinks stayed under 51.
+# by less than a x6 cell, or with ALARM_LEAF_LOAD sinks per unit of drive,
+# takes none: four far flops on a BUFx4 leaf of two sinks read 86 ps of
+# slew at TT, where the project's clock check allows 60, and BUFx10 leaves
+# with 39 sinks stayed under 51. The leaves of release 1.3's scripted
+# levels are sized to their count, up to 64 sinks on a BUFx12f, so at four
+# sinks a unit no leaf of u_input.u_control_gate was left, and at six the
+# 90 new flops of the limit line found no room on the three leaves of
+# u_merge.u_line_gate (run 105).
 source $::env(ORTHOSIE_ROOT)/flow/orthosie/port_registers.tcl
 
 set block [ord::get_db_block]
@@ -66,7 +70,7 @@ dict for {name flop} [dict get $::alarm_patch registers] {
     set free 0
     foreach leaf $leaves {
       lassign $leaf net sinks port_sinks place drive
-      if {!$port_sinks && $drive >= 6 && $sinks < 4 * $drive} { incr free }
+      if {!$port_sinks && $drive >= 6 && $sinks < $::env(ALARM_LEAF_LOAD) * $drive} { incr free }
     }
     dict set leaves_of $gate $leaves
     dict set cap_of $gate [expr {max($leaf_adds, ($free ? 1 : 0) + int(ceil(double([dict get $group_sizes $gate]) / max(1, $free))))}]
@@ -80,7 +84,7 @@ dict for {name flop} [dict get $::alarm_patch registers] {
       lassign $leaf net sinks port_sinks place drive
       if {$port_free && $port_sinks} { continue }
       set count [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
-      if {$count >= $cap || $drive < 6 || $sinks + $count >= 4 * $drive} { continue }
+      if {$count >= $cap || $drive < 6 || $sinks + $count >= $::env(ALARM_LEAF_LOAD) * $drive} { continue }
       set gap [expr {abs([lindex $here 0] - [lindex $place 0]) + abs([lindex $here 1] - [lindex $place 1])}]
       if {$best eq "" || $gap < [lindex $best 0]} {
         set best [list $gap $net]

@@ -122,8 +122,8 @@ TOP_REPORT        = run RUN_SCRIPT=$(ROOT)/flow/orthosie/report_route.tcl
 
 $(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place FORCE
 	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(TOP_ROUTE_CONFIG) $(ROOT)/constraints/orthosie_func.sdc \
-	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl cts_post.tcl port_registers.tcl report_route.tcl) \
-	  $(ROOT)/flow/common/fence_join.tcl,)
+	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl clock_structure.tcl cts_post.tcl port_registers.tcl report_route.tcl) \
+	  $(ROOT)/flow/common/fence_join.tcl $(ROOT)/flow/common/clock_trunk.tcl,$(TOP_CLOCK_STRUCTURE))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/top-cts
 	rm -f $(TOP_RESULTS)/[456]_* $(TOP_LOGS)/[456]_*

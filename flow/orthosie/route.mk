@@ -16,6 +16,74 @@ export PRE_CTS_TCL         = $(ORTHOSIE_FLOW)/cts_pre.tcl
 # capped and none is spent on purpose.
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_skew 40 -useful_skew 0
 export POST_CTS_TCL        = $(ORTHOSIE_FLOW)/cts_post.tcl
+
+# Clock structure: "builder", the tree builder's trees of release 1.2, or
+# "scripted", the levels built by rule (clock_structure.tcl)
+TOP_CLOCK_STRUCTURE       ?= scripted
+export TOP_CLOCK_STRUCTURE
+export TOP_SLICE_MASTER          = orthosie_slice
+export TOP_CORE_CLOCK_PORT       = core_clk
+export TOP_CUBE_CLOCK_PORT       = cube_clk
+export TOP_TRUNK_HALO            = 1.5
+# The H runs TOP_H_DEPTH um below the slice clock pins, in the strip, and
+# its last stage drives the short wire up to each pin
+export TOP_H_DEPTH               = 3
+export TOP_H_BUFFER              = BUFx24_ASAP7_75t_L
+export TOP_H_LAST_BUFFER         = BUFx16f_ASAP7_75t_L
+# The strip's trees: the stages of a slice above its group gates. The
+# strip is 44 um tall, so two branches of one length from one point reach
+# a target only where it stands level with that point: with a tolerance of
+# 8 um no trunk up to 232 um served both halves (trials of run 105). Its
+# trunks stand at the least wire instead (a tolerance wider than the
+# strip), and its groups are balanced by size.
+export TOP_STRIP_ROOT_BUFFER     = BUFx12f_ASAP7_75t_L
+export TOP_STRIP_ROOT_GATE       = BUFx16f_ASAP7_75t_L
+export TOP_GATE_STAND_IN         = BUFx4f_ASAP7_75t_L
+export TOP_GROUP_GATE_CELL       = ICGx1_ASAP7_75t_L
+export TOP_TRUNK_FIRST_BUFFER    = BUFx24_ASAP7_75t_L
+export TOP_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_MIN_LENGTH      = 20
+export TOP_TRUNK_TOLERANCE       = 400
+export TOP_TRUNK_FIRST           = 3
+export TOP_TRUNK_FANOUT          = 4
+export TOP_MEMORY_RELAY_BUFFER   = BUFx12f_ASAP7_75t_L
+export TOP_MEMORY_END_BUFFER     = BUFx10_ASAP7_75t_L
+export TOP_LEAF_CAP              = 64
+export TOP_LEAF_FIRST_BUFFER     = BUFx12f_ASAP7_75t_L
+export TOP_LEAF_SIZES            = 16 BUFx4f_ASAP7_75t_L 32 BUFx6f_ASAP7_75t_L 48 BUFx10_ASAP7_75t_L 64 BUFx12f_ASAP7_75t_L 80 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
+# Balance of the strip's groups against the slices' registers (ps from
+# the aim, rounds, pad buffers at most, first-buffer sizes small to large)
+export TOP_GROUP_BALANCE         = 3
+export TOP_GROUP_BALANCE_ROUNDS  = 20
+export TOP_GROUP_PADS            = 2
+# The strip's aim lies this much before the slices' port registers: aimed
+# at them, its routed registers came 17 ps after the mean of all core_clk
+# registers, and 1,164 hold cells stood on the top's inputs and 343 behind
+# the slices' outputs (run 105 trial F)
+export TOP_STRIP_AIM_EARLY       = 15
+# Pads common to a half of the strip, before the groups are aimed one by
+# one (most pads, ps of the median group from the aim, cell)
+export TOP_COMMON_PADS           = 8
+export TOP_COMMON_PAD_BAND       = 8
+export TOP_COMMON_PAD_BUFFER     = BUFx4f_ASAP7_75t_L
+# Leaves step down to this size at least: the alarm ECO hangs its new
+# flops only on leaves of x6 drive or more (eco_clock.tcl)
+export TOP_LEAF_LEAST            = BUFx6f_ASAP7_75t_L
+# Leaves of late groups stepped up: with it, the top of run 105 trial D
+# took 1,873 hold cells against 1,556 without (trial C)
+export TOP_LATE_LEAVES_UP        = 0
+# Input registers aimed early, by up to this many ps, and the inputs that
+# count
+export TOP_INPUT_AIM             = 15
+export TOP_INPUT_PATTERNS        = fft_* msk_* cln_* core_rst_n
+export TOP_FIRST_BUFFER_SIZES    = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# cube_clk: the trunk runs TOP_CUBE_TRUNK_DEPTH um below the slices
+export TOP_CUBE_TRUNK_DEPTH      = 5
+export TOP_CUBE_TRUNK_BUFFER     = BUFx24_ASAP7_75t_L
+export TOP_CUBE_GATE_CELL        = ICGx5_ASAP7_75t_L
+export TOP_CUBE_SPINE_BUFFER     = BUFx24_ASAP7_75t_L
+export TOP_CUBE_LEAF_BUFFER      = BUFx12f_ASAP7_75t_L
+export TOP_CUBE_LEAF_CAP         = 64
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_MEMORY_CLOCK_LEAD   = 60
 export TOP_MEMORY_CLOCK_BUFFER = BUFx10_ASAP7_75t_R

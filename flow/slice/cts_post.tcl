@@ -87,179 +87,221 @@ proc centre {box} {
 }
 
 # ---------------------------------------------------------------------------
-# Macro clock pins onto the register tree
+# Macro clocks
 # ---------------------------------------------------------------------------
-# Each macro gets a buffer of its own beside its clock pin, fed from the
-# tree net, of the macro's own clock, that brings the edge to the pin
-# about SLICE_MACRO_CLOCK_LEAD before the mean arrival at the registers
-# that drive the macro. The macro's 50 ps hold is then covered by that
-# lead and not by hold buffers. The nearest 16 nets in the arrival window
-# are tried, and the one that comes closest to the target is kept. The
-# pin's 25 fF on a tree net far away would give a slow edge. A feed whose
-# loads, the new buffer's input among them, see more than
-# SLICE_CLOCK_SLEW of slew counts ten times its excess against it: the
-# buffer stands at the macro's edge, and in run 42, and again in run 55,
-# the feeds chosen by arrival alone left up to 70 ps at that input at TT,
-# over the project clock check's 60 ps. A feed that makes any of its own
-# loads more than 2 ps later counts ten times the excess too: in run 56
-# three macro buffers on one net under the wake gate made a group gate
-# below it late, and its registers spread over 63 ps at SS. A lead more
-# than 5 ps short of the aim counts ten times its shortfall as well,
-# because a short lead costs hold buffers at FF and a long one only setup
-# slack that the macro paths have: run 57's feeds, chosen without it, gave
-# leads of 52 to 111 ps, and 127 hold buffers stood in front of three
-# macros. Slew over the bound counts a hundred times its excess, so that
-# no lead is bought with it: with ten times, run 66 took a feed of 81 ps.
-# Where the lead still comes out more than 5 ps short, a relay buffer half
-# way from an earlier feed is tried: run 68 left two state macros at 64 ps
-# and one at 55 ps without it.
-set buffer_master [[ord::get_db] findMaster $::env(SLICE_MACRO_CLOCK_BUFFER)]
-set offset [expr {round(1.5 * $dbu)}]
-set report {}
-set index 0
-dict for {name net_name} $::macro_clock_nets {
-  set inst [$block findInst $name]
-  set clock_pin [$inst findITerm clk]
-  lassign [centre [$clock_pin getBBox]] pin_x pin_y
-
-  set arrivals {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || $iterm eq $clock_pin} { continue }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { continue }
-    set register [register_behind $net]
-    if {$register eq ""} { continue }
-    lappend arrivals [get_property [sta_pin [$register findITerm CLK]] arrival_max_rise]
-  }
-  set root [$block findNet $net_name]
-  if {![llength $arrivals]} {
-    $clock_pin connect $root
-    utl::warn FLW 902 "$name: no register found on its inputs, left on $net_name"
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set target [expr {$mean - $lead}]
-
-  # Buffer just outside the pin edge, left for the placer to legalize
-  set box [$inst getBBox]
-  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset - [$buffer_master getWidth] : [$box xMax] + $offset}]
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
-  set buffer_net [odb::dbNet_create $block "macro_clock_$index"]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm Y] connect $buffer_net
-  $clock_pin connect $buffer_net
-  $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight]}]
-  $buffer setPlacementStatus PLACED
-  set buffer_input [$buffer findITerm A]
-  incr index
-
-  set candidates {}
-  foreach net [tree_nets $root] {
-    set driver [driver_of $net]
-    if {$driver eq "" || [string match macro_clock_* [$net getName]]} { continue }
-    set arrival [get_property [sta_pin $driver] arrival_max_rise]
-    if {$arrival < $target - 120 || $arrival > $target - 10} { continue }
-    lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
-    lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $pin_y)}] $net]
-  }
-  if {![llength $candidates]} {
-    lappend candidates [list 0 $root]
-  }
-
-  set best ""
-  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 15] {
-    set net [lindex $candidate 1]
-    set loads_before [load_arrivals $net]
-    $buffer_input connect $net
-    estimate_parasitics -placement
-    set delayed 0.0
-    dict for {load_name arrival} [load_arrivals $net] {
-      if {[dict exists $loads_before $load_name]} {
-        set delayed [expr {max($delayed, $arrival - [dict get $loads_before $load_name])}]
-      }
+# Where the clock levels are built by script (SLICE_CLOCK_STRUCTURE
+# scripted, clock_structure.tcl), the macros already hang on a branch of
+# their own and their lead is only read here. Otherwise they are hung on
+# the tree that the tree builder built, as below.
+if {$::env(SLICE_CLOCK_STRUCTURE) eq "scripted"} {
+  # ---------------------------------------------------------------------------
+  # Macro clock lead
+  # ---------------------------------------------------------------------------
+  # The macros hang on a branch of their own off the root gate's net
+  # (clock_structure.tcl). Each macro's lead is read here against the mean
+  # arrival at the registers that drive its inputs, at the slow corner.
+  set report {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set clock_pin [$inst findITerm clk]
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || $iterm eq $clock_pin} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      set register [register_behind $net]
+      if {$register eq ""} { continue }
+      lappend arrivals [get_property [sta_pin [$register findITerm CLK]] arrival_max_rise]
     }
+    if {![llength $arrivals]} {
+      utl::warn FLW 902 "[$inst getName]: no register found on its inputs"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
     set pin [sta_pin $clock_pin]
     set arrival [get_property $pin arrival_max_rise]
-    set slew [get_property $pin slew_max_rise]
-    set feed_slew [net_slew $net]
-    set miss [expr {abs($arrival - $target) + max(0.0, $slew - 50.0)
-                    + 10.0 * max(0.0, $arrival - $target - 5.0)
-                    + 100.0 * max(0.0, $feed_slew - $::env(SLICE_CLOCK_SLEW))
-                    + 10.0 * max(0.0, $delayed - 2.0)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net $arrival $slew $feed_slew $delayed]
-    }
-    $buffer_input disconnect
+    lappend report [format "%-56s %7.1f %7.1f %6.1f %6.1f" [$inst getName] $mean $arrival \
+      [expr {$mean - $arrival}] [get_property $pin slew_max_rise]]
   }
-  lassign $best miss net arrival slew feed_slew delayed
+  puts "\nmacro clock pins (ps, slow corner; aim $lead ps of lead)"
+  puts [format "%-56s %7s %7s %6s %6s" macro registers pin lead slew]
+  puts [join $report \n]
+} else {
+  # ---------------------------------------------------------------------------
+  # Macro clock pins onto the register tree
+  # ---------------------------------------------------------------------------
+  # Each macro gets a buffer of its own beside its clock pin, fed from the
+  # tree net, of the macro's own clock, that brings the edge to the pin
+  # about SLICE_MACRO_CLOCK_LEAD before the mean arrival at the registers
+  # that drive the macro. The macro's 50 ps hold is then covered by that
+  # lead and not by hold buffers. The nearest 16 nets in the arrival window
+  # are tried, and the one that comes closest to the target is kept. The
+  # pin's 25 fF on a tree net far away would give a slow edge. A feed whose
+  # loads, the new buffer's input among them, see more than
+  # SLICE_CLOCK_SLEW of slew counts ten times its excess against it: the
+  # buffer stands at the macro's edge, and in run 42, and again in run 55,
+  # the feeds chosen by arrival alone left up to 70 ps at that input at TT,
+  # over the project clock check's 60 ps. A feed that makes any of its own
+  # loads more than 2 ps later counts ten times the excess too: in run 56
+  # three macro buffers on one net under the wake gate made a group gate
+  # below it late, and its registers spread over 63 ps at SS. A lead more
+  # than 5 ps short of the aim counts ten times its shortfall as well,
+  # because a short lead costs hold buffers at FF and a long one only setup
+  # slack that the macro paths have: run 57's feeds, chosen without it, gave
+  # leads of 52 to 111 ps, and 127 hold buffers stood in front of three
+  # macros. Slew over the bound counts a hundred times its excess, so that
+  # no lead is bought with it: with ten times, run 66 took a feed of 81 ps.
+  # Where the lead still comes out more than 5 ps short, a relay buffer half
+  # way from an earlier feed is tried: run 68 left two state macros at 64 ps
+  # and one at 55 ps without it.
+  set buffer_master [[ord::get_db] findMaster $::env(SLICE_MACRO_CLOCK_BUFFER)]
+  set offset [expr {round(1.5 * $dbu)}]
+  set report {}
+  set index 0
+  dict for {name net_name} $::macro_clock_nets {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm clk]
+    lassign [centre [$clock_pin getBBox]] pin_x pin_y
 
-  # Relay for a lead still short: a second buffer half way from an
-  # earlier feed, which takes the long wire off the macro buffer's input
-  if {$arrival - $target > 5.0} {
-    set relay [odb::dbInst_create $block $buffer_master "macro_clock_relay_$index"]
-    set relay_net [odb::dbNet_create $block "macro_clock_relay_net_$index"]
-    $relay_net setSigType CLOCK
-    [$relay findITerm Y] connect $relay_net
-    $buffer_input connect $relay_net
-    set relay_input [$relay findITerm A]
-    set relay_best ""
-    foreach net_candidate [tree_nets $root] {
-      set driver [driver_of $net_candidate]
-      if {$driver eq "" || [string match macro_clock_* [$net_candidate getName]]} { continue }
-      set feed_arrival [get_property [sta_pin $driver] arrival_max_rise]
-      if {$feed_arrival < $target - 150 || $feed_arrival > $target - 40} { continue }
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || $iterm eq $clock_pin} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      set register [register_behind $net]
+      if {$register eq ""} { continue }
+      lappend arrivals [get_property [sta_pin [$register findITerm CLK]] arrival_max_rise]
+    }
+    set root [$block findNet $net_name]
+    if {![llength $arrivals]} {
+      $clock_pin connect $root
+      utl::warn FLW 902 "$name: no register found on its inputs, left on $net_name"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set target [expr {$mean - $lead}]
+
+    # Buffer just outside the pin edge, left for the placer to legalize
+    set box [$inst getBBox]
+    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset - [$buffer_master getWidth] : [$box xMax] + $offset}]
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+    set buffer_net [odb::dbNet_create $block "macro_clock_$index"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_pin connect $buffer_net
+    $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set buffer_input [$buffer findITerm A]
+    incr index
+
+    set candidates {}
+    foreach net [tree_nets $root] {
+      set driver [driver_of $net]
+      if {$driver eq "" || [string match macro_clock_* [$net getName]]} { continue }
+      set arrival [get_property [sta_pin $driver] arrival_max_rise]
+      if {$arrival < $target - 120 || $arrival > $target - 10} { continue }
       lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
-      $relay setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $pin_y) / 2}]
-      $relay setPlacementStatus PLACED
-      set loads_before [load_arrivals $net_candidate]
-      $relay_input connect $net_candidate
+      lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $pin_y)}] $net]
+    }
+    if {![llength $candidates]} {
+      lappend candidates [list 0 $root]
+    }
+
+    set best ""
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 15] {
+      set net [lindex $candidate 1]
+      set loads_before [load_arrivals $net]
+      $buffer_input connect $net
       estimate_parasitics -placement
-      set relay_delayed 0.0
-      dict for {load_name load_arrival} [load_arrivals $net_candidate] {
+      set delayed 0.0
+      dict for {load_name arrival} [load_arrivals $net] {
         if {[dict exists $loads_before $load_name]} {
-          set relay_delayed [expr {max($relay_delayed, $load_arrival - [dict get $loads_before $load_name])}]
+          set delayed [expr {max($delayed, $arrival - [dict get $loads_before $load_name])}]
         }
       }
       set pin [sta_pin $clock_pin]
-      set relay_arrival [get_property $pin arrival_max_rise]
-      set relay_slew [get_property $pin slew_max_rise]
-      set relay_feed [expr {max([net_slew $net_candidate], [net_slew $relay_net])}]
-      set relay_miss [expr {abs($relay_arrival - $target) + max(0.0, $relay_slew - 50.0)
-                            + 10.0 * max(0.0, $relay_arrival - $target - 5.0)
-                            + 100.0 * max(0.0, $relay_feed - $::env(SLICE_CLOCK_SLEW))
-                            + 10.0 * max(0.0, $relay_delayed - 2.0)}]
-      if {$relay_miss < $miss && ($relay_best eq "" || $relay_miss < [lindex $relay_best 0])} {
-        set relay_best [list $relay_miss $net_candidate $relay_arrival $relay_slew $relay_feed $relay_delayed \
-          [$relay getLocation]]
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max_rise]
+      set feed_slew [net_slew $net]
+      set miss [expr {abs($arrival - $target) + max(0.0, $slew - 50.0)
+                      + 10.0 * max(0.0, $arrival - $target - 5.0)
+                      + 100.0 * max(0.0, $feed_slew - $::env(SLICE_CLOCK_SLEW))
+                      + 10.0 * max(0.0, $delayed - 2.0)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $arrival $slew $feed_slew $delayed]
       }
-      $relay_input disconnect
-    }
-    if {$relay_best ne ""} {
-      lassign $relay_best miss net arrival slew feed_slew delayed location
-      $relay setLocation {*}$location
-      $relay_input connect $net
-      set_dont_touch [get_cells [$relay getName]]
-      set net $relay_net
-    } else {
       $buffer_input disconnect
-      odb::dbInst_destroy $relay
-      odb::dbNet_destroy $relay_net
     }
-  }
-  if {[$buffer_input getNet] eq "NULL"} {
-    $buffer_input connect $net
-  }
-  set_dont_touch [get_cells [$buffer getName]]
-  lappend report [format "%-56s %-24s %7.1f %7.1f %6.1f %6.1f %6.1f %6.1f" $name [$net getName] \
-    $mean $arrival [expr {$mean - $arrival}] $slew $feed_slew $delayed]
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
+    lassign $best miss net arrival slew feed_slew delayed
 
-puts "\nmacro clock pins (ps, slow corner)"
-puts [format "%-56s %-24s %7s %7s %6s %6s %6s %6s" macro net registers pin lead slew feed delay]
-puts [join $report \n]
+    # Relay for a lead still short: a second buffer half way from an
+    # earlier feed, which takes the long wire off the macro buffer's input
+    if {$arrival - $target > 5.0} {
+      set relay [odb::dbInst_create $block $buffer_master "macro_clock_relay_$index"]
+      set relay_net [odb::dbNet_create $block "macro_clock_relay_net_$index"]
+      $relay_net setSigType CLOCK
+      [$relay findITerm Y] connect $relay_net
+      $buffer_input connect $relay_net
+      set relay_input [$relay findITerm A]
+      set relay_best ""
+      foreach net_candidate [tree_nets $root] {
+        set driver [driver_of $net_candidate]
+        if {$driver eq "" || [string match macro_clock_* [$net_candidate getName]]} { continue }
+        set feed_arrival [get_property [sta_pin $driver] arrival_max_rise]
+        if {$feed_arrival < $target - 150 || $feed_arrival > $target - 40} { continue }
+        lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+        $relay setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+        $relay setPlacementStatus PLACED
+        set loads_before [load_arrivals $net_candidate]
+        $relay_input connect $net_candidate
+        estimate_parasitics -placement
+        set relay_delayed 0.0
+        dict for {load_name load_arrival} [load_arrivals $net_candidate] {
+          if {[dict exists $loads_before $load_name]} {
+            set relay_delayed [expr {max($relay_delayed, $load_arrival - [dict get $loads_before $load_name])}]
+          }
+        }
+        set pin [sta_pin $clock_pin]
+        set relay_arrival [get_property $pin arrival_max_rise]
+        set relay_slew [get_property $pin slew_max_rise]
+        set relay_feed [expr {max([net_slew $net_candidate], [net_slew $relay_net])}]
+        set relay_miss [expr {abs($relay_arrival - $target) + max(0.0, $relay_slew - 50.0)
+                              + 10.0 * max(0.0, $relay_arrival - $target - 5.0)
+                              + 100.0 * max(0.0, $relay_feed - $::env(SLICE_CLOCK_SLEW))
+                              + 10.0 * max(0.0, $relay_delayed - 2.0)}]
+        if {$relay_miss < $miss && ($relay_best eq "" || $relay_miss < [lindex $relay_best 0])} {
+          set relay_best [list $relay_miss $net_candidate $relay_arrival $relay_slew $relay_feed $relay_delayed \
+            [$relay getLocation]]
+        }
+        $relay_input disconnect
+      }
+      if {$relay_best ne ""} {
+        lassign $relay_best miss net arrival slew feed_slew delayed location
+        $relay setLocation {*}$location
+        $relay_input connect $net
+        set_dont_touch [get_cells [$relay getName]]
+        set net $relay_net
+      } else {
+        $buffer_input disconnect
+        odb::dbInst_destroy $relay
+        odb::dbNet_destroy $relay_net
+      }
+    }
+    if {[$buffer_input getNet] eq "NULL"} {
+      $buffer_input connect $net
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    lappend report [format "%-56s %-24s %7.1f %7.1f %6.1f %6.1f %6.1f %6.1f" $name [$net getName] \
+      $mean $arrival [expr {$mean - $arrival}] $slew $feed_slew $delayed]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  puts "\nmacro clock pins (ps, slow corner)"
+  puts [format "%-56s %-24s %7s %7s %6s %6s %6s %6s" macro net registers pin lead slew feed delay]
+  puts [join $report \n]
+}
 
 # ---------------------------------------------------------------------------
 # Port register balance

@@ -11,6 +11,62 @@ export SLICE_SDC           = $(ORTHOSIE_ROOT)/constraints/slice_func.sdc
 export PRE_CTS_TCL         = $(SLICE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL        = $(SLICE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_FLOW_DIR      = $(SLICE_FLOW)
+
+# Clock structure: "scripted", the levels built by rule
+# (clock_structure.tcl), or "builder", the tree builder's tree of release
+# 1.2, which still gives the slice view that the top's synthesis reads
+# (Makefile, SYNTH_VIEW_BUILD)
+SLICE_CLOCK_STRUCTURE     ?= scripted
+export SLICE_CLOCK_STRUCTURE
+
+# Scripted levels. The first-stage buffers drive the longest loads of the
+# trunk, five branches each; the root gate drives four of them and the
+# macro branch buffers beside it. Every clock cell of the scripted levels
+# is of the low threshold: with the regular one the registers sat 350 ps
+# after the pin at SS on the placement, with the low one 292 ps (trials
+# of run 105).
+export SLICE_CLOCK_PORT          = core_clk
+export SLICE_TRUNK_HALO          = 1.5
+export SLICE_ROOT_BUFFER         = BUFx12f_ASAP7_75t_L
+export SLICE_ROOT_GATE_CELL      = ICGx5_ASAP7_75t_L
+export SLICE_GROUP_GATE_CELL     = ICGx1_ASAP7_75t_L
+export SLICE_GATE_STAND_IN       = BUFx4f_ASAP7_75t_L
+export SLICE_TRUNK_FIRST_BUFFER  = BUFx24_ASAP7_75t_L
+export SLICE_TRUNK_BUFFER        = BUFx16f_ASAP7_75t_L
+export SLICE_TRUNK_FIRST_LENGTH  = 0
+export SLICE_TRUNK_MIN_LENGTH    = 20
+export SLICE_TRUNK_TOLERANCE     = 8
+export SLICE_TRUNK_FIRST         = 4
+export SLICE_TRUNK_FANOUT        = 4
+export SLICE_MACRO_STRUCTURE_BUFFER = BUFx6f_ASAP7_75t_L
+export SLICE_MACRO_END_BUFFER    = BUFx10_ASAP7_75t_L
+export SLICE_MACRO_FAR_BUFFER    = BUFx12f_ASAP7_75t_L
+export SLICE_MACRO_FAR           = 150
+# Two stages below each gate: a first buffer beside it, and the tree
+# builder's leaves (SLICE_LEAF_CAP 0), or leaves of at most SLICE_LEAF_CAP
+# registers by script, sized by count (count limit, cell)
+export SLICE_LEAF_CAP            = 64
+export SLICE_LEAF_FIRST_BUFFER   = BUFx12f_ASAP7_75t_L
+# At most this many leaves on a first buffer: the groups of 320 and 427
+# registers, with one first buffer for five to seven leaves, came last at
+# FF whatever its size (trials of run 105)
+export SLICE_LEAF_FIRST_FANOUT   = 0
+export SLICE_LEAF_SIZES          = 16 BUFx4f_ASAP7_75t_L 32 BUFx6f_ASAP7_75t_L 48 BUFx10_ASAP7_75t_L 64 BUFx12f_ASAP7_75t_L 80 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
+# Balance of the groups by their first buffers' size: the aim is the group
+# mean at this share of the way from the earliest group to the latest
+# (ps from the aim, rounds, pad buffers at most, sizes from small to
+# large). The latest groups wait on the trunk and cannot come earlier, so
+# the aim lies near them.
+export SLICE_GROUP_BALANCE        = 3
+export SLICE_GROUP_BALANCE_CORNER = slow
+export SLICE_GROUP_BALANCE_AIM    = 0.85
+export SLICE_GROUP_BALANCE_ROUNDS = 20
+export SLICE_GROUP_PADS           = 6
+export SLICE_FIRST_BUFFER_SIZES   = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# The tree builder's own arguments; the nets it builds on are added by
+# the structure script.
+export SLICE_CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 64 -sink_clustering_max_diameter 100
 # The lead is set at SS and shrinks to about 55% of it at FF, while the
 # macros' 50 ps hold comes from a typical view that does not shrink. At
 # 60 ps, 771 hold buffers stood in front of the macros. The paths into the
