@@ -23,12 +23,12 @@ SHELL      := /bin/bash
 BUILD     ?= $(ROOT)/build
 NUM_CORES ?= 6
 
-# Clock structure of each level: "scripted", the levels built by rule of
-# release 1.3 (flow/slice/clock_structure.tcl, flow/orthosie/
-# clock_structure.tcl), or "builder", the tree builder's trees of release
-# 1.2
-SLICE_CLOCK_STRUCTURE ?= scripted
-TOP_CLOCK_STRUCTURE   ?= scripted
+# Clock structure of each level: "builder", the tree builder's trees of
+# release 1.2, or "scripted", the levels built by rule
+# (flow/slice/clock_structure.tcl, flow/orthosie/clock_structure.tcl),
+# which are in trial (runs/clock_levels_by_script.rst)
+SLICE_CLOCK_STRUCTURE ?= builder
+TOP_CLOCK_STRUCTURE   ?= builder
 export SLICE_CLOCK_STRUCTURE TOP_CLOCK_STRUCTURE
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -87,15 +87,20 @@ $(STAMPS)/synth-slice: FORCE | $(BUILD)
 # clock levels, the netlist came out with other gates (16,109 lines
 # differ). The slice laid out with the scripted levels, and its views,
 # serve the top's layout and sign-off.
+# With the tree builder's tree the slice's own view serves.
+.PHONY: slice-synth-view
+ifeq ($(SLICE_CLOCK_STRUCTURE),builder)
+SLICE_SYNTH_LIB  := $(SLICE_LIB)
+slice-synth-view: $(SLICE_LIB)
+else
 SYNTH_VIEW_BUILD := $(BUILD)/synth_view
 SLICE_SYNTH_LIB  := $(SYNTH_VIEW_BUILD)/flow_slice/orthosie_slice_ss.lib
-
-.PHONY: slice-synth-view
 slice-synth-view:
 	$(MAKE) --no-print-directory -C $(ROOT) BUILD=$(SYNTH_VIEW_BUILD) SLICE_CLOCK_STRUCTURE=builder \
 	  NUM_CORES=$(NUM_CORES) $(SLICE_SYNTH_LIB)
 
 $(SLICE_SYNTH_LIB): slice-synth-view
+endif
 
 $(STAMPS)/synth-top: slice-synth-view FORCE | $(BUILD)
 	$(call refresh_stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPTS) $(ROOT)/constraints/orthosie_func.sdc $(SLICE_SYNTH_LIB),$(NUM_CORES))
@@ -326,9 +331,8 @@ endef
 
 .PHONY: signoff signoff-frozen check-levels
 
-# Release 1.3: the slice, the base top laid out on it, the alarm ECO on
-# that top, the sign-off of all three and the project scripts on the
-# changed top
+# The slice, the base top laid out on it, the alarm ECO on that top, the
+# sign-off of all three and the project scripts on the changed top
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_TIMES))
 	@printf 'stage times, started %s, %s threads\n' "$$(date -u '+%F %T UTC')" '$(NUM_CORES)' > $(SIGNOFF_TIMES)

@@ -32,7 +32,7 @@ import klayout.lay as lay
 # found by master and by the trace, not by name.
 LEVELS = [
     ("port",         0x007070, "clock ports",                  None),
-    ("pad",          0xFF00C8, "pad buffers",                  r".*_pad_\d+"),
+    ("pad",          0xFF00C8, "pad buffers",                  r".*_pad_\d+|top_clock_strip_pad_\d+_\d+"),
     ("root",         0xA00000, "root buffer",                  r"slice_clock_root"),
     ("root_gate",    0xFF2020, "root gate",                    r"u_root_gate\.u_icg"),
     ("root_group",   0x005A00, "buffer in place of a gate",    r"slice_clock_root_group"),

@@ -27,7 +27,11 @@ ALARM_CORES        ?= 4
 # Fewest new sinks that a clock leaf may take, and most sinks a leaf may
 # carry for each unit of its cell's drive (eco_clock.tcl)
 ALARM_LEAF_ADDS    ?= 4
+ifeq ($(TOP_CLOCK_STRUCTURE),scripted)
 ALARM_LEAF_LOAD    ?= 8
+else
+ALARM_LEAF_LOAD    ?= 4
+endif
 # Frozen gates on late paths into the new logic that may move to the faster
 # flavour in place (eco_repair.tcl). The sign-off goals allow 20 resized
 # cells.

@@ -460,22 +460,26 @@ proc trunk::fix_all {} {
 # Leaf levels below a gate
 # ---------------------------------------------------------------------------
 # The clock pins on a gate's net are split in two along the longer side of
-# their box, at the median, until each part has at most `cap` pins.
-proc trunk::split_pins {items cap} {
-  if {[llength $items] <= $cap} {
-    return [list $items]
-  }
+# their box, at the median, until each part has at most `cap` pins and,
+# where `span` is above 0, a box whose width and height add up to at most
+# `span` um.
+proc trunk::split_pins {items cap {span 0}} {
   set xs [lmap item $items { lindex $item 1 0 }]
   set ys [lmap item $items { lindex $item 1 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$span > 0 && $width + $height > $span && [llength $items] > 1}]
+  if {[llength $items] <= $cap && !$wide} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index [list 1 $axis] $items]
   # Parts of whole multiples of the cap where that is possible, so that
   # the leaves come out as few and as even as they can
-  set parts [expr {int(ceil([llength $items] / double($cap)))}]
+  set parts [expr {max(2, int(ceil([llength $items] / double($cap))))}]
   set half [expr {int(ceil(($parts / 2) * [llength $items] / double($parts)))}]
-  concat [trunk::split_pins [lrange $sorted 0 [expr {$half - 1}]] $cap] \
-         [trunk::split_pins [lrange $sorted $half end] $cap]
+  concat [trunk::split_pins [lrange $sorted 0 [expr {$half - 1}]] $cap $span] \
+         [trunk::split_pins [lrange $sorted $half end] $cap $span]
 }
 
 # Two buffer stages below a gate or a buffer in its place: a first buffer
@@ -484,8 +488,9 @@ proc trunk::split_pins {items cap} {
 # of 0 only the first buffer is built, and its net is left to the tree
 # builder; the record then names the first buffer. With `first_fanout`
 # above 0, the leaves are taken in sets of at most that many by place,
-# each set under a first buffer of its own.
-proc trunk::leaves {prefix gate_inst cap first_name leaf_sizes {first_fanout 0}} {
+# each set under a first buffer of its own, which stands beside the gate,
+# or with `first_at_leaves` half way from the gate to its leaves.
+proc trunk::leaves {prefix gate_inst cap first_name leaf_sizes {first_fanout 0} {first_at_leaves 0} {span 0}} {
   set net [trunk::output_net $gate_inst]
   set items {}
   foreach iterm [$net getITerms] {
@@ -504,7 +509,7 @@ proc trunk::leaves {prefix gate_inst cap first_name leaf_sizes {first_fanout 0}}
   }
   # Leaf parts, then the parts in sets of at most `first_fanout`, each set
   # under a first buffer of its own beside the gate
-  set parts [trunk::split_pins $items $cap]
+  set parts [trunk::split_pins $items $cap $span]
   set part_items {}
   foreach part $parts {
     lappend part_items [list $part [trunk::mean_point [lmap item $part { lindex $item 1 }]]]
@@ -515,7 +520,15 @@ proc trunk::leaves {prefix gate_inst cap first_name leaf_sizes {first_fanout 0}}
   set first_index 0
   foreach set_parts $sets {
     set suffix [expr {[llength $sets] > 1 ? "_$first_index" : ""}]
-    set first [trunk::buffer "${prefix}_leaf_root$suffix" $first_name $gate_point $net]
+    set first_point $gate_point
+    if {$first_at_leaves} {
+      # Half way from the gate to the centre of its leaves, so that
+      # neither wire runs the whole way
+      lassign [trunk::mean_point [lmap entry $set_parts { lindex $entry 1 }]] lx ly
+      set first_point [trunk::free_point [list [expr {([lindex $gate_point 0] + $lx) / 2.0}] \
+        [expr {([lindex $gate_point 1] + $ly) / 2.0}]]]
+    }
+    set first [trunk::buffer "${prefix}_leaf_root$suffix" $first_name $first_point $net]
     set first_net [trunk::output_net $first]
     incr first_index
     foreach entry $set_parts {
@@ -535,4 +548,94 @@ proc trunk::leaves {prefix gate_inst cap first_name leaf_sizes {first_fanout 0}}
     }
   }
   return $records
+}
+
+# ---------------------------------------------------------------------------
+# Cells held at their places through legalization
+# ---------------------------------------------------------------------------
+# A large buffer of a trunk, left to the legalizer in a full row area,
+# can land far from its point. Such a cell is put on the nearest row and
+# site at or beside its point that no fixed cell covers, and made FIRM
+# before the legalizer runs, which then moves the other cells out of its
+# way.
+proc trunk::pin_down {names {reach 30.0}} {
+  set block [trunk::block]
+  set dbu [trunk::dbu]
+  set span [expr {round($reach * $dbu)}]
+  # Boxes of the cells that the legalizer will not move
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Fenced regions too, since the pinned cells join no group
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    set near {}
+    foreach other $taken {
+      lassign $other x0 y0 x1 y1
+      if {$x1 >= $x - $span - $width && $x0 <= $x + $span + 2 * $width && $y1 >= $y - $span - $height && $y0 <= $y + $span + 2 * $height} {
+        lappend near $other
+      }
+    }
+    set candidates [lsort -real -index 0 [lmap row $rows {
+      list [expr {abs([lindex $row 0] - $y)}] {*}$row
+    }]]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate row_distance row_y row_x0 row_x1 site_width orient
+      if {$row_distance > $span || ($best ne "" && $row_distance >= [lindex $best 0])} { break }
+      for {set step 0} {$step <= $span} {incr step $site_width} {
+        set found ""
+        foreach sign {1 -1} {
+          set cx [expr {$row_x0 + round(($x + $sign * $step - $row_x0) / double($site_width)) * $site_width}]
+          if {$cx < $row_x0 || $cx + $width > $row_x1} { continue }
+          set clash 0
+          foreach other $near {
+            lassign $other x0 y0 x1 y1
+            if {$cx < $x1 && $cx + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
+              set clash 1
+              break
+            }
+          }
+          if {!$clash} {
+            set found $cx
+            break
+          }
+        }
+        if {$found ne ""} {
+          set cost [expr {abs($found - $x) + $row_distance}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $found $row_y $orient]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 929 "clock structure: no free row place within $reach um of $name, left to the legalizer"
+      continue
+    }
+    lassign $best cost cx cy orient
+    $inst setOrient $orient
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus FIRM
+    lappend taken [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
+  }
 }

@@ -243,8 +243,17 @@ foreach half {0 1} {
     set x0 [expr {[$box xMin] / double($dbu)}]
     set x1 [expr {[$box xMax] / double($dbu)}]
     set outside [expr {abs($mx - $x0) < abs($mx - $x1) ? $x0 - $::env(TOP_TRUNK_HALO) - 1.0 : $x1 + $::env(TOP_TRUNK_HALO) + 1.0}]
-    set end [trunk::buffer top_clock_memory_end_${half}_$index $::env(TOP_MEMORY_END_BUFFER) \
-      [trunk::free_point [list $outside $my]] [trunk::output_net $relay]]
+    set end_point [trunk::free_point [list $outside $my]]
+    set feed [trunk::output_net $relay]
+    # A far memory takes a repeater half way: a run of 175 um left 91 ps of
+    # slew at TT at the buffer beside the mask memory (run 105)
+    if {[trunk::distance $point $end_point] > $::env(TOP_MEMORY_FAR)} {
+      set mid [trunk::buffer top_clock_memory_mid_${half}_$index $::env(TOP_MEMORY_RELAY_BUFFER) \
+        [trunk::free_point [list [expr {([lindex $point 0] + [lindex $end_point 0]) / 2.0}] \
+          [expr {([lindex $point 1] + [lindex $end_point 1]) / 2.0}]]] $feed]
+      set feed [trunk::output_net $mid]
+    }
+    set end [trunk::buffer top_clock_memory_end_${half}_$index $::env(TOP_MEMORY_END_BUFFER) $end_point $feed]
     trunk::move_loads [list $iterm] [trunk::output_net $end]
     lappend memory_records [list [$memory getName] [trunk::distance $point [trunk::iterm_point $iterm]]]
     incr index
@@ -287,7 +296,15 @@ set c2_point [trunk::free_point [list [expr {([lindex $c1_point 0] + $c3_x) / 2.
 set c3_point [trunk::free_point [list $c3_x $trunk_y]]
 set c1 [trunk::buffer top_cube_c1 $::env(TOP_CUBE_TRUNK_BUFFER) $c1_point $cube_net]
 set c2 [trunk::buffer top_cube_c2 $::env(TOP_CUBE_TRUNK_BUFFER) $c2_point [trunk::output_net $c1]]
-set c3 [trunk::buffer top_cube_c3 $::env(TOP_CUBE_TRUNK_BUFFER) $c3_point [trunk::output_net $c2]]
+# The third stage is a buffer for each channel, side by side, so that each
+# drives one arm of some 135 um: one buffer for both left 77 ps of slew
+# at TT on the stage gates' clock pins (run 105)
+set c3_list {}
+foreach side {0 1} {
+  set side_point [trunk::free_point [list [expr {[lindex $c3_point 0] + ($side ? 8.0 : -8.0)}] [lindex $c3_point 1]]]
+  lappend c3_list [trunk::buffer top_cube_c3_$side $::env(TOP_CUBE_THIRD_BUFFER) $side_point [trunk::output_net $c2]]
+}
+set c3 [lindex $c3_list 0]
 set spine_records {}
 set index 0
 foreach entry $gate_points {
@@ -298,7 +315,7 @@ foreach entry $gate_points {
   set trunk::allow_fences 1
   trunk::place $gate [trunk::free_point [list $column_x [expr {$pin_y + $row_height}]]]
   lappend trunk::moved [$gate getName]
-  trunk::move_loads [list [$gate findITerm CLK]] [trunk::output_net $c3]
+  trunk::move_loads [list [$gate findITerm CLK]] [trunk::output_net [lindex $c3_list $index]]
   # The spine buffer at the middle of the column, and leaf buffers along it
   set gate_net [[$gate findITerm GCLK] getNet]
   set spine_point [trunk::free_point [list $column_x [expr {($column_y0 + $column_y1) / 2.0}]]]
@@ -342,7 +359,8 @@ set index 0
 foreach driver_name $below_drivers {
   set inst [$block findInst $driver_name]
   foreach record [trunk::leaves top_clock_group_$index $inst $::env(TOP_LEAF_CAP) \
-                    $::env(TOP_LEAF_FIRST_BUFFER) $::env(TOP_LEAF_SIZES)] {
+                    $::env(TOP_LEAF_FIRST_BUFFER) $::env(TOP_LEAF_SIZES) $::env(TOP_LEAF_FIRST_FANOUT) 1 \
+                    $::env(TOP_LEAF_SPAN)] {
     lappend leaf_records [list $driver_name {*}$record]
   }
   incr index
@@ -351,8 +369,25 @@ foreach driver_name $below_drivers {
 # ---------------------------------------------------------------------------
 # Fences, legal places
 # ---------------------------------------------------------------------------
+# The cube's trunk stands outside the channels, so its cells join no
+# fence: the third stage's buffer joined its stage gate's and was moved
+# 281 um into that channel (run 105)
+foreach name $trunk::cells {
+  if {[regexp {^top_cube_c[0-9]} $name]} {
+    dict set names_before $name 1
+  }
+}
 set joined [join_load_fences $names_before]
 global_connect
+# The H, the strip's stages above its gates and the cube's trunk are held
+# at their places through legalization
+set pinned {}
+foreach name $trunk::cells {
+  if {[regexp {^(top_clock_h[0-9]|top_clock_tap_|top_clock_strip_|top_strip_|top_cube_c[0-9])} $name]} {
+    lappend pinned $name
+  }
+}
+trunk::pin_down $pinned
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -589,7 +624,7 @@ foreach record $strip_records {
     [tcl::mathfunc::min {*}$out_arm] [tcl::mathfunc::max {*}$out_arm]]
 }
 puts "memory clock buffers (um of wire to the memory): $memory_records"
-puts "cube_clk trunk arms (um): [lmap name {top_cube_c1 top_cube_c2 top_cube_c3} {
+puts "cube_clk trunk arms (um): [lmap name {top_cube_c1 top_cube_c2 top_cube_c3_0 top_cube_c3_1} {
   lmap a [trunk::branch_lengths [trunk::output_net [$block findInst $name]]] { format %.1f $a } }]"
 foreach record $spine_records {
   lassign $record gate count leaves distance

@@ -18,8 +18,8 @@ export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_ske
 export POST_CTS_TCL        = $(ORTHOSIE_FLOW)/cts_post.tcl
 
 # Clock structure: "builder", the tree builder's trees of release 1.2, or
-# "scripted", the levels built by rule (clock_structure.tcl)
-TOP_CLOCK_STRUCTURE       ?= scripted
+# "scripted", the levels built by rule (clock_structure.tcl), in trial
+TOP_CLOCK_STRUCTURE       ?= builder
 export TOP_CLOCK_STRUCTURE
 export TOP_SLICE_MASTER          = orthosie_slice
 export TOP_CORE_CLOCK_PORT       = core_clk
@@ -39,7 +39,7 @@ export TOP_H_LAST_BUFFER         = BUFx16f_ASAP7_75t_L
 export TOP_STRIP_ROOT_BUFFER     = BUFx12f_ASAP7_75t_L
 export TOP_STRIP_ROOT_GATE       = BUFx16f_ASAP7_75t_L
 export TOP_GATE_STAND_IN         = BUFx4f_ASAP7_75t_L
-export TOP_GROUP_GATE_CELL       = ICGx1_ASAP7_75t_L
+export TOP_GROUP_GATE_CELL       = ICGx5_ASAP7_75t_L
 export TOP_TRUNK_FIRST_BUFFER    = BUFx24_ASAP7_75t_L
 export TOP_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_MIN_LENGTH      = 20
@@ -48,14 +48,25 @@ export TOP_TRUNK_FIRST           = 3
 export TOP_TRUNK_FANOUT          = 4
 export TOP_MEMORY_RELAY_BUFFER   = BUFx12f_ASAP7_75t_L
 export TOP_MEMORY_END_BUFFER     = BUFx10_ASAP7_75t_L
+export TOP_MEMORY_FAR            = 120
 export TOP_LEAF_CAP              = 64
-export TOP_LEAF_FIRST_BUFFER     = BUFx12f_ASAP7_75t_L
+export TOP_LEAF_FIRST_BUFFER     = BUFx24_ASAP7_75t_L
+# At most this many leaves on a first buffer half way from the gate to its
+# leaves, and a leaf's registers span at most TOP_LEAF_SPAN um, width and
+# height added: the groups whose registers spread along the strip
+# (u_merge.u_output_gate, 266 registers over 420 um) came 36 ps after the
+# mean of the port registers from one first buffer (run 105 trial G);
+# first buffers at the centre of their leaves left the gates' long wires
+# 160 ps late, and beside the gate, their own 110 ps of slew at TT. With
+# leaves of 60 um, one gate drove 16 first buffers at 140 ps of slew.
+export TOP_LEAF_FIRST_FANOUT     = 2
+export TOP_LEAF_SPAN             = 120
 export TOP_LEAF_SIZES            = 16 BUFx4f_ASAP7_75t_L 32 BUFx6f_ASAP7_75t_L 48 BUFx10_ASAP7_75t_L 64 BUFx12f_ASAP7_75t_L 80 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
 # Balance of the strip's groups against the slices' registers (ps from
 # the aim, rounds, pad buffers at most, first-buffer sizes small to large)
 export TOP_GROUP_BALANCE         = 3
 export TOP_GROUP_BALANCE_ROUNDS  = 20
-export TOP_GROUP_PADS            = 2
+export TOP_GROUP_PADS            = 8
 # The strip's aim lies this much before the slices' port registers: aimed
 # at them, its routed registers came 17 ps after the mean of all core_clk
 # registers, and 1,164 hold cells stood on the top's inputs and 343 behind
@@ -63,12 +74,14 @@ export TOP_GROUP_PADS            = 2
 export TOP_STRIP_AIM_EARLY       = 15
 # Pads common to a half of the strip, before the groups are aimed one by
 # one (most pads, ps of the median group from the aim, cell)
-export TOP_COMMON_PADS           = 8
+export TOP_COMMON_PADS           = 12
 export TOP_COMMON_PAD_BAND       = 8
-export TOP_COMMON_PAD_BUFFER     = BUFx4f_ASAP7_75t_L
-# Leaves step down to this size at least: the alarm ECO hangs its new
-# flops only on leaves of x6 drive or more (eco_clock.tcl)
-export TOP_LEAF_LEAST            = BUFx6f_ASAP7_75t_L
+export TOP_COMMON_PAD_BUFFER     = BUFx12f_ASAP7_75t_L
+# First buffers and leaves never step below their first size: stepped
+# down, they and the common pads of x4 left clock pins over the project
+# clock check's 60 ps of slew at TT (run 105 trial G). Early groups take
+# pads.
+export TOP_LEAF_LEAST            = BUFx24_ASAP7_75t_L
 # Leaves of late groups stepped up: with it, the top of run 105 trial D
 # took 1,873 hold cells against 1,556 without (trial C)
 export TOP_LATE_LEAVES_UP        = 0
@@ -76,10 +89,13 @@ export TOP_LATE_LEAVES_UP        = 0
 # count
 export TOP_INPUT_AIM             = 15
 export TOP_INPUT_PATTERNS        = fft_* msk_* cln_* core_rst_n
-export TOP_FIRST_BUFFER_SIZES    = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export TOP_FIRST_BUFFER_SIZES    = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # cube_clk: the trunk runs TOP_CUBE_TRUNK_DEPTH um below the slices
 export TOP_CUBE_TRUNK_DEPTH      = 5
 export TOP_CUBE_TRUNK_BUFFER     = BUFx24_ASAP7_75t_L
+# The third stage's two buffers load the second stage's far end: as x24
+# they left 69 to 72 ps of slew at TT there (run 105)
+export TOP_CUBE_THIRD_BUFFER     = BUFx16f_ASAP7_75t_L
 export TOP_CUBE_GATE_CELL        = ICGx5_ASAP7_75t_L
 export TOP_CUBE_SPINE_BUFFER     = BUFx24_ASAP7_75t_L
 export TOP_CUBE_LEAF_BUFFER      = BUFx12f_ASAP7_75t_L

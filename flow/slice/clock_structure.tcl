@@ -242,7 +242,8 @@ set index 0
 foreach driver_name $below_drivers {
   set inst [$block findInst $driver_name]
   foreach record [trunk::leaves slice_clock_group_$index $inst $::env(SLICE_LEAF_CAP) \
-                    $::env(SLICE_LEAF_FIRST_BUFFER) $::env(SLICE_LEAF_SIZES) $::env(SLICE_LEAF_FIRST_FANOUT)] {
+                    $::env(SLICE_LEAF_FIRST_BUFFER) $::env(SLICE_LEAF_SIZES) $::env(SLICE_LEAF_FIRST_FANOUT) \
+                    0 $::env(SLICE_LEAF_SPAN)] {
     lappend leaf_records [list $driver_name {*}$record]
   }
   incr index
@@ -278,7 +279,17 @@ foreach iterm $macros {
   lassign [trunk::iterm_point $iterm] mx my
   set outside [expr {abs($mx - $x0) < abs($mx - $x1) ? $x0 - $::env(SLICE_TRUNK_HALO) - 1.0 : $x1 + $::env(SLICE_TRUNK_HALO) + 1.0}]
   set end_point [trunk::free_point [list $outside $my]]
-  set end [trunk::buffer slice_clock_macro_end_$index $::env(SLICE_MACRO_END_BUFFER) $end_point [trunk::output_net $buffer]]
+  # A far macro takes a repeater half way, so that no wire runs more than
+  # some 110 um: a single run of up to 220 um left up to 128 ps of slew at
+  # TT at the buffer beside the macro (run 105)
+  set feed [trunk::output_net $buffer]
+  if {$far_macro} {
+    set mid_point [trunk::free_point [list [expr {([lindex $point 0] + [lindex $end_point 0]) / 2.0}] \
+      [expr {([lindex $point 1] + [lindex $end_point 1]) / 2.0}]]]
+    set mid [trunk::buffer slice_clock_macro_mid_$index $::env(SLICE_MACRO_FAR_BUFFER) $mid_point $feed]
+    set feed [trunk::output_net $mid]
+  }
+  set end [trunk::buffer slice_clock_macro_end_$index $::env(SLICE_MACRO_END_BUFFER) $end_point $feed]
   trunk::move_loads [list $iterm] [trunk::output_net $end]
   lappend macro_records [list [[$iterm getInst] getName] $point [trunk::distance $point [trunk::iterm_point $iterm]]]
   incr index
@@ -361,7 +372,7 @@ for {set round 0} {$round < $::env(SLICE_GROUP_BALANCE_ROUNDS)} {incr round} {
           if {![$leaf_iterm isInputSignal]} { continue }
           set leaf [$leaf_iterm getInst]
           set leaf_index [lsearch -exact $leaf_ladder [[$leaf getMaster] getName]]
-          if {$leaf_index > 0} {
+          if {$leaf_index > [lsearch -exact $leaf_ladder $::env(SLICE_LEAF_LEAST)]} {
             $leaf swapMaster [trunk::master [lindex $leaf_ladder [expr {$leaf_index - 1}]]]
             incr stepped
           }

@@ -13,11 +13,11 @@ export POST_CTS_TCL        = $(SLICE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_FLOW_DIR      = $(SLICE_FLOW)
 
-# Clock structure: "scripted", the levels built by rule
-# (clock_structure.tcl), or "builder", the tree builder's tree of release
-# 1.2, which still gives the slice view that the top's synthesis reads
-# (Makefile, SYNTH_VIEW_BUILD)
-SLICE_CLOCK_STRUCTURE     ?= scripted
+# Clock structure: "builder", the tree builder's tree of release 1.2, or
+# "scripted", the levels built by rule (clock_structure.tcl), in trial.
+# With the scripted levels the top's synthesis still reads the view of the
+# builder's slice (Makefile, SYNTH_VIEW_BUILD).
+SLICE_CLOCK_STRUCTURE     ?= builder
 export SLICE_CLOCK_STRUCTURE
 
 # Scripted levels. The first-stage buffers drive the longest loads of the
@@ -29,29 +29,34 @@ export SLICE_CLOCK_STRUCTURE
 export SLICE_CLOCK_PORT          = core_clk
 export SLICE_TRUNK_HALO          = 1.5
 export SLICE_ROOT_BUFFER         = BUFx12f_ASAP7_75t_L
-export SLICE_ROOT_GATE_CELL      = ICGx5_ASAP7_75t_L
-export SLICE_GROUP_GATE_CELL     = ICGx1_ASAP7_75t_L
+# An ICGx5 left 70 ps of slew at TT on the root gate's net (run 105)
+export SLICE_ROOT_GATE_CELL      = ICGx8DC_ASAP7_75t_L
+export SLICE_GROUP_GATE_CELL     = ICGx3_ASAP7_75t_L
 export SLICE_GATE_STAND_IN       = BUFx4f_ASAP7_75t_L
-export SLICE_TRUNK_FIRST_BUFFER  = BUFx24_ASAP7_75t_L
+export SLICE_TRUNK_FIRST_BUFFER  = BUFx16f_ASAP7_75t_L
 export SLICE_TRUNK_BUFFER        = BUFx16f_ASAP7_75t_L
 export SLICE_TRUNK_FIRST_LENGTH  = 0
 export SLICE_TRUNK_MIN_LENGTH    = 20
 export SLICE_TRUNK_TOLERANCE     = 8
 export SLICE_TRUNK_FIRST         = 4
 export SLICE_TRUNK_FANOUT        = 4
-export SLICE_MACRO_STRUCTURE_BUFFER = BUFx6f_ASAP7_75t_L
+export SLICE_MACRO_STRUCTURE_BUFFER = BUFx10_ASAP7_75t_L
 export SLICE_MACRO_END_BUFFER    = BUFx10_ASAP7_75t_L
 export SLICE_MACRO_FAR_BUFFER    = BUFx12f_ASAP7_75t_L
-export SLICE_MACRO_FAR           = 150
+export SLICE_MACRO_FAR           = 130
 # Two stages below each gate: a first buffer beside it, and the tree
 # builder's leaves (SLICE_LEAF_CAP 0), or leaves of at most SLICE_LEAF_CAP
 # registers by script, sized by count (count limit, cell)
 export SLICE_LEAF_CAP            = 64
-export SLICE_LEAF_FIRST_BUFFER   = BUFx12f_ASAP7_75t_L
-# At most this many leaves on a first buffer: the groups of 320 and 427
-# registers, with one first buffer for five to seven leaves, came last at
-# FF whatever its size (trials of run 105)
-export SLICE_LEAF_FIRST_FANOUT   = 0
+# A leaf's registers also span at most this many um, width and height
+# added: leaves of 64 registers in the tall channel groups left register
+# clock pins at up to 78 ps of slew at TT (run 105)
+export SLICE_LEAF_SPAN           = 40
+export SLICE_LEAF_FIRST_BUFFER   = BUFx16f_ASAP7_75t_L
+# At most this many leaves on a first buffer beside the gate: with leaves
+# of at most 40 um, a first buffer for up to ten leaves left their inputs
+# at up to 98 ps of slew at TT (run 105)
+export SLICE_LEAF_FIRST_FANOUT   = 2
 export SLICE_LEAF_SIZES          = 16 BUFx4f_ASAP7_75t_L 32 BUFx6f_ASAP7_75t_L 48 BUFx10_ASAP7_75t_L 64 BUFx12f_ASAP7_75t_L 80 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
 # Balance of the groups by their first buffers' size: the aim is the group
 # mean at this share of the way from the earliest group to the latest
@@ -62,8 +67,12 @@ export SLICE_GROUP_BALANCE        = 3
 export SLICE_GROUP_BALANCE_CORNER = slow
 export SLICE_GROUP_BALANCE_AIM    = 0.85
 export SLICE_GROUP_BALANCE_ROUNDS = 20
-export SLICE_GROUP_PADS           = 6
-export SLICE_FIRST_BUFFER_SIZES   = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SLICE_GROUP_PADS           = 8
+# First buffers and leaves never step below their first size: stepped
+# down to x2 and x4, they left 807 clock pins over the project clock
+# check's 60 ps of slew at TT (run 105 trial s). Early groups take pads.
+export SLICE_FIRST_BUFFER_SIZES   = BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SLICE_LEAF_LEAST           = BUFx24_ASAP7_75t_L
 # The tree builder's own arguments; the nets it builds on are added by
 # the structure script.
 export SLICE_CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 64 -sink_clustering_max_diameter 100
