@@ -26,7 +26,19 @@ tool's fault check shows that the named run or check then fails (section
 of run 20 of the Orthosie-IMC run table. The reset runs were regenerated
 after that run, with power-up resets of the minimum 16 cycles.
 
-Findings 30 onwards concern the interference alarm of release 1.2
+Findings 43 onwards concern the clock levels built by script, a change
+of the clock structure that is in trial and not yet released (record of
+the clock levels built by script). Findings 43 to 47 come from one
+reviewer's reading of the requirements and the plan of the change with
+the built design's clock records, before the change was made. Findings
+48 to 51 were found by the trials of the change (run 105 of the
+Orthosie-IMC run table). Findings 52 to 59 come from a second reviewer,
+with no part in the change, who worked concrete cases through the
+scripts, their settings and the trials' clock tables and hold classes,
+and from the trials' clock checks; they are open while the change is in
+trial.
+
+Findings 30 to 42 concern the interference alarm of release 1.2
 (specification, sections 5.2 and 5.3). Findings 30 to 33 were found in the
 plan of the change before it was made. Findings 34 to 42 come from an
 independent review of the changed specification against the customer's
@@ -289,6 +301,78 @@ No.  Failing case                                 Severity   Fix                
      enable holds priming bins only and never
      alarms. The requests that meet had no
      alarm row.
+43   The strip's registers, clocked from taps of  serious    The strip's gates take their clock from the     make clock-tables (strip groups against the
+     the top's H, arrive 110 ps before the                   fourth stage of the H through the stages a      slices' registers), make check-clocks,
+     slices' registers at SS, outside the port               slice has above its group gates, then their     make check-flat at FF.
+     register band, and every slice input                    own gates and two leaf stages, and their
+     breaks the slice's 40 ps assumption.                    groups are aimed at the slices' registers.
+44   cube_clk cannot meet 210 ps, and a spine     serious    Each spine is fed at the middle of its          make clock-tables (cube_clk at SS and FF),
+     fed from the south end of its channel                   register column. The budget row counts the      make check-clocks (band and TT slew).
+     spreads its taps over 47 ps with 100 ps                 trunk's wire of about 400 um: 250 ps at SS.
+     of slew at the far end.
+45   With one leaf stage below the group gates,   serious    Two buffer stages below each group gate, and    make hold-classes (into a macro input),
+     the slice's macros lead their registers                 the macros on a branch of their own off the     make clock-tables (macro clock pins).
+     by 55 to 85 ps, and 771 hold buffers                    root gate's net, outside the trunk's balance.
+     stand in front of them.
+46   The slice's ungated registers, one buffer    minor      A branch of their own from the pin, of the      make check-clocks (slice port registers),
+     from the pin, arrive about 150 ps early,                same stages as a group, balanced with the       make hold-classes (scan shift).
+     and their scan links need 80 ps of hold                 groups.
+     padding at FF.
+47   The plan's "before" column quoted release    editorial  Corrected to release 1.1's trees, which         The before-and-after table of the record of
+     1.0's insertion.                                        release 1.2 keeps.                              the scripted clock levels, from committed
+                                                                                                             clock tables.
+48   The budget takes a buffer stage and its      serious    None in the plan. The slice's scripted          Open: make clock-tables on the clean run
+     wire at 35 ps at SS. The balanced trunk's               levels use low-threshold clock cells and        (record of the scripted clock levels). The
+     branches of some 50 um take 45 to 60 ps a               aim the groups by size, which brings its        insertion rows stay open.
+     stage, and its root gate 50 ps, so the                  registers to 285 to 300 ps; the top's
+     slice's registers sit near 290 ps, not                  core_clk registers follow at some 460 ps.
+     215 to 245.
+49   The tree builder, given the nets below the   minor      The first buffer beside each gate and the       Trials of run 105; the structure table of
+     gates, builds 0 to 4 stages there by group              leaves are built by rule, and the tree          the tree step's log.
+     size, and given the leaf nets it adds a                 builder keeps the tree.
+     third stage.
+50   In the top's strip, 44 um tall, two          minor      The strip's trunks stand at the least wire,     Trials of run 105; make clock-tables.
+     branches of one length from one point                   and its groups are aimed by size.
+     reach a target only where it stands level
+     with that point: no balanced trunk up to
+     232 um serves a half of the strip.
+51   One branch buffer for four macros led the    minor      One buffer for each macro beside the root       make hold-classes (into a macro input).
+     slice's macros by about 49 ps at FF: 368                gate, and one beside the macro.
+     hold buffers stood in front of them. Fed
+     from the root gate's net with no second
+     buffer, their pins saw up to 280 ps of
+     slew.
+52   The strip's groups spread over 69 ps at      serious    Late port-register groups need a way to come    Open: make check-clocks on the scripted top
+     SS on the scripted top (trial F): its                   earlier (more first buffers), the common pads   (record of the clock levels built by
+     core_clk port registers ran from -38.6 to               must stop at the latest port group, and the     script, section 3).
+     +36.1 ps of their mean, outside the band                tree step must fail beyond 24 ps on the
+     of section 13.3.                                        estimate.
+53   The cube's two ungated registers, the        serious    A branch of the stage gate's and spine's        Open: make check-clocks (cube_clk).
+     reset synchronizer, came 60 ps before the               stages, or pads enough to reach the channels'
+     channels' registers at SS (trial F).                    mean.
+54   The scripted slice's groups spread over      serious    Measure the groups again after legalization     Open: make clock-tables, make hold-classes.
+     28 ps at SS against 9 ps inside a group,                and the port register pass, and fail the tree
+     so the hold buffers between groups rose                 step beyond a set spread.
+     to 455 to 628.
+55   The top's input registers sat a median of    serious    Aim the strip at the mean of all core_clk       Open: make hold-classes (from an input port).
+     17 ps after the reference that their                    registers, midway between early and late,
+     budgets count from (trial G, 1,050 hold                 not at the slices' port registers.
+     cells on inputs).
+56   The scripted trees left clock pins over      serious    Drivers sized to their wire and load: no first  Open: make check-clocks at TT; trials H to K
+     60 ps of slew at TT: leaves and first                   buffer or leaf steps down, a leaf spans at      of the record.
+     buffers stepped down by the balance, long               most 40 um, repeaters on the long macro
+     macro relays, gates driving several first               feeds, gates sized to their first buffers.
+     buffers, and the cube's third stage
+     legalized 125 um from its place.
+57   The H's second stage stands on the points    minor      Place the second stage clear of the fourth.     Open: make clock-tables.
+     of the inner slices' fourth stage; the
+     four slices' groups read 10 ps apart.
+58   The alarm ECO may hang up to eight sinks     minor      Bound the ECO by the leaf sizes, or let it      Open: make check-clocks on the changed top.
+     per unit of drive on the scripted tree's                size the leaf.
+     leaves, beyond what the balance sized.
+59   The slice macros' lead is only reported      minor      Restore the bound of finding 20 as an error     Open: make hold-classes (into a macro input).
+     on the scripted slice, and the far macros               in the scripted branch.
+     lead by about 36 ps at FF.
 ===  ===========================================  =========  ==============================================  ==============================================
 
 2 Fault patches
@@ -322,7 +406,8 @@ Finding  Patch                                  Must fail
 31       a2_alarm_behind_readout_gate           bench of the alarm copy
 =======  =====================================  =======================================
 
-Finding 10 has no patch, because its fault lies in the supply grid and
+Findings 43 to 59 lie in the clock steps and the specification, not in
+the RTL, so they have no patch. Finding 10 has no patch, because its fault lies in the supply grid and
 not in the RTL. Findings 11 to 13 are minor and have none. Findings 20
 to 29 lie in the clock tree steps and the specification, not in the
 RTL, so they have no patch either. The patches of findings 30 and 31 lie

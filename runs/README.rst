@@ -126,7 +126,19 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 102  top      23cbc1b, clean run, ECO       ECO          +20.6         0           +11.8       -         0      2,349.4     ``alarm_eco.rst``
 103  slice    23cbc1b, release run 100      release      +47.7         0           +10.3       -         -      4,022.2     ``signoff_excerpts.rst``
 104  top      23cbc1b, release run 102      release      +20.6         0           +11.8       -         -      2,349.4     ``signoff_excerpts.rst``
+105  both     8e837db, scripted trials      routed       -             -           -           -         -      -           ``clock_levels_by_script.rst``
+106  both     638a620, clean run, stopped   routed       -             -           -           -         -      -           ``clock_levels_by_script.rst``
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
+
+Run 105 is the series of trials of the clock levels built by script,
+slice trials a to s and top trials A to J, on the frozen netlists and the
+placed databases of release 1.2, with the scripts as they stood at each
+trial over the sources of ``8e837db``. Run 106 was a clean ``make
+signoff`` of the scripted levels at ``638a620``, stopped after the
+slice's layout once ``make check-clocks`` failed at TT on trial G, whose
+layouts it reproduced byte for byte. Neither signed off; their figures
+come from ``make clock-tables``, ``make hold-classes`` and ``make
+check-clocks`` on the trial layouts.
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
 the top's own quick constraints. Run 4 is run 3 with the paths from

@@ -1,0 +1,221 @@
+.. ===========================================================================
+.. clock_levels_by_script.rst : record of the clock levels built by script
+.. ===========================================================================
+
+==================================
+Clock levels built by script
+==================================
+
+The clock levels of both levels can be built by rule, in OpenROAD's
+commands, with the tree builder left nothing to build. The slice's levels
+are built by ``flow/slice/clock_structure.tcl``, the top's by
+``flow/orthosie/clock_structure.tcl``, both from the procedures of
+``flow/common/clock_trunk.tcl``, in the flow's tree step.
+``SLICE_CLOCK_STRUCTURE`` and ``TOP_CLOCK_STRUCTURE`` choose the structure:
+``builder``, the default, keeps the tree builder's trees of release 1.2,
+and ``scripted`` builds the levels by rule. The RTL, constraints,
+synthesis script, extraction rules, testbench and alarm patch set are
+those of release 1.2. The scripted levels are in trial: they do not yet
+pass the project's clock check (section 3), so no release is made from
+them and release 1.2 stays the released design.
+
+With the scripted slice, the top's synthesis and the alarm copy's read the
+timing view of the slice laid out with the tree builder's tree, built
+beside it (``Makefile``, ``SYNTH_VIEW_BUILD``), so that the top's netlist
+stays release 1.2's: read against the views of the scripted slice,
+synthesis gave another netlist (16,109 lines differ), whose gate names
+the alarm ECO does not know. The builder slice rebuilds release 1.2's
+routed slice DEF, LEF, timing views and GDS byte for byte (checked at the
+start of run 105).
+
+Run 105 is the series of trials below, on the frozen netlists, from the
+placed databases of release 1.2. Figures marked "placement" are the tree
+step's estimate at SS, which foretells extraction (``tools/rc_rules.tcl``);
+the others are ``make clock-tables`` and ``make hold-classes`` on the
+routed, extracted layout. Insertion is the mean register arrival after
+the clock pin, midway between early and late.
+
+1 Slice trials
+==============
+
+The following table gives each trial, what it changed, its figures and
+the change that followed. Hold buffers are those of the whole slice at
+FF (release 1.2: 749; 413 between groups, 306 on inputs, 21 in scan
+shift, 9 into macros).
+
+=====  ==============================================  ======================  ==================================================
+Trial  Change                                          Figures                 Failure and what followed
+=====  ==============================================  ======================  ==================================================
+a      Trunk of two stages, every branch 52 um;        381 ps (placement)      The root gate took 72 ps on five long branches
+       one-size BUFx12f; root gate ICGx3; the                                  and each trunk stage 50 to 70 ps; the tree
+       tree builder on the nets below the gates                                builder built two or three stages below a gate.
+b      Leaves by script, the tree builder given        -                       It put a buffer under every leaf net, a third
+       the leaf nets                                                           stage.
+c      First stage 4 um long beside the root gate,     no trunk found          The Manhattan points at one length from a first
+       later stages of one length                                              buffer and from a gate near it fall outside the
+                                                                               core or in a macro: no length up to 137 um served.
+d      Stages of one length again, BUFx24 and          378 ps (placement)      The tree builder built 0 to 3 stages below the
+       BUFx16f, root gate ICGx5, the tree builder                              first buffers, by group size.
+       on the first buffers' nets
+e      The tree builder given an empty list of nets    369 ps (placement)      It rebuilt the whole tree from the clock pin.
+f      The tree builder with clusters of 100 um        374 ps (placement)      0 to 4 stages below the first buffers.
+g      Leaves by script, the tree builder keeping      346 ps (placement)      Group means 245 to 361 ps: the small groups and
+       the tree                                                                the ungated registers came early.
+h      g with branches of any length (least wire)      330 ps (placement)      Only 16 ps earlier than g: the latest groups
+                                                                               wait on their own leaves, not on the trunk.
+i      g with the groups balanced by the size of       349.6 ps SS, 192.1 FF,  368 into macros (branch buffer for four macros,
+       their first buffers                             1,596 hold buffers      49 ps of lead at FF) and 844 between groups
+                                                                               (group means over 118 ps).
+j      i with every scripted clock cell of the low     279.0 ps SS, 168.7 FF,  466 between groups, 368 into macros, 66 on
+       threshold, pads ahead of the early groups'      943 hold buffers        inputs: the low threshold took 60 ps off the
+       first buffers, leaves stepped both ways                                 insertion.
+k      One buffer for each macro beside the root       1,969 hold buffers      Up to 280 ps of slew at the macro pins.
+       gate, driving the macro pin
+l      A BUFx12f beside the root gate and a BUFx10     299.6 ps SS, 180.3 FF,  None into macros, but eight BUFx12f inputs on the
+       beside each macro                               1,005 hold buffers      root gate's net made every register 20 ps later:
+                                                                               322 on inputs, 628 between groups.
+m      l with BUFx6f beside the root gate              285.3 ps SS, 172.6 FF,  111 into macros: the far state macros led by
+                                                       809 hold buffers        about 35 ps at FF.
+n      The aim taken again each round at 0.85 of the   388.0 ps SS, 5,799      Each round moved the aim later: the pads ran away.
+       way from the earliest group to the latest       hold buffers
+o      The aim set in the first round and kept         285.6 ps SS, 171.1 FF,  455 between groups, 184 on inputs, 106 into
+                                                       793 hold buffers        macros.
+p      o with at most four leaves on a first buffer    288.4 ps SS, 919 hold   More between groups (569).
+                                                       buffers
+q      o balanced on the FF arrivals                   298.5 ps SS, 1,053      420 on inputs; the FF balance moved the SS
+                                                       hold buffers            groups 56 ps apart.
+r      o with BUFx12f beside the root gate for the     290.9 ps SS, 174.0 FF,  Kept. 489 between groups, 231 on inputs, 51 in
+       macros more than 150 um away                    799 hold buffers        scan shift, 28 into macros.
+=====  ==============================================  ======================  ==================================================
+
+Trials j to r read at FF: group means over some 24 ps, against 18 ps in
+release 1.2, and the functional class between groups stayed between 455
+and 628 buffers. The slice's clock network power on trial q, read by the
+router's report at SS with its default activity, was 2.42 mW against
+2.43 mW for release 1.2's slice.
+
+2 Top trials
+============
+
+The top trials ran on the slice of trial r, with gates left open to
+change (the alarm ECO rewires a gate's enable), which gave that slice 821
+hold buffers. Hold cells are those of the top at FF (release 1.2's base
+top: 1,537; 1,020 on inputs, 251 between groups).
+
+=====  ==============================================  ======================  ==================================================
+Trial  Change                                          Figures                 Failure and what followed
+=====  ==============================================  ======================  ==================================================
+A      The H of four stages, arms 67.6 um; the strip's -                       No balanced trunk up to 232 um in either half of
+       trunks with branches of one length (8 um)                               the strip, 44 um tall.
+B      The strip's trunks at least wire                slice pins 182 ps late  The strip's registers arrived 392 ps late at SS,
+                                                       at SS (placement)       some 90 ps before the slices' registers.
+C      The strip's groups aimed by size and up to      core_clk 457.6 ps SS,   1,556 hold cells: 847 on inputs, 396 between
+       eight pads each at the slices' registers        283.5 FF; cube_clk      groups, 96 behind memory outputs (the memories
+       (late arrival at the slice pins plus the        301.6 SS, 201.6 FF      led by some 100 ps), 73 in scan shift. The pads
+       slice's late insertion)                                                 and x4 leaves left no leaf that the alarm ECO
+                                                                               could take.
+D      C with the memories aimed 60 ps before the      1,873 hold cells        1,030 on inputs and 178 to outputs.
+       strip and the late groups' leaves stepped up
+E      D without the leaves stepped up                 1,599 hold cells        1,086 on inputs, 103 behind slice outputs.
+F      Pads common to a half of the strip until its    core_clk 456.7 ps SS,   Between groups fell to 102, but the strip came
+       median group meets the aim, then two pads a     282.5 FF; 1,678 hold    17 ps after the mean of all core_clk registers:
+       group at most, leaves no smaller than x6;       cells                   1,164 on inputs, 343 behind slice outputs.
+       input registers aimed up to 15 ps early
+G      F with the strip aimed 15 ps before the         1,648 hold cells        Kept. 1,050 on inputs, 278 behind slice outputs,
+       slices' port registers                                                  118 to outputs, 115 between groups. The alarm ECO
+                                                                               added 567 cells, removed 4, resized 14 and moved
+                                                                               none, rerouting 347 nets.
+=====  ==============================================  ======================  ==================================================
+
+The alarm ECO stopped on trials C and F because no leaf of a gate had
+room for its new flops under the rule of four sinks per unit of drive,
+and then six (``u_input.u_control_gate``, ``u_merge.u_line_gate``). It
+now allows eight (``ALARM_LEAF_LOAD``). With the design's gates kept from
+change as the scripted buffers are, it stopped on the rewired enable of
+``u_mask.u_record_gate``; the gates are now fixed in place but open to
+change.
+
+3 Slew and port register band
+=============================
+
+``make check-clocks`` on trial G failed at TT: 807 clock pins of the
+slice over the check's 60 ps of slew, nearly all register clock pins on
+leaves that the balance had stepped down to x4, and the root gate's net at
+70 to 81 ps; at the top, besides the slices' pins, the strip's trunk
+inputs behind the x4 common pads, the memory relays and the wide groups'
+leaves. Two port registers missed the band of the specification, section
+13.3: ``u_input.thr_addr[3]`` at -42.5 ps and the cube's synchronizer at
+-59.8 ps at SS. The trials that followed changed the sizing rules.
+
+=====  ==============================================  ==================================================
+Trial  Change                                          make check-clocks
+=====  ==============================================  ==================================================
+H      No first buffer or leaf steps below its first   slice: 350 pins over 60 ps at TT. Top: a strip
+       size, early groups take up to eight pads; root  group 87 ps after the port register mean at SS
+       gate ICGx8DC; common pads of x12f; a buffer     (first buffers at the centre of far leaves left
+       for each of the cube's channels at the third    the gate's long wires late), 1,674 pins over
+       stage; first buffers of the top at the centre   60 ps at TT.
+       of their leaves
+I      Leaves of at most 40 um in the slice and 60 um  slice: 30 pins at TT, one port register at
+       at the top; a repeater half way on the slice's  -35.3 ps. Top: one port register at +42.8 ps,
+       macro feeds over 130 um; first buffers beside   169 pins at TT: the gates that drive many first
+       the gate again                                  buffers, the cube's third stage, placed 125 um
+                                                       from its point by the legalizer in the full
+                                                       strip.
+J      At most four leaves on a slice first buffer     slice: 67 pins at TT (group gates driving two to
+       (x16f); at most two on a top first buffer, half four first buffers at 63 to 65 ps, leaves of two
+       way to its leaves; top gates ICGx5; the cube's  groups at 80 to 85 ps). Top: one port register
+       third-stage buffers 4 um apart                  at +35.5 ps, 304 pins at TT, of them 268 inside
+                                                       the slices; the gates of the widest groups at
+                                                       96 to 114 ps, the cube's third stage again far
+                                                       from its point.
+K      The top's trunk cells held at their places      slice: 9 pins at TT (the root gate's far loads at
+       through legalization, the cube's trunk kept     66 to 68 ps, leaves of three groups). Top: the
+       out of the channels' fences (its third stage    cube's third stage in place; the top's ungated
+       had joined a stage gate's fence and was moved   ``slice_wake`` registers at -46.2 ps at SS; 38
+       281 um)                                         top pins at TT (a wide group's 16 first buffers
+                                                       at up to 140 ps, the mask memory's feed at 91
+                                                       ps).
+L      Leaves of the top of at most 120 um, a          slice: 4 pins at TT (``slice_trunk_1_1`` at 63.5
+       repeater on the far memory feed, the cube's     ps). Top: ``u_merge.merge_data[25]`` at +45.2 ps
+       third stage of x16f; slice relays of x10, two   and the cube's synchronizer at +30.8 ps at SS,
+       leaves a first buffer, group gates ICGx3        an input register at -32.9 ps at FF, 55 pins at
+                                                       TT.
+=====  ==============================================  ==================================================
+
+Trial L's scripts are those of commit ``0e9f8f1``.
+
+4 Status
+========
+
+The scripted levels bring the insertion down at both levels: on trial G,
+the slice's registers sit 291.1 ps after its pin at SS (release 1.2:
+349.2 ps), the top's core_clk registers 455.2 ps (511.6 ps) and its
+cube_clk registers 299.1 ps (474.4 ps, runs 93 and 94). None reaches the
+specification's budget (slice 215 to 245 ps, top 355 to 385 ps, cube_clk
+250 ps): the balanced trunk's branches of some 50 um take 45 to 60 ps a
+stage at SS, and the latest groups wait on their own two leaf stages
+(finding 48 of the plan review). The hold cells did not fall: the slice
+took 793 to 821 against 749, the base top 1,556 to 1,873 against 1,537,
+and the clock network power of the slice read the same (2.42 mW against
+2.43 mW, trial q, the router's report at SS).
+
+The remaining faults are those of findings 52 to 59 of the plan review:
+the strip's groups and the cube's synchronizer outside the port register
+band, the groups' spread, the top's input registers late against their
+reference, and the TT slew of the drivers that the balance and the wide
+groups load. The next steps are drivers sized to their wire and load, a
+second first stage for the groups that spread along the strip, the cube's
+third stage placed where the strip has room, the strip aimed at the mean
+of all core_clk registers, and a tree step that stops on a band, spread or
+slew that it does not meet.
+
+5 Not checked
+=============
+
+No sign-off run was made on a scripted layout: a whole run was started on
+trial G's sources and stopped once ``make check-clocks`` failed on the
+same layouts. Flat timing, power, the scan shift check and the drop were
+not run on them. The scripted tree's hold cells were counted by ``make
+hold-classes`` only, and its clock network power only by the router's
+report on one slice.

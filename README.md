@@ -60,6 +60,20 @@ runs 100 and 102 unless the table names another, and the figures of this
 README from commit `23cbc1b` and its runs; release 1.1's and 1.0's are in
 `doc/release_notes.rst`.
 
+**Clock levels built by script (in trial).** The clock levels of both
+levels can now be built by rule (`make ... SLICE_CLOCK_STRUCTURE=scripted
+TOP_CLOCK_STRUCTURE=scripted`, `runs/clock_levels_by_script.rst`, run
+105): the slice's registers then sit 291.1 ps after its pin at SS against
+349.2 ps, the top's core_clk registers 455.2 ps against 511.6 ps and its
+cube_clk registers 299.1 ps against 474.4 ps. The scripted trees do not
+yet pass the project's clock check (TT slew and the port register band)
+and took no fewer hold cells (slice 793 to 821 against 749, base top
+1,556 to 1,873 against 1,537), so no release is made from them and the
+tree builder's trees of release 1.2 stay the default; the builder slice
+rebuilds release 1.2's byte for byte. `make signoff` now also signs off
+the base top (`signoff/orthosie.toml`) before the changed top; this
+sequence has not yet been run in full.
+
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
 RTL. Release 1.2's change of the top units is a patch on a copy
 (`eco/alarm/rtl.patch`), and `rtl/` stays as frozen. The slice outline is 125.064 by 166.32 um (20,800.6 um2), and the
@@ -165,6 +179,7 @@ Which tool runs each step, and the tools' versions, are in
 - `doc/release_notes.rst`: releases 1.0, 1.1 and 1.2, how each was made, its figures and what is closed and open.
 - `eco/alarm/README.rst`: the patch set of release 1.2, its vectors, runs, faults and targets; `runs/alarm_eco.rst`: the ECO, its figures against their goals, the worst paths through the new logic and the failed trials.
 - `runs/clock_insertion_and_hold.rst`: where the clock insertion goes, the trials on clock trees and hold buffers, and the figures before and after.
+- `runs/clock_levels_by_script.rst`: the clock levels built by script, their trials (run 105), where they stand against the clock check and what is left.
 
 ## Closed
 
@@ -192,7 +207,7 @@ Which tool runs each step, and the tools' versions, are in
 ## Open
 
 - Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (runs 93 and 100), 1,537 for 3,375 registers (45.5%) at release 1.1's top (run 94) and 1,556 for 3,508 (44.4%) at release 1.2's changed top (run 102), where the ECO added 19 on its new logic. In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79), and 512 of its 628 chains hold one buffer, so the kit's delay cells gave it no fewer (run 90). At the top, 1,020 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, one or two delay cells on each of 744 chains, on an insertion of 485 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
-- The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57).
+- The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57). Levels built by script (run 105) bring it to 291.1 ps in the slice and 455.2 ps at the top's core_clk at SS, still over the budget, because the balanced trunk's branches of some 50 um take 45 to 60 ps a stage (design review, finding 48); they fail the project's clock check at TT slew and at the port register band, and leave the hold cells where they were (findings 52 to 59), so they are not yet the default.
 - The top's clock check passes in runs 94 and 102 (+26.2 and +25.8 ps against 30 ps), but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far. Run 91, whose slice took delay cells, failed it too (a slice register +38.8 ps from the mean at SS).
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
