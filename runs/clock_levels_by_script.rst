@@ -105,8 +105,9 @@ top: 1,537; 1,020 on inputs, 251 between groups).
 =====  ==============================================  ======================  ==================================================
 Trial  Change                                          Figures                 Failure and what followed
 =====  ==============================================  ======================  ==================================================
-A      The H of four stages, arms 67.6 um; the strip's -                       No balanced trunk up to 232 um in either half of
-       trunks with branches of one length (8 um)                               the strip, 44 um tall.
+A      The H of four stages, arms 67.6 um; the         -                       No balanced trunk up to 232 um in either half of
+       strip's trunks with branches of one length                              the strip, 44 um tall.
+       (8 um)
 B      The strip's trunks at least wire                slice pins 182 ps late  The strip's registers arrived 392 ps late at SS,
                                                        at SS (placement)       some 90 ps before the slices' registers.
 C      The strip's groups aimed by size and up to      core_clk 457.6 ps SS,   1,556 hold cells: 847 on inputs, 396 between
@@ -163,9 +164,9 @@ I      Leaves of at most 40 um in the slice and 60 um  slice: 30 pins at TT, one
                                                        from its point by the legalizer in the full
                                                        strip.
 J      At most four leaves on a slice first buffer     slice: 67 pins at TT (group gates driving two to
-       (x16f); at most two on a top first buffer, half four first buffers at 63 to 65 ps, leaves of two
-       way to its leaves; top gates ICGx5; the cube's  groups at 80 to 85 ps). Top: one port register
-       third-stage buffers 4 um apart                  at +35.5 ps, 304 pins at TT, of them 268 inside
+       (x16f); at most two on a top first buffer,      four first buffers at 63 to 65 ps, leaves of two
+       half way to its leaves; top gates ICGx5; the    groups at 80 to 85 ps). Top: one port register
+       cube's third-stage buffers 4 um apart           at +35.5 ps, 304 pins at TT, of them 268 inside
                                                        the slices; the gates of the widest groups at
                                                        96 to 114 ps, the cube's third stage again far
                                                        from its point.
