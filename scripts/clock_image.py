@@ -51,7 +51,7 @@ LEVELS = [
     ("macro_end",    0xC080FF, "buffers beside the macros",    r"slice_clock_macro_end_.*|top_clock_memory_end_.*"),
     ("macro",        0x7000B0, "macro clock buffers",          r"slice_clock_macro_.*|top_clock_memory_.*"),
     ("port_balance", 0x708000, "port register balance",        r"port_clock_buffer_.*"),
-    ("cube_trunk",   0x003070, "cube trunk",                   r"top_cube_c\d+"),
+    ("cube_trunk",   0x003070, "cube trunk",                   r"top_cube_c\d+(_\d+)?"),
     ("cube_spine",   0x0070E0, "cube spine",                   r"top_cube_spine_.*"),
     ("cube_leaf",    0x30C0FF, "cube leaf buffers",            r"top_cube_leaf_.*"),
     ("cube_ungated", 0x5A3A1A, "cube ungated buffer",          r"top_cube_ungated"),

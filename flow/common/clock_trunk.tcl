@@ -489,7 +489,8 @@ proc trunk::split_pins {items cap {span 0}} {
 # builder; the record then names the first buffer. With `first_fanout`
 # above 0, the leaves are taken in sets of at most that many by place,
 # each set under a first buffer of its own, which stands beside the gate,
-# or with `first_at_leaves` half way from the gate to its leaves.
+# or, with `first_at_leaves` above 0, that share of the way from the gate
+# to its leaves.
 proc trunk::leaves {prefix gate_inst cap first_name leaf_sizes {first_fanout 0} {first_at_leaves 0} {span 0}} {
   set net [trunk::output_net $gate_inst]
   set items {}
@@ -521,12 +522,13 @@ proc trunk::leaves {prefix gate_inst cap first_name leaf_sizes {first_fanout 0} 
   foreach set_parts $sets {
     set suffix [expr {[llength $sets] > 1 ? "_$first_index" : ""}]
     set first_point $gate_point
-    if {$first_at_leaves} {
-      # Half way from the gate to the centre of its leaves, so that
-      # neither wire runs the whole way
+    if {$first_at_leaves > 0} {
+      # That share of the way from the gate to the centre of its leaves,
+      # so that neither wire runs the whole way
       lassign [trunk::mean_point [lmap entry $set_parts { lindex $entry 1 }]] lx ly
-      set first_point [trunk::free_point [list [expr {([lindex $gate_point 0] + $lx) / 2.0}] \
-        [expr {([lindex $gate_point 1] + $ly) / 2.0}]]]
+      set share $first_at_leaves
+      set first_point [trunk::free_point [list [expr {[lindex $gate_point 0] + $share * ($lx - [lindex $gate_point 0])}] \
+        [expr {[lindex $gate_point 1] + $share * ($ly - [lindex $gate_point 1])}]]]
     }
     set first [trunk::buffer "${prefix}_leaf_root$suffix" $first_name $first_point $net]
     set first_net [trunk::output_net $first]

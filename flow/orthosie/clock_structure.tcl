@@ -291,18 +291,27 @@ set trunk_y [expr {$pin_y - $::env(TOP_CUBE_TRUNK_DEPTH)}]
 set gate0_x [lindex $gate_points 0 1]
 set gate1_x [lindex $gate_points 1 1]
 set c3_x [expr {($gate0_x + $gate1_x) / 2.0}]
-set c1_point [trunk::free_point [list [expr {$cube_x + 1.5}] $trunk_y]]
-set c2_point [trunk::free_point [list [expr {([lindex $c1_point 0] + $c3_x) / 2.0}] $trunk_y]]
+# TOP_CUBE_TRUNK_STAGES stages: the first beside the pin, the others evenly
+# along the strip, and the last a buffer for each channel, side by side at
+# the midpoint, so that each drives one arm of some 135 um: one buffer for
+# both left 77 ps of slew at TT on the stage gates' clock pins (run 105)
+set stages $::env(TOP_CUBE_TRUNK_STAGES)
+set start_x [expr {$cube_x + 1.5}]
+set feed $cube_net
+set cube_trunk_names {}
+for {set stage 1} {$stage < $stages} {incr stage} {
+  set x [expr {$start_x + ($c3_x - $start_x) * ($stage - 1) / double($stages - 1)}]
+  set inst [trunk::buffer top_cube_c$stage $::env(TOP_CUBE_TRUNK_BUFFER) [trunk::free_point [list $x $trunk_y]] $feed]
+  set feed [trunk::output_net $inst]
+  lappend cube_trunk_names [$inst getName]
+}
 set c3_point [trunk::free_point [list $c3_x $trunk_y]]
-set c1 [trunk::buffer top_cube_c1 $::env(TOP_CUBE_TRUNK_BUFFER) $c1_point $cube_net]
-set c2 [trunk::buffer top_cube_c2 $::env(TOP_CUBE_TRUNK_BUFFER) $c2_point [trunk::output_net $c1]]
-# The third stage is a buffer for each channel, side by side, so that each
-# drives one arm of some 135 um: one buffer for both left 77 ps of slew
-# at TT on the stage gates' clock pins (run 105)
 set c3_list {}
 foreach side {0 1} {
   set side_point [trunk::free_point [list [expr {[lindex $c3_point 0] + ($side ? 8.0 : -8.0)}] [lindex $c3_point 1]]]
-  lappend c3_list [trunk::buffer top_cube_c3_$side $::env(TOP_CUBE_THIRD_BUFFER) $side_point [trunk::output_net $c2]]
+  set inst [trunk::buffer top_cube_c${stages}_$side $::env(TOP_CUBE_THIRD_BUFFER) $side_point $feed]
+  lappend c3_list $inst
+  lappend cube_trunk_names [$inst getName]
 }
 set c3 [lindex $c3_list 0]
 set spine_records {}
@@ -359,7 +368,8 @@ set index 0
 foreach driver_name $below_drivers {
   set inst [$block findInst $driver_name]
   foreach record [trunk::leaves top_clock_group_$index $inst $::env(TOP_LEAF_CAP) \
-                    $::env(TOP_LEAF_FIRST_BUFFER) $::env(TOP_LEAF_SIZES) $::env(TOP_LEAF_FIRST_FANOUT) 1 \
+                    $::env(TOP_LEAF_FIRST_BUFFER) $::env(TOP_LEAF_SIZES) $::env(TOP_LEAF_FIRST_FANOUT) \
+                    $::env(TOP_FIRST_PLACE) \
                     $::env(TOP_LEAF_SPAN)] {
     lappend leaf_records [list $driver_name {*}$record]
   }
@@ -624,7 +634,7 @@ foreach record $strip_records {
     [tcl::mathfunc::min {*}$out_arm] [tcl::mathfunc::max {*}$out_arm]]
 }
 puts "memory clock buffers (um of wire to the memory): $memory_records"
-puts "cube_clk trunk arms (um): [lmap name {top_cube_c1 top_cube_c2 top_cube_c3_0 top_cube_c3_1} {
+puts "cube_clk trunk arms (um): [lmap name $cube_trunk_names {
   lmap a [trunk::branch_lengths [trunk::output_net [$block findInst $name]]] { format %.1f $a } }]"
 foreach record $spine_records {
   lassign $record gate count leaves distance

@@ -39,7 +39,7 @@ export TOP_H_LAST_BUFFER         = BUFx16f_ASAP7_75t_L
 export TOP_STRIP_ROOT_BUFFER     = BUFx12f_ASAP7_75t_L
 export TOP_STRIP_ROOT_GATE       = BUFx16f_ASAP7_75t_L
 export TOP_GATE_STAND_IN         = BUFx4f_ASAP7_75t_L
-export TOP_GROUP_GATE_CELL       = ICGx5_ASAP7_75t_L
+export TOP_GROUP_GATE_CELL       = ICGx8DC_ASAP7_75t_L
 export TOP_TRUNK_FIRST_BUFFER    = BUFx24_ASAP7_75t_L
 export TOP_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_MIN_LENGTH      = 20
@@ -51,7 +51,7 @@ export TOP_MEMORY_END_BUFFER     = BUFx10_ASAP7_75t_L
 export TOP_MEMORY_FAR            = 120
 export TOP_LEAF_CAP              = 64
 export TOP_LEAF_FIRST_BUFFER     = BUFx24_ASAP7_75t_L
-# At most this many leaves on a first buffer half way from the gate to its
+# At most this many leaves on a first buffer part way from the gate to its
 # leaves, and a leaf's registers span at most TOP_LEAF_SPAN um, width and
 # height added: the groups whose registers spread along the strip
 # (u_merge.u_output_gate, 266 registers over 420 um) came 36 ps after the
@@ -60,8 +60,12 @@ export TOP_LEAF_FIRST_BUFFER     = BUFx24_ASAP7_75t_L
 # 160 ps late, and beside the gate, their own 110 ps of slew at TT. With
 # leaves of 60 um, one gate drove 16 first buffers at 140 ps of slew.
 export TOP_LEAF_FIRST_FANOUT     = 2
+# Share of the way from the gate to its leaves where a first buffer
+# stands: at half way, a far first buffer of u_input.u_control_gate read
+# 79 ps of slew at TT (run 105 trial O)
+export TOP_FIRST_PLACE           = 0.35
 export TOP_LEAF_SPAN             = 120
-export TOP_LEAF_SIZES            = 16 BUFx4f_ASAP7_75t_L 32 BUFx6f_ASAP7_75t_L 48 BUFx10_ASAP7_75t_L 64 BUFx12f_ASAP7_75t_L 80 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
+export TOP_LEAF_SIZES            = 16 BUFx6f_ASAP7_75t_L 32 BUFx10_ASAP7_75t_L 48 BUFx12f_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
 # Balance of the strip's groups against the slices' registers (ps from
 # the aim, rounds, pad buffers at most, first-buffer sizes small to large)
 export TOP_GROUP_BALANCE         = 3
@@ -71,7 +75,7 @@ export TOP_GROUP_PADS            = 8
 # at them, its routed registers came 17 ps after the mean of all core_clk
 # registers, and 1,164 hold cells stood on the top's inputs and 343 behind
 # the slices' outputs (run 105 trial F)
-export TOP_STRIP_AIM_EARLY       = 15
+export TOP_STRIP_AIM_EARLY       = 8
 # Pads common to a half of the strip, before the groups are aimed one by
 # one (most pads, ps of the median group from the aim, cell)
 export TOP_COMMON_PADS           = 12
@@ -87,12 +91,16 @@ export TOP_LEAF_LEAST            = BUFx24_ASAP7_75t_L
 export TOP_LATE_LEAVES_UP        = 0
 # Input registers aimed early, by up to this many ps, and the inputs that
 # count
-export TOP_INPUT_AIM             = 15
+export TOP_INPUT_AIM             = 0
 export TOP_INPUT_PATTERNS        = fft_* msk_* cln_* core_rst_n
 export TOP_FIRST_BUFFER_SIZES    = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # cube_clk: the trunk runs TOP_CUBE_TRUNK_DEPTH um below the slices
 export TOP_CUBE_TRUNK_DEPTH      = 5
 export TOP_CUBE_TRUNK_BUFFER     = BUFx24_ASAP7_75t_L
+# Stages of the cube's trunk, the last a buffer for each channel. With
+# three, the second stage's 133 um branch to the third left 88 to 91 ps of
+# slew at TT (run 105 trial L).
+export TOP_CUBE_TRUNK_STAGES     = 4
 # The third stage's two buffers load the second stage's far end: as x24
 # they left 69 to 72 ps of slew at TT there (run 105)
 export TOP_CUBE_THIRD_BUFFER     = BUFx16f_ASAP7_75t_L

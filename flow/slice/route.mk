@@ -40,7 +40,7 @@ export SLICE_TRUNK_MIN_LENGTH    = 20
 export SLICE_TRUNK_TOLERANCE     = 8
 export SLICE_TRUNK_FIRST         = 4
 export SLICE_TRUNK_FANOUT        = 4
-export SLICE_MACRO_STRUCTURE_BUFFER = BUFx10_ASAP7_75t_L
+export SLICE_MACRO_STRUCTURE_BUFFER = BUFx8_ASAP7_75t_L
 export SLICE_MACRO_END_BUFFER    = BUFx10_ASAP7_75t_L
 export SLICE_MACRO_FAR_BUFFER    = BUFx12f_ASAP7_75t_L
 export SLICE_MACRO_FAR           = 130
@@ -52,12 +52,12 @@ export SLICE_LEAF_CAP            = 64
 # added: leaves of 64 registers in the tall channel groups left register
 # clock pins at up to 78 ps of slew at TT (run 105)
 export SLICE_LEAF_SPAN           = 40
-export SLICE_LEAF_FIRST_BUFFER   = BUFx16f_ASAP7_75t_L
+export SLICE_LEAF_FIRST_BUFFER   = BUFx24_ASAP7_75t_L
 # At most this many leaves on a first buffer beside the gate: with leaves
 # of at most 40 um, a first buffer for up to ten leaves left their inputs
 # at up to 98 ps of slew at TT (run 105)
 export SLICE_LEAF_FIRST_FANOUT   = 2
-export SLICE_LEAF_SIZES          = 16 BUFx4f_ASAP7_75t_L 32 BUFx6f_ASAP7_75t_L 48 BUFx10_ASAP7_75t_L 64 BUFx12f_ASAP7_75t_L 80 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
+export SLICE_LEAF_SIZES          = 16 BUFx6f_ASAP7_75t_L 32 BUFx10_ASAP7_75t_L 48 BUFx12f_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
 # Balance of the groups by their first buffers' size: the aim is the group
 # mean at this share of the way from the earliest group to the latest
 # (ps from the aim, rounds, pad buffers at most, sizes from small to
@@ -71,7 +71,7 @@ export SLICE_GROUP_PADS           = 8
 # First buffers and leaves never step below their first size: stepped
 # down to x2 and x4, they left 807 clock pins over the project clock
 # check's 60 ps of slew at TT (run 105 trial s). Early groups take pads.
-export SLICE_FIRST_BUFFER_SIZES   = BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SLICE_FIRST_BUFFER_SIZES   = BUFx24_ASAP7_75t_L
 export SLICE_LEAF_LEAST           = BUFx24_ASAP7_75t_L
 # The tree builder's own arguments; the nets it builds on are added by
 # the structure script.
