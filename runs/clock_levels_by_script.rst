@@ -182,9 +182,40 @@ L      Leaves of the top of at most 120 um, a          slice: 4 pins at TT (``sl
        third stage of x16f; slice relays of x10, two   and the cube's synchronizer at +30.8 ps at SS,
        leaves a first buffer, group gates ICGx3        an input register at -32.9 ps at FF, 55 pins at
                                                        TT.
+M      L with the trunks' nets given a clock layer     The same figures as L; not kept.
+       range of M4 to M5 in the slice and M4 to M7 at
+       the top
+N      The cube's trunk of four stages (branches of    slice: 161 pins at TT. Top: 9 pins of its own at
+       some 86 um); the slice's trunk of three first   TT; an input register at -44.8 ps at SS.
+       buffers, one leaf a first buffer
+O      N with the slice as in L, and the top's input   slice: 4 pins at TT. Top: 39 pins of its own at
+       registers aimed with the rest                   TT, ``merge_data[25]`` at +42.5 ps at SS.
+P      Leaves one size larger at both levels, the      slice: 2 pins at TT. Top: every corner and mode
+       top's gates ICGx8DC, the strip aimed 8 ps       passes at SS; at TT one first buffer at 79 ps and
+       before the slices' port registers               ``u_input.slice_end[0]`` at -30.2 ps, at FF at
+                                                       -31.2 ps.
+Q      The top's first buffers a third of the way to   slice: 3 pins at TT (two groups' leaves at 61 to
+       their leaves, the slice's first buffers x24     65 ps). Top: ``merge_data[15]`` at +32.5 ps at SS,
+                                                       ``beat_end_before`` at -31.1 ps at TT; its own
+                                                       pins pass the slew rule.
 =====  ==============================================  ==================================================
 
-Trial L's scripts are those of commit ``0e9f8f1``.
+Trial L's scripts are those of commit ``0e9f8f1``, and trial Q's those of
+the commit that adds this sentence. On trial Q the slice's clock check
+passes at SS and FF, and its port registers lie within -23.5 ps of their
+mean at SS; the top's port registers span -31.1 to +32.5 ps, so the
+strip's groups, which spread over some 63 ps, are still too wide for the
+band.
+
+The following pictures show trial Q's clock structure, drawn from its
+routed DEF files by ``scripts/clock_image.py`` (``make images`` with the
+scripted structure): the scripted buffers, gates, first buffers, leaves
+and pads, and the routed clock wires, by level. The slice's early groups
+took 169 pad buffers and its leaves of at most 40 um number 270.
+
+.. image:: ../doc/images/slice_clock_trial.png
+
+.. image:: ../doc/images/orthosie_clock_trial.png
 
 4 Status
 ========
@@ -201,7 +232,10 @@ took 793 to 821 against 749, the base top 1,556 to 1,873 against 1,537,
 and the clock network power of the slice read the same (2.42 mW against
 2.43 mW, trial q, the router's report at SS).
 
-The remaining faults are those of findings 52 to 59 of the plan review:
+After trial Q the clock check fails at 3 leaf inputs of the slice at
+TT (61 to 65 ps) and at the top's port register band, by 1 to 3 ps at
+each end. The remaining faults are those of findings 52 to 59 of the plan
+review:
 the strip's groups and the cube's synchronizer outside the port register
 band, the groups' spread, the top's input registers late against their
 reference, and the TT slew of the drivers that the balance and the wide
