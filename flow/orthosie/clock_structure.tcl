@@ -577,7 +577,8 @@ for {set round 0} {$round < $::env(TOP_GROUP_BALANCE_ROUNDS)} {incr round} {
           incr stepped
         }
       }
-      if {!$stepped && (![dict exists $pads $name] || [dict get $pads $name] < $::env(TOP_GROUP_PADS))} {
+      set most_pads [expr {$clock eq "cube" ? $::env(TOP_CUBE_UNGATED_PADS) : $::env(TOP_GROUP_PADS)}]
+      if {!$stepped && (![dict exists $pads $name] || [dict get $pads $name] < $most_pads)} {
         set count [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
         set input [$inst findITerm A]
         set pad [trunk::buffer "${name}_pad_$count" [lindex $first_sizes 0] [trunk::inst_point $inst] [$input getNet]]

@@ -63,19 +63,22 @@ export TOP_LEAF_FIRST_FANOUT     = 2
 # Share of the way from the gate to its leaves where a first buffer
 # stands: at half way, a far first buffer of u_input.u_control_gate read
 # 79 ps of slew at TT (run 105 trial O)
-export TOP_FIRST_PLACE           = 0.35
-export TOP_LEAF_SPAN             = 120
+export TOP_FIRST_PLACE           = 0.42
+export TOP_LEAF_SPAN             = 90
 export TOP_LEAF_SIZES            = 16 BUFx6f_ASAP7_75t_L 32 BUFx10_ASAP7_75t_L 48 BUFx12f_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
 # Balance of the strip's groups against the slices' registers (ps from
 # the aim, rounds, pad buffers at most, first-buffer sizes small to large)
 export TOP_GROUP_BALANCE         = 3
 export TOP_GROUP_BALANCE_ROUNDS  = 20
 export TOP_GROUP_PADS            = 8
+# The cube's synchronizer takes fewer: with eight it came 40.9 ps after
+# the channels' registers at SS once routed (run 105 trial R)
+export TOP_CUBE_UNGATED_PADS     = 4
 # The strip's aim lies this much before the slices' port registers: aimed
 # at them, its routed registers came 17 ps after the mean of all core_clk
 # registers, and 1,164 hold cells stood on the top's inputs and 343 behind
 # the slices' outputs (run 105 trial F)
-export TOP_STRIP_AIM_EARLY       = 8
+export TOP_STRIP_AIM_EARLY       = 4
 # Pads common to a half of the strip, before the groups are aimed one by
 # one (most pads, ps of the median group from the aim, cell)
 export TOP_COMMON_PADS           = 12

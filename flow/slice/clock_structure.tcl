@@ -243,7 +243,7 @@ foreach driver_name $below_drivers {
   set inst [$block findInst $driver_name]
   foreach record [trunk::leaves slice_clock_group_$index $inst $::env(SLICE_LEAF_CAP) \
                     $::env(SLICE_LEAF_FIRST_BUFFER) $::env(SLICE_LEAF_SIZES) $::env(SLICE_LEAF_FIRST_FANOUT) \
-                    0 $::env(SLICE_LEAF_SPAN)] {
+                    $::env(SLICE_FIRST_PLACE) $::env(SLICE_LEAF_SPAN)] {
     lappend leaf_records [list $driver_name {*}$record]
   }
   incr index

@@ -31,16 +31,16 @@ export SLICE_TRUNK_HALO          = 1.5
 export SLICE_ROOT_BUFFER         = BUFx12f_ASAP7_75t_L
 # An ICGx5 left 70 ps of slew at TT on the root gate's net (run 105)
 export SLICE_ROOT_GATE_CELL      = ICGx8DC_ASAP7_75t_L
-export SLICE_GROUP_GATE_CELL     = ICGx3_ASAP7_75t_L
+export SLICE_GROUP_GATE_CELL     = ICGx5_ASAP7_75t_L
 export SLICE_GATE_STAND_IN       = BUFx4f_ASAP7_75t_L
-export SLICE_TRUNK_FIRST_BUFFER  = BUFx16f_ASAP7_75t_L
+export SLICE_TRUNK_FIRST_BUFFER  = BUFx12f_ASAP7_75t_L
 export SLICE_TRUNK_BUFFER        = BUFx16f_ASAP7_75t_L
 export SLICE_TRUNK_FIRST_LENGTH  = 0
 export SLICE_TRUNK_MIN_LENGTH    = 20
 export SLICE_TRUNK_TOLERANCE     = 8
 export SLICE_TRUNK_FIRST         = 4
 export SLICE_TRUNK_FANOUT        = 4
-export SLICE_MACRO_STRUCTURE_BUFFER = BUFx8_ASAP7_75t_L
+export SLICE_MACRO_STRUCTURE_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_MACRO_END_BUFFER    = BUFx10_ASAP7_75t_L
 export SLICE_MACRO_FAR_BUFFER    = BUFx12f_ASAP7_75t_L
 export SLICE_MACRO_FAR           = 130
@@ -57,6 +57,10 @@ export SLICE_LEAF_FIRST_BUFFER   = BUFx24_ASAP7_75t_L
 # of at most 40 um, a first buffer for up to ten leaves left their inputs
 # at up to 98 ps of slew at TT (run 105)
 export SLICE_LEAF_FIRST_FANOUT   = 2
+# Share of the way from the gate to its leaves where a first buffer
+# stands: beside the gate, the leaves of two tall groups read 61 to 65 ps
+# of slew at TT (run 105 trial Q)
+export SLICE_FIRST_PLACE         = 0.35
 export SLICE_LEAF_SIZES          = 16 BUFx6f_ASAP7_75t_L 32 BUFx10_ASAP7_75t_L 48 BUFx12f_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
 # Balance of the groups by their first buffers' size: the aim is the group
 # mean at this share of the way from the earliest group to the latest
