@@ -198,14 +198,26 @@ Q      The top's first buffers a third of the way to   slice: 3 pins at TT (two 
        their leaves, the slice's first buffers x24     65 ps). Top: ``merge_data[15]`` at +32.5 ps at SS,
                                                        ``beat_end_before`` at -31.1 ps at TT; its own
                                                        pins pass the slew rule.
+R      The slice's first buffers a third of the way   slice: 5 pins at TT, at 60.1 to 60.9 ps. Top: its
+       to their leaves; the top's leaves of at most    core_clk port registers within the band at every
+       90 um                                           corner; the cube's synchronizer at +40.9 ps at SS.
+S      The cube's synchronizer at most four pads; the  slice: 1 pin at TT (``slice_trunk_1_1`` at 61.8
+       slice's group gates ICGx5 and macro relays      ps). Top: ``merge_data[15]`` at +34.8 ps at SS, two
+       x6f                                             leaf inputs at 63 and 65 ps at TT.
+T      The slice's first trunk stage of x12f; the      slice: 1 pin at TT (61.3 ps). Top: its own pins
+       top's first buffers 0.42 of the way; the strip  pass the slew rule; ``u_input.slice_end[2]`` at
+       aimed 4 ps before the slices' port registers    -31.7 ps at SS and -32.2 ps at FF, the cube's
+                                                       synchronizer at -31.0 ps at SS.
 =====  ==============================================  ==================================================
 
-Trial L's scripts are those of commit ``0e9f8f1``, and trial Q's those of
-the commit that adds this sentence. On trial Q the slice's clock check
-passes at SS and FF, and its port registers lie within -23.5 ps of their
-mean at SS; the top's port registers span -31.1 to +32.5 ps, so the
-strip's groups, which spread over some 63 ps, are still too wide for the
-band.
+Trial L's scripts are those of commit ``0e9f8f1``, trial Q's those of
+``35fba2e``, and trial T's those of the commit that adds this sentence.
+On trial T the slice's clock check passes at SS and FF and fails at TT at
+one pin by 1.3 ps, and its port registers lie within 23.5 ps of their
+mean; the top's own clock pins pass the slew rule, but its port registers
+still reach 31 to 32 ps from their mean at one end or the other from
+trial to trial, because the strip's groups spread over some 60 ps and the
+balance aims each group's mean, not its port registers.
 
 The following pictures show trial Q's clock structure, drawn from its
 routed DEF files by ``scripts/clock_image.py`` (``make images`` with the
@@ -232,9 +244,8 @@ took 793 to 821 against 749, the base top 1,556 to 1,873 against 1,537,
 and the clock network power of the slice read the same (2.42 mW against
 2.43 mW, trial q, the router's report at SS).
 
-After trial Q the clock check fails at 3 leaf inputs of the slice at
-TT (61 to 65 ps) and at the top's port register band, by 1 to 3 ps at
-each end. The remaining faults are those of findings 52 to 59 of the plan
+After trial T the clock check fails at one pin of the slice at TT
+(61.3 ps) and at the top's port register band, by 1 to 2 ps. The remaining faults are those of findings 52 to 59 of the plan
 review:
 the strip's groups and the cube's synchronizer outside the port register
 band, the groups' spread, the top's input registers late against their
