@@ -198,9 +198,9 @@ Q      The top's first buffers a third of the way to   slice: 3 pins at TT (two 
        their leaves, the slice's first buffers x24     65 ps). Top: ``merge_data[15]`` at +32.5 ps at SS,
                                                        ``beat_end_before`` at -31.1 ps at TT; its own
                                                        pins pass the slew rule.
-R      The slice's first buffers a third of the way   slice: 5 pins at TT, at 60.1 to 60.9 ps. Top: its
-       to their leaves; the top's leaves of at most    core_clk port registers within the band at every
-       90 um                                           corner; the cube's synchronizer at +40.9 ps at SS.
+R      The slice's first buffers a third of the        slice: 5 pins at TT, at 60.1 to 60.9 ps. Top: its
+       way to their leaves; the top's leaves of at     core_clk port registers within the band at every
+       most 90 um                                      corner; the cube's synchronizer at +40.9 ps at SS.
 S      The cube's synchronizer at most four pads; the  slice: 1 pin at TT (``slice_trunk_1_1`` at 61.8
        slice's group gates ICGx5 and macro relays      ps). Top: ``merge_data[15]`` at +34.8 ps at SS, two
        x6f                                             leaf inputs at 63 and 65 ps at TT.
