@@ -208,6 +208,8 @@ T      The slice's first trunk stage of x12f; the      slice: 1 pin at TT (61.3 
        top's first buffers 0.42 of the way; the strip  pass the slew rule; ``u_input.slice_end[2]`` at
        aimed 4 ps before the slices' port registers    -31.7 ps at SS and -32.2 ps at FF, the cube's
                                                        synchronizer at -31.0 ps at SS.
+U      T with each strip group judged by the mean of   The same figures as T; not kept.
+       its port registers where it has any
 =====  ==============================================  ==================================================
 
 Trial L's scripts are those of commit ``0e9f8f1``, trial Q's those of
