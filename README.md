@@ -63,12 +63,14 @@ README from commit `23cbc1b` and its runs; release 1.1's and 1.0's are in
 **Clock levels built by script (in trial).** The clock levels of both
 levels can now be built by rule (`make ... SLICE_CLOCK_STRUCTURE=scripted
 TOP_CLOCK_STRUCTURE=scripted`, `runs/clock_levels_by_script.rst`, run
-105): the slice's registers then sit 291.1 ps after its pin at SS against
-349.2 ps, the top's core_clk registers 455.2 ps against 511.6 ps and its
-cube_clk registers 299.1 ps against 474.4 ps. The scripted trees do not
-yet pass the project's clock check (TT slew and the port register band)
-and took no fewer hold cells (slice 793 to 821 against 749, base top
-1,556 to 1,873 against 1,537), so no release is made from them and the
+105): on its trial G the slice's registers sit 291.1 ps after its pin at
+SS against 349.2 ps, the top's core_clk registers 455.2 ps against 511.6
+ps and its cube_clk registers 299.1 ps against 474.4 ps (runs 93 and 94).
+The scripted trees do not yet pass the project's clock check: on the
+latest trial (T) the slice misses the 60 ps slew rule at TT at one pin by
+1.3 ps and the top its port register band by 1 to 2 ps. They took no
+fewer hold cells (slice 793 to 821 against 749, base top 1,556 to 1,873
+against 1,537, trials j to G), so no release is made from them and the
 tree builder's trees of release 1.2 stay the default; the builder slice
 rebuilds release 1.2's byte for byte. `make signoff` now also signs off
 the base top (`signoff/orthosie.toml`) before the changed top; this
