@@ -324,7 +324,20 @@ foreach entry $gate_points {
   set trunk::allow_fences 1
   trunk::place $gate [trunk::free_point [list $column_x [expr {$pin_y + $row_height}]]]
   lappend trunk::moved [$gate getName]
-  trunk::move_loads [list [$gate findITerm CLK]] [trunk::output_net [lindex $c3_list $index]]
+  # A repeater half way from the last trunk stage to the gate, where
+  # TOP_CUBE_GATE_REPEATER names a cell: without one, the last stage's
+  # buffer drove some 126 um alone and the gate's clock pin read 52 to
+  # 64 ps of slew at TT from one routing to the next (run 105)
+  set gate_feed [trunk::output_net [lindex $c3_list $index]]
+  if {$::env(TOP_CUBE_GATE_REPEATER) ne ""} {
+    lassign [trunk::inst_point [lindex $c3_list $index]] fx fy
+    lassign [trunk::inst_point $gate] gx gy
+    set repeater [trunk::buffer top_cube_gate_repeater_$index $::env(TOP_CUBE_GATE_REPEATER) \
+      [trunk::free_point [list [expr {($fx + $gx) / 2.0}] $fy]] $gate_feed]
+    lappend cube_trunk_names [$repeater getName]
+    set gate_feed [trunk::output_net $repeater]
+  }
+  trunk::move_loads [list [$gate findITerm CLK]] $gate_feed
   # The spine buffer at the middle of the column, and leaf buffers along it
   set gate_net [[$gate findITerm GCLK] getNet]
   set spine_point [trunk::free_point [list $column_x [expr {($column_y0 + $column_y1) / 2.0}]]]
@@ -383,7 +396,7 @@ foreach driver_name $below_drivers {
 # fence: the third stage's buffer joined its stage gate's and was moved
 # 281 um into that channel (run 105)
 foreach name $trunk::cells {
-  if {[regexp {^top_cube_c[0-9]} $name]} {
+  if {[regexp {^(top_cube_c[0-9]|top_cube_gate_repeater_)} $name]} {
     dict set names_before $name 1
   }
 }
@@ -393,7 +406,7 @@ global_connect
 # at their places through legalization
 set pinned {}
 foreach name $trunk::cells {
-  if {[regexp {^(top_clock_h[0-9]|top_clock_tap_|top_clock_strip_|top_strip_|top_cube_c[0-9])} $name]} {
+  if {[regexp {^(top_clock_h[0-9]|top_clock_tap_|top_clock_strip_|top_strip_|top_cube_c[0-9]|top_cube_gate_repeater_)} $name]} {
     lappend pinned $name
   }
 }

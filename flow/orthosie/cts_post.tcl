@@ -909,6 +909,11 @@ foreach bterm [$block getBTerms] {
 # Slew and load first, which the flow repairs only before the tree. One
 # enable net of a bank gate had been left at 356 ps of slew across the
 # strip.
+if {$::env(TOP_CLOCK_STRUCTURE) eq "scripted"} {
+  source $::env(ORTHOSIE_ROOT)/flow/common/sink_lock.tcl
+  set register_masters [sink_lock_masters]
+  set locked [sink_lock $register_masters]
+}
 repair_design_helper
 # Setup only. Hold is repaired on the global routes, whose wires come
 # close to the routed ones. Repaired here on the placement's estimate, it
@@ -916,7 +921,13 @@ repair_design_helper
 repair_timing_helper -setup
 source $::env(ORTHOSIE_ROOT)/flow/common/fence_join.tcl
 join_load_fences $before
-detailed_placement
+if {$::env(TOP_CLOCK_STRUCTURE) eq "scripted"} {
+  set locked [sink_free_changed $locked $register_masters]
+  detailed_placement
+  sink_unlock $locked
+} else {
+  detailed_placement
+}
 check_placement -verbose
 
 set added {}

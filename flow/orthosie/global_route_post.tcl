@@ -9,6 +9,24 @@
 source $::env(ORTHOSIE_ROOT)/flow/common/fence_join.tcl
 source $::env(ORTHOSIE_ROOT)/flow/common/hold_delay_cells.tcl
 
+# The scripted clock levels' port register band, on these routes; the
+# registers are then held in place through each legalization below
+# (sink_lock.tcl)
+proc legalize {masters} {
+  if {$::env(TOP_CLOCK_STRUCTURE) eq "scripted"} {
+    set ::sink_locked [sink_free_changed $::sink_locked $masters]
+  }
+  detailed_placement
+}
+set register_masters {}
+set ::sink_locked {}
+if {$::env(TOP_CLOCK_STRUCTURE) eq "scripted"} {
+  source $::env(ORTHOSIE_ROOT)/flow/common/sink_lock.tcl
+  source $::env(ORTHOSIE_ROOT)/flow/orthosie/clock_port_band.tcl
+  set register_masters [sink_lock_masters]
+  set ::sink_locked [sink_lock $register_masters]
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -125,11 +143,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
     dict set before [$repeater getName] 1
     utl::info FLW 933 [format "%s: %.1f ps of slew, %d far loads onto a repeater" [$net getName] $worst [llength $far]]
   }
-  detailed_placement
+  legalize $register_masters
   estimate_parasitics -global_routing
 }
 join_load_fences $before
-detailed_placement
+legalize $register_masters
+if {$::env(TOP_CLOCK_STRUCTURE) eq "scripted"} {
+  sink_unlock $::sink_locked
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -34,7 +34,17 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_FLOORPLAN_DONE := -o $(TOP_RESULTS)/2_floorplan.odb -o $(TOP_RESULTS)/2_floorplan.sdc
 TOP_PLACE_DONE     := -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc
 
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
+# The floorplan and placement read the slice's timing view that the top's
+# synthesis reads (SLICE_SYNTH_LIB, Makefile): with the slice's clock
+# levels built by script, that is the view of the slice laid out with the
+# tree builder's tree, so that the top is placed as in release 1.2 and
+# no change inside the slice's clock tree moves the top's cells. Placed
+# on the scripted slice's own views, the top's strip gates moved apart
+# and its trunk's arms grew from 71 to 123 um (run 105 trial AF). The
+# tree step and all that follows read the slice's own views.
+TOP_PLACE_SLICE_LIB = $(SLICE_SYNTH_LIB)
+
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(SLICE_LEF) $(TOP_PLACE_SLICE_LIB) \
   $(ROOT)/constraints/orthosie_func.sdc $(TOP_CONFIG) \
   $(addprefix $(ROOT)/flow/orthosie/,macro_place.tcl cube_stage_place.tcl pdn.tcl) \
   $(ROOT)/flow/common/scan_swap.tcl
@@ -54,7 +64,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/top-floorplan
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(ROOT)/constraints/orthosie_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_FLOW) floorplan
+	$(TOP_FLOW) SLICE_LIB=$(TOP_PLACE_SLICE_LIB) floorplan
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
@@ -96,14 +106,14 @@ $(TOP_STAMPS)/top-place: $(TOP_STAMPS)/top-floorplan FORCE
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/top-place
 	rm -f $(TOP_RESULTS)/3_*
-	$(TOP_FLOW) $(TOP_FLOORPLAN_DONE) place
+	$(TOP_FLOW) $(TOP_FLOORPLAN_DONE) SLICE_LIB=$(TOP_PLACE_SLICE_LIB) place
 
 # The placed layout as DEF, with its timing at the slow corner
 $(TOP_STAMPS)/top-report: $(TOP_STAMPS)/top-place FORCE
 	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(ROOT)/flow/orthosie/report_place.tcl,)
 
 $(TOP_DEF): $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/top-report
-	$(TOP_FLOW) $(TOP_FLOORPLAN_DONE) $(TOP_PLACE_DONE) run \
+	$(TOP_FLOW) $(TOP_FLOORPLAN_DONE) $(TOP_PLACE_DONE) SLICE_LIB=$(TOP_PLACE_SLICE_LIB) run \
 	  RUN_SCRIPT=$(ROOT)/flow/orthosie/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
 	  TOP_DEF=$@
 
@@ -123,7 +133,7 @@ TOP_REPORT        = run RUN_SCRIPT=$(ROOT)/flow/orthosie/report_route.tcl
 $(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place FORCE
 	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(TOP_ROUTE_CONFIG) $(ROOT)/constraints/orthosie_func.sdc \
 	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl clock_structure.tcl cts_post.tcl port_registers.tcl report_route.tcl) \
-	  $(ROOT)/flow/common/fence_join.tcl $(ROOT)/flow/common/clock_trunk.tcl,$(TOP_CLOCK_STRUCTURE))
+	  $(addprefix $(ROOT)/flow/common/,fence_join.tcl clock_trunk.tcl sink_lock.tcl),$(TOP_CLOCK_STRUCTURE))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/top-cts
 	rm -f $(TOP_RESULTS)/[456]_* $(TOP_LOGS)/[456]_*
@@ -140,7 +150,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 # when the overflow or the slack is not yet good enough for detailed
 # routing.
 $(TOP_STAMPS)/top-route: $(TOP_STAMPS)/top-cts FORCE
-	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-cts $(ROOT)/flow/orthosie/global_route_post.tcl $(addprefix $(ROOT)/flow/common/,detail_route_post.tcl hold_delay_cells.tcl),)
+	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-cts $(ROOT)/flow/orthosie/global_route_post.tcl $(ROOT)/flow/orthosie/clock_port_band.tcl $(addprefix $(ROOT)/flow/common/,detail_route_post.tcl hold_delay_cells.tcl sink_lock.tcl),)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/top-route
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP_LOGS)/[56]_*

@@ -41,7 +41,10 @@ export TOP_STRIP_ROOT_GATE       = BUFx16f_ASAP7_75t_L
 export TOP_GATE_STAND_IN         = BUFx4f_ASAP7_75t_L
 export TOP_GROUP_GATE_CELL       = ICGx8DC_ASAP7_75t_L
 export TOP_TRUNK_FIRST_BUFFER    = BUFx24_ASAP7_75t_L
-export TOP_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_L
+# The strip trunk's second stage drives up to four gates on arms of some
+# 70 um: as x16f it left gate clock pins at up to 77 ps of slew at TT
+# (run 105 trial AF)
+export TOP_TRUNK_BUFFER          = BUFx24_ASAP7_75t_L
 export TOP_TRUNK_MIN_LENGTH      = 20
 export TOP_TRUNK_TOLERANCE       = 400
 export TOP_TRUNK_FIRST           = 3
@@ -62,8 +65,9 @@ export TOP_LEAF_FIRST_BUFFER     = BUFx24_ASAP7_75t_L
 export TOP_LEAF_FIRST_FANOUT     = 2
 # Share of the way from the gate to its leaves where a first buffer
 # stands: at half way, a far first buffer of u_input.u_control_gate read
-# 79 ps of slew at TT (run 105 trial O)
-export TOP_FIRST_PLACE           = 0.42
+# 79 ps of slew at TT (run 105 trial O), and at 0.42 the gate's own net
+# read 65 ps there (trial AG)
+export TOP_FIRST_PLACE           = 0.35
 export TOP_LEAF_SPAN             = 90
 export TOP_LEAF_SIZES            = 16 BUFx6f_ASAP7_75t_L 32 BUFx10_ASAP7_75t_L 48 BUFx12f_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L 96 BUFx24_ASAP7_75t_L
 # Balance of the strip's groups against the slices' registers (ps from
@@ -83,7 +87,9 @@ export TOP_STRIP_AIM_EARLY       = 4
 # one (most pads, ps of the median group from the aim, cell)
 export TOP_COMMON_PADS           = 12
 export TOP_COMMON_PAD_BAND       = 8
-export TOP_COMMON_PAD_BUFFER     = BUFx12f_ASAP7_75t_L
+# The last common pad drives the strip trunk's first stage: as x12f it
+# left the trunk inputs at up to 76 ps of slew at TT (run 105 trial AF)
+export TOP_COMMON_PAD_BUFFER     = BUFx24_ASAP7_75t_L
 # First buffers and leaves never step below their first size: stepped
 # down, they and the common pads of x4 left clock pins over the project
 # clock check's 60 ps of slew at TT (run 105 trial G). Early groups take
@@ -96,6 +102,26 @@ export TOP_LATE_LEAVES_UP        = 0
 # count
 export TOP_INPUT_AIM             = 0
 export TOP_INPUT_PATTERNS        = fft_* msk_* cln_* core_rst_n
+# Clock slew on the global routes, scripted levels only
+# (clock_port_band.tcl): the slew at SS above which the far sinks of a
+# clock net above the leaves take a repeater, and its cell. The global
+# routes read some 10% less slew than the routed wires.
+export TOP_CLOCK_SLEW_GRT        = 56
+export TOP_CLOCK_REPEATER        = BUFx16f_ASAP7_75t_L
+# Port register band on the global routes, scripted levels only
+# (clock_port_band.tcl): ps after the strip's aim at which the core_clk
+# port registers are aimed; ps about the aim at which a leaf is padded or
+# relieved, pads a leaf at most, and the pad cell; the most port
+# registers of a late leaf that take a leaf of their own, ps after the aim
+# at which they do, and its cell; rounds
+export TOP_PORT_BAND_AIM_LATE    = 11
+export TOP_PORT_LEAF_BAND        = 8
+export TOP_PORT_LEAF_PADS        = 4
+export TOP_PORT_LEAF_PAD_BUFFER  = BUFx12f_ASAP7_75t_L
+export TOP_PORT_MOVE_MOST        = 4
+export TOP_PORT_MOVE_BAND        = 20
+export TOP_PORT_SPLIT_BUFFER     = BUFx16f_ASAP7_75t_L
+export TOP_PORT_BAND_ROUNDS      = 6
 export TOP_FIRST_BUFFER_SIZES    = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # cube_clk: the trunk runs TOP_CUBE_TRUNK_DEPTH um below the slices
 export TOP_CUBE_TRUNK_DEPTH      = 5
@@ -107,6 +133,9 @@ export TOP_CUBE_TRUNK_STAGES     = 4
 # The third stage's two buffers load the second stage's far end: as x24
 # they left 69 to 72 ps of slew at TT there (run 105)
 export TOP_CUBE_THIRD_BUFFER     = BUFx16f_ASAP7_75t_L
+# A repeater half way from the cube trunk's last stage to each stage gate
+# (empty: none)
+export TOP_CUBE_GATE_REPEATER    = BUFx16f_ASAP7_75t_L
 export TOP_CUBE_GATE_CELL        = ICGx5_ASAP7_75t_L
 export TOP_CUBE_SPINE_BUFFER     = BUFx24_ASAP7_75t_L
 export TOP_CUBE_LEAF_BUFFER      = BUFx12f_ASAP7_75t_L

@@ -259,6 +259,17 @@ foreach driver_name $below_drivers {
 # lead at FF was some 49 ps, and 368 hold buffers stood in front of the
 # macros; with the buffer beside the root gate driving the macro pin
 # itself, the pins saw up to 280 ps of slew (trials of run 105).
+# Where SLICE_MACRO_FEED_BUFFER names a cell, the macros' branch buffers
+# hang from one buffer of that cell beside the root gate instead of from
+# the root gate's net itself: with the eight branch buffers on it, the
+# root gate's net left 61.3 ps of slew at TT at the far trunk input
+# (run 105 trial T).
+set macro_net $root_net
+if {$::env(SLICE_MACRO_FEED_BUFFER) ne ""} {
+  set feed_point [trunk::free_point [list [expr {$px + 6.0}] [expr {$py + 2 * $row_height}]]]
+  set macro_feed [trunk::buffer slice_clock_macro_feed $::env(SLICE_MACRO_FEED_BUFFER) $feed_point $root_net]
+  set macro_net [trunk::output_net $macro_feed]
+}
 set macro_records {}
 set index 0
 foreach iterm $macros {
@@ -270,7 +281,7 @@ foreach iterm $macros {
   # hold buffers (trials of run 105).
   set far_macro [expr {[trunk::distance $point [trunk::iterm_point $iterm]] > $::env(SLICE_MACRO_FAR)}]
   set buffer [trunk::buffer slice_clock_macro_$index \
-    [expr {$far_macro ? $::env(SLICE_MACRO_FAR_BUFFER) : $::env(SLICE_MACRO_STRUCTURE_BUFFER)}] $point $root_net]
+    [expr {$far_macro ? $::env(SLICE_MACRO_FAR_BUFFER) : $::env(SLICE_MACRO_STRUCTURE_BUFFER)}] $point $macro_net]
   # A second buffer just outside the macro's edge nearest its clock pin
   set macro [$iterm getInst]
   set box [$macro getBBox]
@@ -313,7 +324,10 @@ detailed_placement
 # along SLICE_FIRST_BUFFER_SIZES, smaller where the group is early and
 # larger where it is late; at the smallest size its leaves step down, at
 # the largest they step up, and with every size at its least a pad buffer
-# goes ahead of the first buffer.
+# goes ahead of the first buffer. Pads are of SLICE_PAD_BUFFER and leaves
+# step up to SLICE_LEAF_MOST at most: with pads, first buffers and late
+# leaves all of BUFx24, the clock cells drew 6.2 mW at sign-off against
+# the tree builder's 2.7 mW (run 105 trial AE).
 # The estimate is that of the placement, at SLICE_GROUP_BALANCE_CORNER.
 set_propagated_clock [all_clocks]
 # The early arrival over both corners is that of FF, where hold binds; the
@@ -382,7 +396,7 @@ for {set round 0} {$round < $::env(SLICE_GROUP_BALANCE_ROUNDS)} {incr round} {
         if {!$stepped && [dict get $pads $name] < $::env(SLICE_GROUP_PADS)} {
           set input [$inst findITerm A]
           set pad_name "${name}_pad_[dict get $pads $name]"
-          set pad [trunk::buffer $pad_name [lindex $first_sizes 0] [trunk::inst_point $inst] [$input getNet]]
+          set pad [trunk::buffer $pad_name $::env(SLICE_PAD_BUFFER) [trunk::inst_point $inst] [$input getNet]]
           trunk::move_loads [list $input] [trunk::output_net $pad]
           dict incr pads $name
           incr stepped
@@ -398,7 +412,7 @@ for {set round 0} {$round < $::env(SLICE_GROUP_BALANCE_ROUNDS)} {incr round} {
           if {![$leaf_iterm isInputSignal]} { continue }
           set leaf [$leaf_iterm getInst]
           set leaf_index [lsearch -exact $leaf_ladder [[$leaf getMaster] getName]]
-          if {$leaf_index >= 0 && $leaf_index < [llength $leaf_ladder] - 1} {
+          if {$leaf_index >= 0 && $leaf_index < [lsearch -exact $leaf_ladder $::env(SLICE_LEAF_MOST)]} {
             $leaf swapMaster [trunk::master [lindex $leaf_ladder [expr {$leaf_index + 1}]]]
             incr changed
           }

@@ -504,6 +504,40 @@ puts [format "%-8s %5s %7s %7s %7s %7s" step count min mean max range]
 puts [join $spread_report \n]
 
 # ---------------------------------------------------------------------------
+# Scan input buffers
+# ---------------------------------------------------------------------------
+# The scan inputs are left without a port buffer so that hold repair can
+# pad them. With the scripted clock levels the first register of chain 1
+# needed no hold cell, and sign-off's port buffer rule then found
+# scan_in[1] on a register's scan input (run 105 trial AF). Where the
+# levels are built by script, each scan input that meets no buffer gets
+# one of SLICE_SCAN_IN_BUFFER beside its pin.
+if {$::env(SLICE_CLOCK_STRUCTURE) eq "scripted"} {
+  set scan_in_master [[ord::get_db] findMaster $::env(SLICE_SCAN_IN_BUFFER)]
+  set scan_in_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} { continue }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }]
+    set loads [lsearch -all -inline -not $loads ""]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} { continue }
+    set buffer [odb::dbInst_create $block $scan_in_master "scan_in_buffer_$scan_in_buffers"]
+    set buffered [odb::dbNet_create $block "scan_in_buffer_${scan_in_buffers}_net"]
+    incr scan_in_buffers
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    lassign [centre [$bterm getBBox]] x y
+    $buffer setLocation [expr {$x - [$scan_in_master getWidth] / 2}] [expr {$y - [$scan_in_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 939 "$scan_in_buffers scan inputs buffered"
+}
+
+# ---------------------------------------------------------------------------
 # Port budgets from the built tree
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1

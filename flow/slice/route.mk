@@ -44,6 +44,9 @@ export SLICE_MACRO_STRUCTURE_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_MACRO_END_BUFFER    = BUFx10_ASAP7_75t_L
 export SLICE_MACRO_FAR_BUFFER    = BUFx12f_ASAP7_75t_L
 export SLICE_MACRO_FAR           = 130
+# One buffer beside the root gate feeding the macros' branch buffers, so
+# that the root gate's net carries the trunk alone (empty: none)
+export SLICE_MACRO_FEED_BUFFER   = BUFx16f_ASAP7_75t_L
 # Two stages below each gate: a first buffer beside it, and the tree
 # builder's leaves (SLICE_LEAF_CAP 0), or leaves of at most SLICE_LEAF_CAP
 # registers by script, sized by count (count limit, cell)
@@ -52,7 +55,7 @@ export SLICE_LEAF_CAP            = 64
 # added: leaves of 64 registers in the tall channel groups left register
 # clock pins at up to 78 ps of slew at TT (run 105)
 export SLICE_LEAF_SPAN           = 40
-export SLICE_LEAF_FIRST_BUFFER   = BUFx24_ASAP7_75t_L
+export SLICE_LEAF_FIRST_BUFFER   = BUFx10_ASAP7_75t_L
 # At most this many leaves on a first buffer beside the gate: with leaves
 # of at most 40 um, a first buffer for up to ten leaves left their inputs
 # at up to 98 ps of slew at TT (run 105)
@@ -72,11 +75,20 @@ export SLICE_GROUP_BALANCE_CORNER = slow
 export SLICE_GROUP_BALANCE_AIM    = 0.85
 export SLICE_GROUP_BALANCE_ROUNDS = 20
 export SLICE_GROUP_PADS           = 8
-# First buffers and leaves never step below their first size: stepped
-# down to x2 and x4, they left 807 clock pins over the project clock
-# check's 60 ps of slew at TT (run 105 trial s). Early groups take pads.
-export SLICE_FIRST_BUFFER_SIZES   = BUFx24_ASAP7_75t_L
+# Leaves never step below their first size and first buffers never below
+# x6f: stepped down to x2 and x4, they left 807 clock pins over the
+# project clock check's 60 ps of slew at TT (run 105 trial s). Early
+# groups take pads. For power, a first buffer, which drives two leaves
+# nearby, starts at x10 and steps down to x6f where its group is early;
+# pads are of x4f; leaves step up to x16f at most. With pads, first
+# buffers and late leaves all of BUFx24, the scripted clock cells drew
+# 6.2 mW at sign-off against the tree builder's 2.7 mW (run 105 trial AE).
+export SLICE_FIRST_BUFFER_SIZES   = BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SLICE_LEAF_LEAST           = BUFx24_ASAP7_75t_L
+export SLICE_PAD_BUFFER           = BUFx4f_ASAP7_75t_L
+export SLICE_LEAF_MOST            = BUFx16f_ASAP7_75t_L
+# Buffer on each scan input that meets none, scripted levels only
+export SLICE_SCAN_IN_BUFFER       = BUFx2_ASAP7_75t_R
 # The tree builder's own arguments; the nets it builds on are added by
 # the structure script.
 export SLICE_CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 64 -sink_clustering_max_diameter 100
@@ -88,7 +100,13 @@ export SLICE_MACRO_CLOCK_LEAD   = 100
 export SLICE_MACRO_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
 export SLICE_PORT_REGISTERS_TCL = $(ORTHOSIE_ROOT)/flow/orthosie/port_registers.tcl
 export SLICE_PORT_PATTERNS      = rst_n in_* cfg_* out_* scan_in* scan_out*
-export SLICE_PORT_TARGET        = 0
+# With the scripted levels the slice's output registers are aimed 6 ps
+# after the mean: on the top, the slices' port registers stood at the
+# early end of the top's port register band and the merge's output
+# registers at its late end, 0.7 ps inside the limit (run 105 trial AP),
+# and a slice register 0.1 ps outside it once the scan inputs took
+# buffers (trial AQ)
+export SLICE_PORT_TARGET        = $(if $(filter scripted,$(SLICE_CLOCK_STRUCTURE)),6,0)
 export SLICE_INPUT_TARGET       = -12
 export SLICE_PORT_SPREAD        = 10
 export SLICE_SCAN_PATTERNS      = scan_in* scan_out*
