@@ -106,6 +106,7 @@ proc clock_port_band {} {
   set pads {}
   set moved {}
   set removed 0
+  set dropped 0
   set report {}
   set aims {}
   for {set round 0} {$round < $::env(TOP_PORT_BAND_ROUNDS)} {incr round} {
@@ -185,17 +186,22 @@ proc clock_port_band {} {
         set count [llength [dict get $leaf_registers $name]]
         if {!$padded && $mean > $::env(TOP_PORT_MOVE_BAND) && $count <= $::env(TOP_PORT_MOVE_MOST) && $count < $sinks} {
           lappend edits [list move $name $mean]
+        } elseif {!$padded && $mean > $::env(TOP_PORT_MOVE_BAND) && $sinks == 1} {
+          # A leaf of one register gives way: the register takes the leaf's
+          # input net (a repeater of the slew repair ahead of one such leaf
+          # left u_input.slice_sof[0] 47.7 ps after the aim, trial AS)
+          lappend edits [list drop $name $mean]
         }
       }
     }
-    set counts {move 0 pad 0 bypass 0}
+    set counts {move 0 drop 0 pad 0 bypass 0}
     foreach edit $edits {
       dict incr counts [lindex $edit 0]
     }
     lappend report [format "round %d: aims core %.1f, cube %.1f ps; port registers %+.1f to %+.1f ps from them;\
- %d registers fed nearer the root, %d pads added, %d pads taken out" $round [dict get $aims core] [dict get $aims cube] \
+ %d registers fed nearer the root, %d leaves of one register dropped, %d pads added, %d pads taken out" $round [dict get $aims core] [dict get $aims cube] \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-      [dict get $counts move] [dict get $counts pad] [dict get $counts bypass]]
+      [dict get $counts move] [dict get $counts drop] [dict get $counts pad] [dict get $counts bypass]]
     if {![llength $edits]} {
       break
     }
@@ -234,6 +240,19 @@ proc clock_port_band {} {
             [$inst getGroup] addInst $split
           }
           lappend new_cells $split
+        }
+        drop {
+          set upstream [[$inst findITerm A] getNet]
+          set leaf_net [[$inst findITerm Y] getNet]
+          foreach iterm [dict get $leaf_registers $name] {
+            $iterm disconnect
+            $iterm connect $upstream
+            dict set moved [[$iterm getInst] getName] 1
+          }
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $leaf_net
+          incr dropped
+          continue
         }
         pad {
           set count [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]

@@ -130,8 +130,11 @@ TOP_ROUTE_DONE   := -o $(TOP_RESULTS)/5_2_route.odb -o $(TOP_RESULTS)/5_3_fillce
 TOP_AFTER_PLACE   = $(TOP_FLOORPLAN_DONE) $(TOP_PLACE_DONE)
 TOP_REPORT        = run RUN_SCRIPT=$(ROOT)/flow/orthosie/report_route.tcl
 
+# The tree step onwards read the slice's own timing views and the file of
+# its port registers' insertion, which the placement no longer reads
 $(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place FORCE
 	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(TOP_ROUTE_CONFIG) $(ROOT)/constraints/orthosie_func.sdc \
+	  $(SLICE_LIBS) $(basename $(SLICE_LIB))_clock.txt \
 	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl clock_structure.tcl cts_post.tcl port_registers.tcl report_route.tcl) \
 	  $(addprefix $(ROOT)/flow/common/,fence_join.tcl clock_trunk.tcl sink_lock.tcl),$(TOP_CLOCK_STRUCTURE))
 
