@@ -27,10 +27,15 @@ ALARM_CORES        ?= 4
 # Fewest new sinks that a clock leaf may take, and most sinks a leaf may
 # carry for each unit of its cell's drive (eco_clock.tcl)
 ALARM_LEAF_ADDS    ?= 4
-ifeq ($(TOP_CLOCK_STRUCTURE),scripted)
-ALARM_LEAF_LOAD    ?= 8
-else
+# With the scripted levels, the new flops that find no room take leaves of
+# their own (eco_clock.tcl): cell, most flops a leaf, and 1 or 0
 ALARM_LEAF_LOAD    ?= 4
+ALARM_NEW_LEAF_CELL  ?= BUFx10_ASAP7_75t_L
+ALARM_NEW_LEAF_SINKS ?= 24
+ifeq ($(TOP_CLOCK_STRUCTURE),scripted)
+ALARM_NEW_LEAVES   ?= 1
+else
+ALARM_NEW_LEAVES   ?= 0
 endif
 # Frozen gates on late paths into the new logic that may move to the faster
 # flavour in place (eco_repair.tcl). The sign-off goals allow 20 resized
@@ -58,12 +63,14 @@ ALARM_LIBERTY = $(foreach flavour,RVT LVT, \
   $(SLICE_LIB)
 
 ALARM_SETTINGS = $(ALARM_CORES) $(ALARM_LEAF_ADDS) $(ALARM_LEAF_LOAD) $(ALARM_FROZEN_SWAPS) \
+  $(ALARM_NEW_LEAVES) $(ALARM_NEW_LEAF_CELL) $(ALARM_NEW_LEAF_SINKS) \
   $(ALARM_END_SETUP_UNCERTAINTY) $(ALARM_END_HOLD_UNCERTAINTY)
 
 # The top's own flow settings, in a work folder of the change
 ALARM_FLOW = $(TOP_FLOW) WORK_HOME=$(ALARM_WORK) NUM_CORES=$(ALARM_CORES) \
   ALARM_PATCH=$(ALARM_PATCH) ALARM_LEAF_ADDS=$(ALARM_LEAF_ADDS) ALARM_LEAF_LOAD=$(ALARM_LEAF_LOAD) \
-  ALARM_FROZEN_SWAPS=$(ALARM_FROZEN_SWAPS) \
+  ALARM_FROZEN_SWAPS=$(ALARM_FROZEN_SWAPS) ALARM_NEW_LEAVES=$(ALARM_NEW_LEAVES) \
+  ALARM_NEW_LEAF_CELL=$(ALARM_NEW_LEAF_CELL) ALARM_NEW_LEAF_SINKS=$(ALARM_NEW_LEAF_SINKS) \
   ALARM_END_SETUP_UNCERTAINTY=$(ALARM_END_SETUP_UNCERTAINTY) ALARM_END_HOLD_UNCERTAINTY=$(ALARM_END_HOLD_UNCERTAINTY)
 
 # $(call alarm_session,SCRIPT,LOG_STEM): one session of the router in the

@@ -56,6 +56,7 @@ proc gate_leaves {gate_name port_clock_pins} {
 # Hook up
 # ---------------------------------------------------------------------------
 set leaves_of {}
+set orphans {}
 set cap_of {}
 set added {}
 set report [open $::env(REPORTS_DIR)/clock_leaves.txt w]
@@ -77,6 +78,10 @@ dict for {name flop} [dict get $::alarm_patch registers] {
   }
   set cap [dict get $cap_of $gate]
   set inst [$block findInst [db_name $name]]
+  if {$::env(ALARM_NEW_LEAVES)} {
+    dict lappend orphans $gate $inst
+    continue
+  }
   set here [center [$inst getBBox]]
   set best ""
   foreach port_free {1 0} {
@@ -100,5 +105,60 @@ dict for {name flop} [dict get $::alarm_patch registers] {
   dict incr added [$net getName]
   puts $report [format "%-40s %-36s %s" $name $gate [$net getName]]
 }
+
+# ---------------------------------------------------------------------------
+# Leaves of their own
+# ---------------------------------------------------------------------------
+# Where ALARM_NEW_LEAVES is 1, the new flops join no leaf of the tree but
+# take new leaf buffers of ALARM_NEW_LEAF_CELL, at most
+# ALARM_NEW_LEAF_SINKS flops each in order along x, each at the centre of
+# its flops and fed from the input net of the gate's leaf nearest to
+# them, so that it stands at the level of the other leaves. On the
+# scripted levels' leaves, sized to their own registers, the new flops'
+# far wires left 52 clock pins of the changed top at up to 68.2 ps of
+# slew at TT at sign-off at eight sinks a unit of drive (run 110), and 28
+# at up to 79.1 ps at four, with new leaves only for the flops left over
+# (run 111), where 60 are allowed.
+set new_leaves 0
+dict for {gate flops} $orphans {
+  set flops [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [center [$inst getBBox]] 0] }]]
+  for {set first 0} {$first < [llength $flops]} {incr first $::env(ALARM_NEW_LEAF_SINKS)} {
+    set part [lmap entry [lrange $flops $first [expr {$first + $::env(ALARM_NEW_LEAF_SINKS) - 1}]] { lindex $entry 0 }]
+    set xs [lmap inst $part { lindex [center [$inst getBBox]] 0 }]
+    set ys [lmap inst $part { lindex [center [$inst getBBox]] 1 }]
+    set here [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set best ""
+    foreach leaf [dict get $leaves_of $gate] {
+      lassign $leaf net sinks port_sinks place drive
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} { continue }
+      set gap [distance $here $place]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap [[$driver findITerm A] getNet]]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 1021 "no leaf of $gate is left for its new flops"
+    }
+    set master [[ord::get_db] findMaster $::env(ALARM_NEW_LEAF_CELL)]
+    set leaf [odb::dbInst_create $block $master "alarm_eco_leaf_$new_leaves"]
+    set leaf_net [odb::dbNet_create $block "alarm_eco_leaf_${new_leaves}_net"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [lindex $best 1]
+    [$leaf findITerm Y] connect $leaf_net
+    $leaf setLocation [expr {[lindex $here 0] - [$master getWidth] / 2}] [expr {[lindex $here 1] - [$master getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+    lappend ::alarm_new $leaf
+    foreach inst $part {
+      [$inst findITerm CLK] connect $leaf_net
+      puts $report [format "%-40s %-36s %s" [$inst getName] $gate [$leaf_net getName]]
+    }
+    dict set added [$leaf_net getName] [llength $part]
+    incr new_leaves
+  }
+}
 close $report
-utl::info FLW 1022 "[tcl::mathop::+ {*}[dict values $added]] new flops on [dict size $added] leaf nets"
+utl::info FLW 1022 "[tcl::mathop::+ {*}[dict values $added]] new flops on [dict size $added] leaf nets, $new_leaves of them new"

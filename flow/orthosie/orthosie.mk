@@ -130,9 +130,13 @@ TOP_ROUTE_DONE   := -o $(TOP_RESULTS)/5_2_route.odb -o $(TOP_RESULTS)/5_3_fillce
 TOP_AFTER_PLACE   = $(TOP_FLOORPLAN_DONE) $(TOP_PLACE_DONE)
 TOP_REPORT        = run RUN_SCRIPT=$(ROOT)/flow/orthosie/report_route.tcl
 
-# The tree step onwards read the slice's own timing views and the file of
-# its port registers' insertion, which the placement no longer reads
-$(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place FORCE
+# The tree step onwards read the slice's own timing views, all three
+# corners, and the file of its port registers' insertion, which the
+# placement no longer reads; they are made first (without the typical and
+# fast views here, trial AT's top was laid out on those of an earlier
+# slice, runs 109 and 110)
+$(TOP_STAMPS)/top-cts: $(TOP_STAMPS)/top-place $(SLICE_LIB) $(SLICE_WORK)/orthosie_slice_tt.lib \
+    $(SLICE_WORK)/orthosie_slice_ff.lib FORCE
 	$(call refresh_stamp,$@,$(TOP_STAMPS)/top-place $(TOP_ROUTE_CONFIG) $(ROOT)/constraints/orthosie_func.sdc \
 	  $(SLICE_LIBS) $(basename $(SLICE_LIB))_clock.txt \
 	  $(addprefix $(ROOT)/flow/orthosie/,cts_pre.tcl clock_structure.tcl cts_post.tcl port_registers.tcl report_route.tcl) \
@@ -172,11 +176,14 @@ route-top: $(TOP_RESULTS)/5_route.odb
 # Final database, GDS and report
 # ---------------------------------------------------------------------------
 # The flow's finish stage extracts, writes 6_final.def and merges the GDS
-# with the slice's own where that exists (route.mk).
+# with the slice's own (route.mk), which is therefore made first: without
+# it a top laid out on a changed slice merged the slice's earlier GDS,
+# and sign-off's layout, design-rule and level checks failed on the slice
+# cell (run 109).
 TOP_FINAL_DEF := $(TOP_WORK)/orthosie_final.def
 TOP_FINAL_GDS := $(TOP_WORK)/orthosie_final.gds
 
-$(TOP_FINAL_DEF): $(TOP_RESULTS)/5_route.odb
+$(TOP_FINAL_DEF): $(TOP_RESULTS)/5_route.odb $(SLICE_WORK)/orthosie_slice.gds
 	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) $(TOP_GRT_DONE) $(TOP_ROUTE_DONE) finish
 	$(TOP_FLOW) $(TOP_AFTER_PLACE) $(TOP_CTS_DONE) $(TOP_GRT_DONE) $(TOP_ROUTE_DONE) \
 	  -o $(TOP_RESULTS)/6_1_fill.odb -o $(TOP_RESULTS)/6_1_fill.sdc -o $(TOP_RESULTS)/6_final.sdc \
