@@ -35,8 +35,9 @@ the built design's clock records, before the change was made. Findings
 Orthosie-IMC run table). Findings 52 to 59 come from a second reviewer,
 with no part in the change, who worked concrete cases through the
 scripts, their settings and the trials' clock tables and hold classes,
-and from the trials' clock checks; they are open while the change is in
-trial.
+and from the trials' clock checks. Findings 60 to 67 were found by the
+trials V to AT of run 107 and the sign-off runs 108 to 111 of the
+scripted layouts.
 
 Findings 30 to 42 concern the interference alarm of release 1.2
 (specification, sections 5.2 and 5.3). Findings 30 to 33 were found in the
@@ -342,37 +343,82 @@ No.  Failing case                                 Severity   Fix                
      from the root gate's net with no second
      buffer, their pins saw up to 280 ps of
      slew.
-52   The strip's groups spread over 69 ps at      serious    Late port-register groups need a way to come    Open: make check-clocks on the scripted top
-     SS on the scripted top (trial F): its                   earlier (more first buffers), the common pads   (record of the clock levels built by
-     core_clk port registers ran from -38.6 to               must stop at the latest port group, and the     script, section 3).
-     +36.1 ps of their mean, outside the band                tree step must fail beyond 24 ps on the
-     of section 13.3.                                        estimate.
-53   The cube's two ungated registers, the        serious    A branch of the stage gate's and spine's        Open: make check-clocks (cube_clk).
-     reset synchronizer, came 60 ps before the               stages, or pads enough to reach the channels'
-     channels' registers at SS (trial F).                    mean.
-54   The scripted slice's groups spread over      serious    Measure the groups again after legalization     Open: make clock-tables, make hold-classes.
-     28 ps at SS against 9 ps inside a group,                and the port register pass, and fail the tree
-     so the hold buffers between groups rose                 step beyond a set spread.
-     to 455 to 628.
-55   The top's input registers sat a median of    serious    Aim the strip at the mean of all core_clk       Open: make hold-classes (from an input port).
-     17 ps after the reference that their                    registers, midway between early and late,
-     budgets count from (trial G, 1,050 hold                 not at the slices' port registers.
-     cells on inputs).
-56   The scripted trees left clock pins over      serious    Drivers sized to their wire and load: no first  Open: make check-clocks at TT; trials H to K
-     60 ps of slew at TT: leaves and first                   buffer or leaf steps down, a leaf spans at      of the record.
-     buffers stepped down by the balance, long               most 40 um, repeaters on the long macro
-     macro relays, gates driving several first               feeds, gates sized to their first buffers.
+52   The strip's groups spread over 69 ps at SS   serious    Late port-register groups need a way to come    Closed on trial AT (run 107): make
+     on the scripted top (trial F): its core_clk             earlier (more first buffers), the common pads   check-clocks passes at every corner and mode,
+     port registers ran from -38.6 to +36.1 ps               must stop at the latest port group, and the     worst +28.9 ps at SS, by a band pass on the
+     of their mean, outside the band of section              tree step must fail beyond 24 ps on the         global routes (findings 60 and 61); the margin
+     13.3.                                                   estimate.                                       is thin (finding 66).
+53   The cube's two ungated registers, the reset  serious    A branch of the stage gate's and spine's        Closed on trial AT: the synchronizer within
+     synchronizer, came 60 ps before the                     stages, or pads enough to reach the channels'   12.3 ps of the cube_clk mean at every corner
+     channels' registers at SS (trial F).                    mean.                                           (make check-clocks).
+54   The scripted slice's groups spread over 28   serious    Measure the groups again after legalization     Open: 302 hold buffers between groups on trial
+     ps at SS against 9 ps inside a group, so                and the port register pass, and fail the tree   AT (make hold-classes), 825 in all against
+     the hold buffers between groups rose to 455             step beyond a set spread.                       749.
+     to 628.
+55   The top's input registers sat a median of    serious    Aim the strip at the mean of all core_clk       Open: 1,100 hold cells on inputs of the base
+     17 ps after the reference that their                    registers, midway between early and late, not   top on trial AT, whose port registers are
+     budgets count from (trial G, 1,050 hold                 at the slices' port registers.                  aimed 11 ps after the strip's aim to hold the
+     cells on inputs).                                                                                       band (make hold-classes).
+56   The scripted trees left clock pins over 60   serious    Drivers sized to their wire and load: no first  Closed on trial AT: no clock pin over 60 ps at
+     ps of slew at TT: leaves and first buffers              buffer or leaf steps down, a leaf spans at      TT on either level (make check-clocks), with a
+     stepped down by the balance, long macro                 most 40 um, repeaters on the long macro feeds,  repeater ahead of each cube stage gate and
+     relays, gates driving several first                     gates sized to their first buffers.             slew repeaters on the global routes.
      buffers, and the cube's third stage
      legalized 125 um from its place.
 57   The H's second stage stands on the points    minor      Place the second stage clear of the fourth.     Open: make clock-tables.
-     of the inner slices' fourth stage; the
-     four slices' groups read 10 ps apart.
-58   The alarm ECO may hang up to eight sinks     minor      Bound the ECO by the leaf sizes, or let it      Open: make check-clocks on the changed top.
-     per unit of drive on the scripted tree's                size the leaf.
-     leaves, beyond what the balance sized.
-59   The slice macros' lead is only reported      minor      Restore the bound of finding 20 as an error     Open: make hold-classes (into a macro input).
-     on the scripted slice, and the far macros               in the scripted branch.
-     lead by about 36 ps at FF.
+     of the inner slices' fourth stage; the four
+     slices' groups read 10 ps apart.
+58   The alarm ECO may hang up to eight sinks     minor      With the scripted levels the ECO's new flops    Closed: on the existing leaves the changed top
+     per unit of drive on the scripted tree's                take leaf buffers of their own, fed from the    failed sign-off's clock check at TT (run 110:
+     leaves, beyond what the balance sized.                  input net of their gate's nearest leaf.         52 pins up to 68.2 ps); with leaves of their
+                                                                                                             own, sign-off's clock check and make
+                                                                                                             check-clocks pass (run 111).
+59   The slice macros' lead is only reported on   minor      Restore the bound of finding 20 as an error in  Open: 231 hold buffers into macro inputs on
+     the scripted slice, and the far macros lead             the scripted branch.                            trial AT (9 in release 1.2), since the buffer
+     by about 36 ps at FF.                                                                                   that now feeds the macros' branch makes their
+                                                                                                             clock later (make hold-classes).
+60   The tree step balances the top's groups on   serious    Balance the port register band on the global    Closed: trials W to AT; make check-clocks.
+     the placement estimate, which misjudged                 routes, whose estimate came within 5 ps of the
+     single leaves by up to 50 ps against the                extraction, with fixed aims: pad early leaves,
+     routed wires; a pass by leaf on it drove                take out pads ahead of late ones, give a few
+     the port register mean 40 ps later (trial               late port registers a leaf of their own.
+     V).
+61   A walk from the ports through the logic      serious    Find the port registers by timing paths from    Closed: trial Y; make check-clocks.
+     stops at slice pins, so it missed port                  the inputs and to the outputs, as the clock
+     registers that the clock check counts, such             check does.
+     as one reached through a slice (+54.9 ps,
+     trial X).
+62   The repair after the top's tree moved a      serious    Hold every register whose width the repair      Closed: trial AD; make check-clocks. The
+     register 127 um from its leaf, which then               keeps in place through the repairs and          slice's flow does not hold its registers.
+     read 84 ps of slew at TT (trial AB).                    legalizations after the tree.
+63   The slice's scan inputs have no port         serious    Where the levels are built by script, a buffer  Closed: sign-off of trial AT's slice (run 108)
+     buffer, so that hold repair can pad them;               on each scan input that meets none.             passes its electrical check.
+     with the scripted tree no hold cell was
+     needed on scan_in[1], and sign-off's port
+     buffer rule failed (trial AF).
+64   Placed on the scripted slice's own views,    serious    The top's floorplan and placement read the      Closed: trials AG and AS.
+     the top's strip gates moved apart and its               builder slice's view, and the tree step's
+     trunk's arms grew from 71 to 123 um; once               stamp names the slice's views and its
+     the top was placed on the builder slice's               insertion file.
+     view, its tree step no longer named the
+     slice's views, so trials AQ and AR were
+     read on a stale top.
+65   The scripted trees cost power and hold       serious    Fewer stages below the gates, leaves and first  Open: run 108 (sign-off power, make
+     cells: the slice's clock cells draw 4.6 mW              buffers sized to their load, pads of small      hold-classes).
+     at sign-off against 2.7 mW (6.2 mW with x24             cells or none, and a trunk that shares more of
+     pads and first buffers), and the hold cells             the path between groups.
+     rose at both levels.
+66   The top's port register band holds with 1.1  serious    Bring the merge's output gate, whose 266        Open: make check-clocks.
+     ps to spare: the slices' earliest port                  registers come last, earlier, or the slices'
+     registers and the merge's output registers              early port registers later.
+     stand some 56 ps apart at every corner, and
+     each change of the slice moved the worst
+     register by 1 to 3 ps (trials AQ to AT).
+67   The scripted trees cost the tops' sign-off   serious    Repair hold at the top with the margin that     Open: runs 109 and 111.
+     hold: +4.8 ps at the base top and +5.0 ps               release 1.2 kept, on the scripted tree's own
+     at the changed top against +11.7 and +11.8              insertion, and read it again at sign-off.
+     ps, more than the 5 ps that the change may
+     give up.
 ===  ===========================================  =========  ==============================================  ==============================================
 
 2 Fault patches

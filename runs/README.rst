@@ -128,6 +128,11 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 104  top      23cbc1b, release run 102      release      +20.6         0           +11.8       -         -      2,349.4     ``signoff_excerpts.rst``
 105  both     8e837db, scripted trials      routed       -             -           -           -         -      -           ``clock_levels_by_script.rst``
 106  both     638a620, clean run, stopped   routed       -             -           -           -         -      -           ``clock_levels_by_script.rst``
+107  both     e075dd3, scripted trials      routed       -             -           -           -         -      -           ``clock_levels_by_script.rst``
+108  slice    e075dd3, trial AT             routed       +56.4         0           +10.4       -         0      4,130.3     ``clock_levels_by_script.rst``
+109  top      e075dd3, trial AT             routed       +29.4         0           +4.8        -         -      2,372.9     ``clock_levels_by_script.rst``
+110  top      e075dd3, ECO on run 109       ECO          +28.4         0           +4.9        -         0      2,463.2     ``clock_levels_by_script.rst``
+111  top      b588676, trial AT, ECO        ECO          +34.0         -           +5.0        -         -      -           ``clock_levels_by_script.rst``
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Run 105 is the series of trials of the clock levels built by script,
@@ -139,6 +144,22 @@ slice's layout once ``make check-clocks`` failed at TT on trial G, whose
 layouts it reproduced byte for byte. Neither signed off; their figures
 come from ``make clock-tables``, ``make hold-classes`` and ``make
 check-clocks`` on the trial layouts.
+
+Run 107 is the series of trials V to AT of the scripted levels, with the
+top's port register band and clock slew repaired on the global routes;
+trial AT's scripts are those of ``e075dd3``. Runs 108 to 110 are sign-off
+runs of trial AT's slice, base top and changed top in the development
+build, without ``--record``, so that each fails the record check against
+release 1.2's figures, and the tops the level check, which wants a
+passed run of the slice. The slice passed every other check. The base
+top of run 109 was laid out on an earlier trial's typical and fast slice
+views and merged an earlier slice's GDS, so its layout and design-rule
+checks failed on the slice cell, and the changed top of run 110 failed
+the clock check at TT on the ECO's new flops. Run 111 is the base top
+laid out again at ``b588676`` on trial AT's own views, whose layout check
+then passed, and the ECO on it with leaves of its own for the new flops,
+judged by sign-off's clock and slack checks alone and by ``make
+check-clocks``.
 
 Runs 3 to 6 ran on a stand-in abstract of the slice (125 x 160 um) and on
 the top's own quick constraints. Run 4 is run 3 with the paths from

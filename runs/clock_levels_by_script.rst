@@ -221,11 +221,99 @@ still reach 31 to 32 ps from their mean at one end or the other from
 trial to trial, because the strip's groups spread over some 60 ps and the
 balance aims each group's mean, not its port registers.
 
-The following pictures show trial Q's clock structure, drawn from its
+3.1 Trials V to AT: the band and the slew on the global routes
+-------------------------------------------------------------
+
+From trial V on, each trial is the routed slice and top with the
+scripted levels at 6 threads, read by ``make check-clocks``; the top
+takes 3 to 4 minutes from its tree step, the slice 4 to 7. The top's
+passes on the global routes are in ``flow/orthosie/clock_port_band.tcl``,
+sourced by ``flow/orthosie/global_route_post.tcl``. Worst port register
+figures are ps from the port register mean of their clock.
+
+=====  ==============================================  ==================================================
+Trial  Change                                          make check-clocks
+=====  ==============================================  ==================================================
+V      Slice: the macros' branch buffers hang from     Slice: passes at every corner and mode (its TT
+       one buffer beside the root gate. Top: a pass    slew miss was the root gate's net). Top: the mean
+       by leaf on the placement estimate pads early    drifted 40 ps later round by round; port
+       leaves and feeds late ones nearer the root      registers at -56.5 and +41.5 ps at SS, 21 pins
+                                                       over 60 ps at TT.
+W      The pass moved to the global routes, with       The global-route estimate of the port registers
+       fixed aims; late gates fed from the trunk       came within 5 ps of the extraction, but leaves
+       stage ahead, late leaves stepped up a size      stepped up came later still (their first buffers
+                                                       loaded) and ``u_merge.merge_data[25]`` stood at
+                                                       +53.1 ps at SS.
+X      Late leaves lose a pad that the tree step put   ``merge_data[25]`` +54.9 ps at SS: a walk from the
+       ahead of them instead of stepping up            ports through the logic, which stops at slice
+                                                       pins, did not count it as a port register.
+Y      Port registers found by timing paths, as the    ``merge_data[25]`` +31.0 ps at SS; the gates fed
+       clock check finds them                          from the trunk stage ahead read 83 to 87 ps of
+                                                       slew at TT on their clock pins.
+Z      No gate moves; a few late port registers fed    The registers came 40 ps earlier; the cube's
+       from their leaf's input net; the cube trunk's   last stage, moved, read 72.8 ps at TT; port
+       last stage half way to the gates                register at -41.9 ps at SS.
+AA     Z's cube change undone; pads of this pass no    ``u_input.slice_end[0]`` -41.6 ps at SS, moved a
+       longer taken out again                          stage too far; a moved register 61.6 ps at TT.
+AB     Such registers take a leaf buffer of their own  ``u_merge.line[31]`` 84.4 ps at TT: the repair
+       beside them; a repeater ahead of each cube      after the tree had moved it 127 um from its
+       stage gate                                      leaf; cube gates within the slew rule.
+AC     The own leaf buffer beside the leaf's driver;   ``cln_data[7]`` +31.5 ps at SS; ``line[31]`` 83.6 ps.
+       core_clk aim 10 ps after the strip's aim
+AD     Registers held in place through the repairs     ``line[31]`` in place, TT passes; +31.1 ps at SS.
+       and legalizations after the tree
+       (``flow/common/sink_lock.tcl``)
+AE     Aim 14 ps late                                  Every corner and mode passes at both levels
+                                                       (worst +28.9 ps at SS).
+AF     Slice sized for power (first buffers from x10   Slice passes. The top, placed again on the new
+       down to x6f, pads x4f, leaves up to x16f)       slice views, grew its strip trunk from 71 to 123
+                                                       um arms: gate pins at 76 to 83 ps at TT; x24
+                                                       trunk buffers and common pads: 68 to 77 ps.
+AG     The top's floorplan and placement read the      Trunk arms of 71 um again; +31.8 ps at SS, one
+       builder slice's view, as its synthesis does     gate's net at 64.7 ps at TT.
+AH     Three leaves a first buffer                     Band within 27.6 ps; leaf inputs at 61 to 72 ps.
+AI     Two leaves a first buffer, first buffers 0.35   Band within 28.4 ps; three pins at 60.1 to 67.7
+       of the way, aim 11 ps late                      ps at TT.
+AJ     Twice the width and spacing on the 190 nets     Slews no lower (60.5 to 73.6 ps); not kept.
+       above the leaves
+AK     Clock nets over 70 ps of slew at SS on the      One pin at 61.3 ps at TT.
+       global routes hand far sinks to a repeater
+AL     The same at 65 ps, leaf nets included           A leaf split came a stage later: -30.6 ps at TT.
+AM     The top's leaves one size larger                Three pins at 60 to 64 ps, +31.1 ps; not kept.
+AN     Slew repeaters above the leaves only, at 62 ps  One pin at 60.9 ps at TT.
+AO     The same at 56 ps                               60.5 ps at the same pin, the other leaf of a net
+                                                       that an own leaf buffer, midway, had loaded.
+AP     The own leaf buffer of x16f beside the driver   Every corner and mode passes (worst -29.3 ps).
+AQ     Slice: a buffer on each scan input that meets   -30.1 ps at TT, on the top of trial AP: its tree
+       none (sign-off's port buffer rule)              step did not run again (below).
+AR     Slice: output registers aimed 6 ps late         Passes, again on the top of trial AP.
+AS     The top's tree step now runs again when the     ``u_input.slice_sof[0]`` +31.4 ps at SS, behind a
+       slice's views change                            slew repeater and a leaf of one register.
+AT     A late leaf of one register gives way to its    Every corner and mode passes at both levels:
+       input net                                       worst +28.9 ps at SS, -27.5 ps at TT, -27.3 ps at
+                                                       FF on the top; -22.6 ps on the slice.
+=====  ==============================================  ==================================================
+
+Trials AQ and AR were read on a top that had not been laid out again on
+their slices' views: once the top's floorplan and placement read the
+builder slice's view (trial AG), the tree step's inputs no longer named
+the slice's own views, so a changed slice left the top's tree as it was.
+The stamp now names them (trial AS). Trial AT's scripts are those of
+commit ``e075dd3``; the builder defaults of that commit rebuild release
+1.2's routed slice and top DEF, top netlist, slice LEF and timing views
+byte for byte (a fresh clone, compared with runs 100 to 102).
+
+The band holds with little to spare: the slices' earliest port registers
+and the merge's output registers stand some 56 ps apart at each corner,
+and the limit is 30 ps either side of the mean. Each change of the slice
+moved the top's worst register by 1 to 3 ps (trials AQ to AT).
+
+The following pictures show trial AT's clock structure, drawn from its
 routed DEF files by ``scripts/clock_image.py`` (``make images`` with the
-scripted structure): the scripted buffers, gates, first buffers, leaves
-and pads, and the routed clock wires, by level. The slice's early groups
-took 169 pad buffers and its leaves of at most 40 um number 270.
+scripted structure): the scripted buffers, gates, first buffers, leaves,
+pads, the repeaters and own leaf buffers of the global-route passes, and
+the routed clock wires, by level. The slice took 192 pad buffers and 270
+leaves; the top 83 pads, 90 leaves and 4 slew repeaters.
 
 .. image:: ../doc/images/slice_clock_trial.png
 
@@ -234,36 +322,73 @@ took 169 pad buffers and its leaves of at most 40 um number 270.
 4 Status
 ========
 
-The scripted levels bring the insertion down at both levels: on trial G,
-the slice's registers sit 291.1 ps after its pin at SS (release 1.2:
-349.2 ps), the top's core_clk registers 455.2 ps (511.6 ps) and its
-cube_clk registers 299.1 ps (474.4 ps, runs 93 and 94). None reaches the
-specification's budget (slice 215 to 245 ps, top 355 to 385 ps, cube_clk
-250 ps): the balanced trunk's branches of some 50 um take 45 to 60 ps a
-stage at SS, and the latest groups wait on their own two leaf stages
-(finding 48 of the plan review). The hold cells did not fall: the slice
-took 793 to 821 against 749, the base top 1,556 to 1,873 against 1,537,
-and the clock network power of the slice read the same (2.42 mW against
-2.43 mW, trial q, the router's report at SS).
+On trial AT (commit ``e075dd3``, run 107) the scripted levels pass the
+project's clock check at every corner and mode on both levels. The
+following table compares them with release 1.2, whose figures come from
+runs 93, 94 and 100 to 102; the scripted figures come from ``make
+clock-tables``, ``make hold-classes`` and the sign-off runs 108 to 111
+on trial AT's layouts (the changed top's from run 111, the base top's
+from run 109).
 
-After trial T the clock check fails at one pin of the slice at TT
-(61.3 ps) and at the top's port register band, by 1 to 2 ps. The remaining faults are those of findings 52 to 59 of the plan
-review:
-the strip's groups and the cube's synchronizer outside the port register
-band, the groups' spread, the top's input registers late against their
-reference, and the TT slew of the drivers that the balance and the wide
-groups load. The next steps are drivers sized to their wire and load, a
-second first stage for the groups that spread along the strip, the cube's
-third stage placed where the strip has room, the strip aimed at the mean
-of all core_clk registers, and a tree step that stops on a band, spread or
-slew that it does not meet.
+==========================================  ===============  ===============  ==========
+Figure                                      Release 1.2      Trial AT         Target
+==========================================  ===============  ===============  ==========
+Slice insertion at SS, mean                 349.2 ps         256.5 ps         245 ps
+Top core_clk insertion at SS, mean          511.6 ps         425.6 ps         385 ps
+Top cube_clk insertion at SS, mean          474.4 ps         324.8 ps         250 ps
+Worst port register from its mean           25.8 ps          28.9 ps          22 ps
+Slice clock cells at sign-off (power)       2.70 mW          4.60 mW          lower
+Slice power at sign-off                     71.1 mW          73.1 mW          lower
+Slice standard-cell area                    4,022.2 um2      4,130.3 um2      -
+Slice setup and hold at sign-off            +47.7, +10.3 ps  +56.4, +10.4 ps  within 5 ps
+Base top setup and hold at sign-off         +24.5, +11.7 ps  +29.4, +4.8 ps   within 5 ps
+Changed top setup and hold at sign-off      +20.6, +11.8 ps  +34.0, +5.0 ps   within 5 ps
+Slice hold buffers                          749              825              623
+Base top hold cells                         1,537            1,815            1,000
+==========================================  ===============  ===============  ==========
+
+The slice's clock cells were summed from the sign-off power run's
+instance table (``power/instances.tsv``), every buffer, inverter and
+clock gate of the clock tree, by name. The insertion falls by 86 to 150
+ps at every level, but stays over the specification's budget: the
+balanced trunk's branches of some 50 um take 45 to 60 ps a stage at SS,
+and the latest groups wait on their own two leaf stages (finding 48 of
+the plan review). The price is power and hold: the slice's clock cells
+draw 1.7 times the tree builder's, its 150 first buffers and 192 pads
+standing where the tree builder had none, and the hold cells rose at
+both levels (findings 54, 55, 59 and 65). The slice's hold buffers by
+class at FF are 89 in scan shift, 302 between groups, 231 into macro
+inputs and 203 from input ports (release 1.2: 21, 413, 9 and 306); the
+buffer that now feeds the macros' branch makes their clock later, so
+their 50 ps hold takes buffers again. The base top's are 85, 309, 88,
+1,100 from input ports, 11 to output ports and 222 out of slice pins.
+
+The port register band holds by 1.1 ps at SS, against the change's
+target of 22 ps with 8 to spare (finding 66), and the tops' sign-off hold
+fell by 6.8 to 6.9 ps, more than the 5 ps that the change may give up
+(finding 67). The changed top's 584 ECO cells (4 removed, 12 resized,
+none moved, 383 nets rerouted) stay within the ECO's goals; its new
+flops take nine leaf buffers of their own (finding 58). The scripted structure is
+therefore not the default, and no release is made from it: the next
+steps are those of findings 65 and 66, a leaner structure below the
+gates and the merge's output gate brought earlier.
 
 5 Not checked
 =============
 
-No sign-off run was made on a scripted layout: a whole run was started on
-trial G's sources and stopped once ``make check-clocks`` failed on the
-same layouts. Flat timing, power, the scan shift check and the drop were
-not run on them. The scripted tree's hold cells were counted by ``make
-hold-classes`` only, and its clock network power only by the router's
-report on one slice.
+The sign-off runs 108 to 111 ran in the development build on trial AT's
+layouts, without ``--record``: the record check compares them with
+release 1.2's recorded figures and fails on the slice's area, power and
+wire length, and the tops' level check, which wants a passed run of the
+slice, fails with it. ``make signoff`` was not run from a clean clone
+with the scripted structure. The base top of run 109 was laid out on an
+earlier trial's typical and fast slice views and merged an earlier
+slice's GDS (``make gds-top`` did not wait for them; it now does), so
+its layout and design-rule checks failed on the slice cell; laid out
+again on trial AT's own views (run 111), its layout check passed, and
+its design-rule check was not run again. The changed top of run 110
+failed sign-off's clock check at TT (52 clock pins up to 68.2 ps); the
+ECO with leaves of its own was judged by sign-off's clock and slack
+checks and ``make check-clocks`` alone (run 111). Flat timing, the scan
+shift check, the project's power figures, the drop sum and the ECO's
+equivalence proof were not run on the scripted layouts.

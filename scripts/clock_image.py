@@ -50,8 +50,9 @@ LEVELS = [
     ("leaf",         0x1E50FF, "leaf buffers",                 r"(slice|top)_clock_group_\d+_leaf_\d+"),
     ("macro_end",    0xC080FF, "buffers beside the macros",    r"slice_clock_macro_end_.*|top_clock_memory_end_.*"),
     ("macro",        0x7000B0, "macro clock buffers",          r"slice_clock_macro_.*|top_clock_memory_.*"),
-    ("port_balance", 0x708000, "port register balance",        r"port_clock_buffer_.*"),
-    ("cube_trunk",   0x003070, "cube trunk",                   r"top_cube_c\d+(_\d+)?"),
+    ("port_balance", 0x708000, "port register balance",        r"port_clock_buffer_.*|.*_port_split"),
+    ("slew_rep",     0xB03060, "clock slew repeaters",         r"top_clock_slew_repeater_\d+"),
+    ("cube_trunk",   0x003070, "cube trunk",                   r"top_cube_c\d+(_\d+)?|top_cube_gate_repeater_\d+"),
     ("cube_spine",   0x0070E0, "cube spine",                   r"top_cube_spine_.*"),
     ("cube_leaf",    0x30C0FF, "cube leaf buffers",            r"top_cube_leaf_.*"),
     ("cube_ungated", 0x5A3A1A, "cube ungated buffer",          r"top_cube_ungated"),
@@ -62,7 +63,7 @@ PATTERNS = [(key, re.compile(pattern)) for key, _, _, pattern in LEVELS if patte
 
 # Drawing order of wires and cells, leaves first so that the trunks stay
 # visible, and the legend's order reversed
-STACK = ["builder", "leaf", "pad", "first", "gate", "port_balance", "ungated", "cube_ungated",
+STACK = ["builder", "leaf", "pad", "first", "gate", "port_balance", "slew_rep", "ungated", "cube_ungated",
          "macro_end", "macro", "cube_leaf", "trunk_2", "trunk_1", "strip_gate", "strip_root", "tap",
          "cube_spine", "cube_trunk", "root_group", "root_gate", "root", "h4", "h3", "h2", "h1", "port"]
 FINE_WIRES = ("builder", "leaf", "pad", "first", "gate")

@@ -61,20 +61,25 @@ README from commit `23cbc1b` and its runs; release 1.1's and 1.0's are in
 `doc/release_notes.rst`.
 
 **Clock levels built by script (in trial).** The clock levels of both
-levels can now be built by rule (`make ... SLICE_CLOCK_STRUCTURE=scripted
-TOP_CLOCK_STRUCTURE=scripted`, `runs/clock_levels_by_script.rst`, run
-105): on its trial G the slice's registers sit 291.1 ps after its pin at
-SS against 349.2 ps, the top's core_clk registers 455.2 ps against 511.6
-ps and its cube_clk registers 299.1 ps against 474.4 ps (runs 93 and 94).
-The scripted trees do not yet pass the project's clock check: on the
-latest trial (T) the slice misses the 60 ps slew rule at TT at one pin by
-1.3 ps and the top its port register band by 1 to 2 ps. They took no
-fewer hold cells (slice 793 to 821 against 749, base top 1,556 to 1,873
-against 1,537, trials j to G), so no release is made from them and the
-tree builder's trees of release 1.2 stay the default; the builder slice
-rebuilds release 1.2's byte for byte. `make signoff` now also signs off
-the base top (`signoff/orthosie.toml`) before the changed top; this
-sequence has not yet been run in full.
+levels can be built by rule (`make ... SLICE_CLOCK_STRUCTURE=scripted
+TOP_CLOCK_STRUCTURE=scripted`, `runs/clock_levels_by_script.rst`, runs
+105 and 107 to 110). On trial AT (commit `e075dd3`, run 107) they pass
+the project's clock check at every corner and mode on both levels, the
+worst port register standing 28.9 ps from its mean at SS against the
+30 ps limit, and the slice's registers sit 256.5 ps after its pin at SS
+(release 1.2: 349.2 ps), the top's core_clk registers 425.6 ps (511.6
+ps) and its cube_clk registers 324.8 ps (474.4 ps). The scripted slice
+signs off in every check but the record of release 1.2's figures, which
+its area, power and wire length leave by 2.7 to 3.0% (run 108: setup
++56.4 ps, hold +10.4 ps). But the scripted trees cost more than they
+save: the slice's clock cells draw 4.6 mW at sign-off against 2.7 mW,
+the hold cells rose, to 825 in the slice (749) and 1,815 at the base top
+(1,537), and the tops' sign-off hold fell to +4.8 and +5.0 ps (+11.7 and
++11.8 ps, runs 109 and 111). So no release is made from them, and the tree builder's
+trees of release 1.2 stay the default; the builder defaults rebuild
+release 1.2's routed slice and top byte for byte. `make signoff` also
+signs off the base top (`signoff/orthosie.toml`) before the changed top;
+this sequence has not been run in full.
 
 **RTL freeze** is declared at commit `100f3f3`, the last change of the
 RTL. Release 1.2's change of the top units is a patch on a copy
@@ -181,7 +186,7 @@ Which tool runs each step, and the tools' versions, are in
 - `doc/release_notes.rst`: releases 1.0, 1.1 and 1.2, how each was made, its figures and what is closed and open.
 - `eco/alarm/README.rst`: the patch set of release 1.2, its vectors, runs, faults and targets; `runs/alarm_eco.rst`: the ECO, its figures against their goals, the worst paths through the new logic and the failed trials.
 - `runs/clock_insertion_and_hold.rst`: where the clock insertion goes, the trials on clock trees and hold buffers, and the figures before and after.
-- `runs/clock_levels_by_script.rst`: the clock levels built by script, their trials (run 105), where they stand against the clock check and what is left.
+- `runs/clock_levels_by_script.rst`: the clock levels built by script, their trials (runs 105 and 107), their sign-off runs (108 to 110), where they stand against the clock check, power and hold, and what is left.
 
 ## Closed
 
@@ -209,7 +214,7 @@ Which tool runs each step, and the tools' versions, are in
 ## Open
 
 - Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (runs 93 and 100), 1,537 for 3,375 registers (45.5%) at release 1.1's top (run 94) and 1,556 for 3,508 (44.4%) at release 1.2's changed top (run 102), where the ECO added 19 on its new logic. In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79), and 512 of its 628 chains hold one buffer, so the kit's delay cells gave it no fewer (run 90). At the top, 1,020 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, one or two delay cells on each of 744 chains, on an insertion of 485 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
-- The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57). Levels built by script (run 105) bring it to 291.1 ps in the slice and 455.2 ps at the top's core_clk at SS, still over the budget, because the balanced trunk's branches of some 50 um take 45 to 60 ps a stage (design review, finding 48); they fail the project's clock check at TT slew and at the port register band, and leave the hold cells where they were (findings 52 to 59), so they are not yet the default.
+- The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels with the tree builder's trees: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57). Levels built by script bring it to 256.5 ps in the slice, 425.6 ps at the top's core_clk and 324.8 ps at its cube_clk at SS (trial AT, run 107), still over the budget (245, 385 and 250 ps), because the balanced trunk's branches of some 50 um take 45 to 60 ps a stage (design review, finding 48). They pass the project's clock check with 1.1 ps of the port register band to spare, but draw 4.6 mW of clock cells in a slice against 2.7 mW, take more hold cells (825 and 1,815 against 749 and 1,537) and leave the tops' sign-off hold 6.8 to 6.9 ps lower, so they are not the default (findings 65 to 67). Their sign-off runs 108 to 111 ran in the development build without `--record`, so the record and level checks fail on them; no clean `make signoff` was run with them.
 - The top's clock check passes in runs 94 and 102 (+26.2 and +25.8 ps against 30 ps), but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far. Run 91, whose slice took delay cells, failed it too (a slice register +38.8 ps from the mean at SS).
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
