@@ -373,6 +373,46 @@ therefore not the default, and no release is made from it: the next
 steps are those of findings 65 and 66, a leaner structure below the
 gates and the merge's output gate brought earlier.
 
+4.1 Sign-off verdicts
+---------------------
+
+The following excerpts are the failing checks and verdict lines of the
+sign-off runs on trial AT's layouts, as the sign-off command printed them.
+
+Run 108, slice::
+
+    FAIL  record       20 of 23 items passed, 0 s
+            fail cell_area_um2: 4130.3, recorded as 4022.2 (within 80.4)
+            fail power_mw: 73.104, recorded as 71.138 (within 1.42)
+            fail wire_length_um: 1.6854e+05, recorded as 1.6362e+05 (within 3.27e+03)
+    SIGNOFF FAIL slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 109, base top::
+
+    FAIL  lvs          1 of 3 items passed, 270 s
+            fail gds/cells: 1 cells differ between the GDS and the database: orthosie_slice is not drawn as in its library
+    FAIL  drc          2 of 3 items passed, 4429 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail orthosie_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       22 of 25 items passed, 0 s
+    SIGNOFF FAIL orthosie (not signed off): 27 passed; failed: drc, lvs, levels, record; not applicable: frozen, antenna, rebuilt
+
+Run 110, changed top::
+
+    FAIL  clocks       14 of 16 items passed, 799 s
+            fail slew/func/TT: 68.169 ps (at most 60), u_merge.limit_line[63]$_DFF_P_/CLK; 52 of 3502 pins over
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  record       20 of 23 items passed, 0 s
+    SIGNOFF FAIL orthosie-alarm (not signed off): 29 passed; failed: clocks, levels, record; not applicable: antenna, rebuilt
+
+Run 111, base top laid out again (``--only lvs``) and the ECO with leaves
+of its own (``--only clocks,slack``)::
+
+    PASS  lvs          7 of 7 items passed, 450 s
+    PASS  slack        39 of 39 items passed, 73 s
+    PASS  clocks       16 of 16 items passed, 264 s
+    figures: period_ns=1 setup_slack_ns=0.034047 hold_slack_ns=0.005027
+
 5 Not checked
 =============
 
