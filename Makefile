@@ -95,9 +95,11 @@ slice-synth-view: $(SLICE_LIB)
 else
 SYNTH_VIEW_BUILD := $(BUILD)/synth_view
 SLICE_SYNTH_LIB  := $(SYNTH_VIEW_BUILD)/flow_slice/orthosie_slice_ss.lib
+# The fast view too, which the top's floorplan and placement read with it
+# (flow/orthosie/orthosie.mk)
 slice-synth-view:
 	$(MAKE) --no-print-directory -C $(ROOT) BUILD=$(SYNTH_VIEW_BUILD) SLICE_CLOCK_STRUCTURE=builder \
-	  NUM_CORES=$(NUM_CORES) $(SLICE_SYNTH_LIB)
+	  NUM_CORES=$(NUM_CORES) $(SLICE_SYNTH_LIB) $(SYNTH_VIEW_BUILD)/flow_slice/orthosie_slice_ff.lib
 
 $(SLICE_SYNTH_LIB): slice-synth-view
 endif
