@@ -298,10 +298,18 @@ Trials AQ and AR were read on a top that had not been laid out again on
 their slices' views: once the top's floorplan and placement read the
 builder slice's view (trial AG), the tree step's inputs no longer named
 the slice's own views, so a changed slice left the top's tree as it was.
-The stamp now names them (trial AS). Trial AT's scripts are those of
-commit ``e075dd3``; the builder defaults of that commit rebuild release
-1.2's routed slice and top DEF, top netlist, slice LEF and timing views
-byte for byte (a fresh clone, compared with runs 100 to 102).
+The stamp now names them (trial AS). The tops of trials AQ to AT were
+also laid out on the typical and fast views of trial AF's slice, since
+``make gds-top`` made only the slow view of the slice; it now waits for
+all three. Laid out again on trial AT's own views (run 111), the top
+passes the clock check at every corner and mode too: worst +28.9 ps at
+SS, -28.5 ps at TT and -28.1 ps at FF. Trial AT's scripts are those of
+commit ``e075dd3``; the builder defaults of commit ``c17c4a3``
+rebuild release 1.2's routed slice and top DEF, top netlist, slice LEF
+and timing views byte for byte (a fresh clone, compared with runs 100 to
+102), and with the scripted structure a fresh clone of that commit
+rebuilt run 111's routed slice and top, their DEF, netlist and timing
+views, byte for byte in 8.5 minutes at 6 threads.
 
 The band holds with little to spare: the slices' earliest port registers
 and the merge's output registers stand some 56 ps apart at each corner,

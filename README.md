@@ -77,7 +77,8 @@ the hold cells rose, to 825 in the slice (749) and 1,815 at the base top
 (1,537), and the tops' sign-off hold fell to +4.8 and +5.0 ps (+11.7 and
 +11.8 ps, runs 109 and 111). So no release is made from them, and the tree builder's
 trees of release 1.2 stay the default; the builder defaults rebuild
-release 1.2's routed slice and top byte for byte. `make signoff` also
+release 1.2's routed slice and top byte for byte (checked at
+`c17c4a3`). `make signoff` also
 signs off the base top (`signoff/orthosie.toml`) before the changed top;
 this sequence has not been run in full.
 
