@@ -3,7 +3,7 @@
 # ===========================================================================
 # Where the clock levels are built by script, each leaf is built over the
 # registers where they stand. The legalizer after the repairs that follow
-# moved registers far from their leaves: on trial AB of run 105 one
+# moved registers far from their leaves: on trial AB of run 107 one
 # register of the top moved 127 um, inside the repair that follows the
 # tree (which moves cells off the rails that sag most), and read 84 ps of
 # clock slew at TT.

@@ -9,9 +9,9 @@
 # leaves by up to 50 ps against the routed wires: on trial T of run 105
 # the input control registers came 32 ps before the port register mean
 # and the merge's output registers 30 ps after it; a pass by leaf on the
-# placement estimate (trial V) moved the mean 40 ps later and left the
-# band at -56 to +42 ps. This pass works on the global-route parasitics
-# instead, with aims that stay fixed:
+# placement estimate (trial V of run 107) moved the mean 40 ps later and
+# left the band at -56 to +42 ps. This pass works on the global-route
+# parasitics instead, with aims that stay fixed:
 # - core_clk: the strip's aim of the tree step, the mean late arrival at
 #   the four slice clock pins plus the slices' late insertion of their
 #   port registers less TOP_STRIP_AIM_EARLY, plus TOP_PORT_BAND_AIM_LATE,
@@ -30,7 +30,7 @@
 # the leaf's input net, once. (Fed from that net directly, they came 40 ps
 # earlier and one read 62 ps of slew at TT, trial AA.) Every round
 # is routed again incrementally before the next estimate. Tried and not
-# kept (run 105): late leaves stepped up a size loaded their first
+# kept (run 107): late leaves stepped up a size loaded their first
 # buffers and came later still (trial W); late gates fed from the trunk
 # stage ahead left 83 to 87 ps of slew at TT on their clock pins (trial
 # Y).
@@ -326,7 +326,7 @@ proc clock_port_band {} {
 # TOP_CLOCK_REPEATER half way from its driver to their centre, up to three
 # passes. The project's clock check allows 60 ps at TT; the trunk's far
 # gates and the far leaves of the wide groups read 60 to 74 ps there on
-# trials AI and AJ of run 105, and twice the wire width and spacing on
+# trials AI and AJ of run 107, and twice the wire width and spacing on
 # those nets did not bring them down (trial AJ). Split leaf nets, whose
 # registers then came later by a stage, took the port register band out
 # of its limit (trial AL).

@@ -327,7 +327,7 @@ foreach entry $gate_points {
   # A repeater half way from the last trunk stage to the gate, where
   # TOP_CUBE_GATE_REPEATER names a cell: without one, the last stage's
   # buffer drove some 126 um alone and the gate's clock pin read 52 to
-  # 64 ps of slew at TT from one routing to the next (run 105)
+  # 64 ps of slew at TT from one routing to the next (run 107)
   set gate_feed [trunk::output_net [lindex $c3_list $index]]
   if {$::env(TOP_CUBE_GATE_REPEATER) ne ""} {
     lassign [trunk::inst_point [lindex $c3_list $index]] fx fy

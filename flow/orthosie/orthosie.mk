@@ -40,7 +40,7 @@ TOP_PLACE_DONE     := -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sd
 # tree builder's tree, so that the top is placed as in release 1.2 and
 # no change inside the slice's clock tree moves the top's cells. Placed
 # on the scripted slice's own views, the top's strip gates moved apart
-# and its trunk's arms grew from 71 to 123 um (run 105 trial AF). The
+# and its trunk's arms grew from 71 to 123 um (run 107 trial AF). The
 # tree step and all that follows read the slice's own views.
 TOP_PLACE_SLICE_LIB = $(SLICE_SYNTH_LIB)
 

@@ -43,7 +43,7 @@ export TOP_GROUP_GATE_CELL       = ICGx8DC_ASAP7_75t_L
 export TOP_TRUNK_FIRST_BUFFER    = BUFx24_ASAP7_75t_L
 # The strip trunk's second stage drives up to four gates on arms of some
 # 70 um: as x16f it left gate clock pins at up to 77 ps of slew at TT
-# (run 105 trial AF)
+# (run 107 trial AF)
 export TOP_TRUNK_BUFFER          = BUFx24_ASAP7_75t_L
 export TOP_TRUNK_MIN_LENGTH      = 20
 export TOP_TRUNK_TOLERANCE       = 400
@@ -88,7 +88,7 @@ export TOP_STRIP_AIM_EARLY       = 4
 export TOP_COMMON_PADS           = 12
 export TOP_COMMON_PAD_BAND       = 8
 # The last common pad drives the strip trunk's first stage: as x12f it
-# left the trunk inputs at up to 76 ps of slew at TT (run 105 trial AF)
+# left the trunk inputs at up to 76 ps of slew at TT (run 107 trial AF)
 export TOP_COMMON_PAD_BUFFER     = BUFx24_ASAP7_75t_L
 # First buffers and leaves never step below their first size: stepped
 # down, they and the common pads of x4 left clock pins over the project

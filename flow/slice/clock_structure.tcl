@@ -327,7 +327,7 @@ detailed_placement
 # goes ahead of the first buffer. Pads are of SLICE_PAD_BUFFER and leaves
 # step up to SLICE_LEAF_MOST at most: with pads, first buffers and late
 # leaves all of BUFx24, the clock cells drew 6.2 mW at sign-off against
-# the tree builder's 2.7 mW (run 105 trial AE).
+# the tree builder's 2.7 mW (run 107 trial AE).
 # The estimate is that of the placement, at SLICE_GROUP_BALANCE_CORNER.
 set_propagated_clock [all_clocks]
 # The early arrival over both corners is that of FF, where hold binds; the

@@ -509,7 +509,7 @@ puts [join $spread_report \n]
 # The scan inputs are left without a port buffer so that hold repair can
 # pad them. With the scripted clock levels the first register of chain 1
 # needed no hold cell, and sign-off's port buffer rule then found
-# scan_in[1] on a register's scan input (run 105 trial AF). Where the
+# scan_in[1] on a register's scan input (run 107 trial AF). Where the
 # levels are built by script, each scan input that meets no buffer gets
 # one of SLICE_SCAN_IN_BUFFER beside its pin.
 if {$::env(SLICE_CLOCK_STRUCTURE) eq "scripted"} {

@@ -82,7 +82,7 @@ export SLICE_GROUP_PADS           = 8
 # nearby, starts at x10 and steps down to x6f where its group is early;
 # pads are of x4f; leaves step up to x16f at most. With pads, first
 # buffers and late leaves all of BUFx24, the scripted clock cells drew
-# 6.2 mW at sign-off against the tree builder's 2.7 mW (run 105 trial AE).
+# 6.2 mW at sign-off against the tree builder's 2.7 mW (run 107 trial AE).
 export SLICE_FIRST_BUFFER_SIZES   = BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SLICE_LEAF_LEAST           = BUFx24_ASAP7_75t_L
 export SLICE_PAD_BUFFER           = BUFx4f_ASAP7_75t_L
@@ -103,7 +103,7 @@ export SLICE_PORT_PATTERNS      = rst_n in_* cfg_* out_* scan_in* scan_out*
 # With the scripted levels the slice's output registers are aimed 6 ps
 # after the mean: on the top, the slices' port registers stood at the
 # early end of the top's port register band and the merge's output
-# registers at its late end, 0.7 ps inside the limit (run 105 trial AP),
+# registers at its late end, 0.7 ps inside the limit (run 107 trial AP),
 # and a slice register 0.1 ps outside it once the scan inputs took
 # buffers (trial AQ)
 export SLICE_PORT_TARGET        = $(if $(filter scripted,$(SLICE_CLOCK_STRUCTURE)),6,0)
