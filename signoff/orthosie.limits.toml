@@ -4,7 +4,7 @@ kind = "block"
 kit = "asap7"
 
 # Planned size of the top level's own logic, slices excluded (estimate 14,000 instances).
-cells = 28000
+cells = 14000
 
 [limits]
 # 3% static drop at 1.25 times full-load power equals 2.4% at full-load power,

@@ -4,7 +4,7 @@ kind = "block"
 kit = "asap7"
 
 # Planned size of one slice (estimate 25,000 instances at two lanes).
-cells = 50000
+cells = 25000
 
 [limits]
 # 3% static drop at 1.25 times full-load power equals 2.4% at full-load power.
