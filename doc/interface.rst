@@ -19,10 +19,10 @@ clock of its port.
 ---------
 
 The following table gives the ports of ``orthosie``. An output takes its
-reset value at the first rising edge of its clock after its domain's
-reset port falls, and keeps it while the domain is in reset. A dash marks
-an output that is not reset and has no defined value while its valid is
-low.
+reset value at the first rising edge of its clock after its domain's reset
+port falls, and keeps it while the domain is in reset. A dash marks an
+output that is not reset and has no defined value while its valid is low.
+``cln_sof``, ``cln_repl`` and ``msk_last`` are 0 while their valid is low.
 
 =================  ===  =====  ==========  =====  ===============================================
 Port               Dir  Width  Clock       Reset  Function
@@ -176,7 +176,8 @@ status          [25:16]        bins: one more than the last bin of the chirp of 
                                was accepted
 status          [35:32]        the SLICE_EN value that the chirp ran with
 status          [36]           overrun: the chirp's read-out was cut short
-status          [37]           dropped: at least one earlier chirp was dropped without any word
+status          [37]           dropped: a chirp that ended between the chirp of the previous
+                               status word sent and this one was dropped without any word
 status          [38]           alarm: the chirp's final count of replaced bins of at least one
                                channel, which its counter words carry when they are sent,
                                exceeds the ALARM_LIMIT that the chirp ran with
@@ -211,9 +212,9 @@ cycle                                     write waits one cycle in the write buf
                                           address one word, because a word is read again only in
                                           the next chirp. A write also waits for an even bin that
                                           is not read (a priming bin).
-Mask macro write and read-out read in     The write goes first. The read waits one cycle, while
-one cycle                                 the words already read keep the port supplied. No word
-                                          is lost or repeated.
+Mask macro write and read-out read in     The write goes first. The read waits one cycle, and the
+one cycle                                 port may be without a word for a cycle. No word is lost
+                                          or repeated.
 Threshold write against threshold read    A packet and a data beat never share a cycle. A written
                                           word applies to every pair whose first data beat is
                                           accepted after the packet.
@@ -234,15 +235,20 @@ a data beat
 Two fft_sof beats in consecutive cycles   The first is a lone even beat and is discarded, and the
                                           second starts the chirp.
 Chirp of fewer than 16 bins               Framing, latency and the mask port as specified. The
-                                          predictions and flags of the next chirp's first 16 bins
-                                          are not specified.
+                                          predictions and flags of bins 0 to 15, and of bin 2k+1
+                                          of the chirp before it where that chirp's last pair held
+                                          bin 2k alone, are not specified until those bins prime
+                                          again (specification, section 1.2).
 Data beat beyond the chirp's last bin     Discarded and counted.
-Chirp n+1 ends during chirp n's read-out  Chirp n is cut short after the word that is presented,
-                                          and its status word follows with the overrun bit.
-Chirp n+1 ends while chirp n's status     Chirp n is not cut. Chirp n+1 waits and is read out
-word is presented                         after chirp n's status word is accepted.
-Chirp ends while an older ended chirp     The older chirp is dropped without any word. The newer
-has not started its read-out              chirp's status word has the dropped bit set.
+Chirp n+1 ends at the merge in or after   Chirp n is cut short, possibly before its first word. The
+the cycle in which chirp n's read-out     word that is presented stays until it is accepted, and
+starts, while chirp n's status word is    chirp n's status word follows with the overrun bit
+not presented                             (specification, sections 4.2 and 4.3).
+Chirp n+1 ends at the merge while chirp   Chirp n is not cut. Chirp n+1 waits and is read out
+n's status word is presented              after chirp n's status word is accepted.
+Chirp ends at the merge before the        The older chirp is dropped without any word. The newer
+read-out of an older ended chirp has      chirp's status word has the dropped bit set.
+started
 Core reset during a mask read-out         The read-out stops at once with no status word, and
                                           msk_valid is low from the first edge of the reset.
 Core and cube resets                      Independent. Either may be asserted or released at any

@@ -45,9 +45,11 @@ The number of bins of a chirp is set by the register ``CHIRP_BINS``
 
 A chirp that is shorter than ``CHIRP_BINS`` and is followed by a gap
 therefore stays open until the next start of chirp. A chirp must hold at
-least 16 bins. For a chirp of fewer bins, the predictions and flags of the
-next chirp's first 16 bins are not specified. Framing, latency and the
-mask port still behave as specified.
+least 16 bins. For a chirp of fewer bins, the predictions and flags of
+bins 0 to 15, and of bin ``2k+1`` of the chirp before it where that
+chirp's last pair held bin ``2k`` alone, are not specified until those
+bins prime again. Framing, latency and the mask port still behave as
+specified.
 
 1.3 Discarded beats
 -------------------
@@ -56,15 +58,17 @@ A data beat is discarded when it arrives after a core reset and before the
 first start of chirp, when it lies beyond bin ``CHIRP_BINS - 1`` of the
 open chirp, when it arrives after the chirp has ended by count and before
 the next start of chirp, or when it is a lone even beat. A lone even beat
-is the even beat of a bin whose next accepted data beat, in the very next
-cycle, has ``fft_sof`` set. It is discarded because the lanes of slices 0
-and 1 would need two cycles for it while the new chirp's first beat
-already needs them in the second cycle. A discarded beat produces no
-output, touches no state and raises the discard count in the chirp's
-status word. An even beat followed by at least one cycle without a data
-beat (an empty cycle or a configuration beat) before the start of chirp
-is not lone and is not discarded. Its bin then has channels 0 to 7 only.
-A configuration beat is never discarded.
+is the even beat of a bin whose next data beat, in the very next cycle,
+has ``fft_sof`` set, also when that beat is itself discarded. A discarded
+beat with ``fft_sof`` set neither ends nor starts a chirp. A lone even
+beat is discarded because the lanes of slices 0 and 1 would need two
+cycles for it while the new chirp's first beat already needs them in the
+second cycle. A discarded beat produces no output, touches no state and
+raises the discard count in the chirp's status word. An even beat followed
+by at least one cycle without a data beat (an empty cycle or a
+configuration beat) before the start of chirp is not lone and is not
+discarded. Its bin then has channels 0 to 7 only. A configuration beat is
+never discarded.
 
 1.4 Distribution and slices
 ---------------------------
@@ -202,12 +206,14 @@ raises no flag, leaves as its input, reads no state, and writes ``P = x``,
 
 * a core reset sets ``L`` to 0;
 * a chirp that starts after a clear packet, or that is the first chirp
-  after the slice was enabled, starts with ``L = 0``;
+  after the slice was enabled, starts with ``L = 0``. A slice is enabled
+  at a start of chirp when its ``SLICE_EN`` bit is set for that chirp and
+  was clear for the chirp before;
 * when a chirp ends, ``L`` becomes ``max(L, n)``, where ``n`` is the
   number of whole bin pairs (both bins, all four of the slice's
-  channels) that the chirp wrote in that slice. A clear packet or a slice
-  enable that arrives while the chirp is open cancels this raise, so a
-  chirp never marks as primed a bin that was written before the event.
+  channels) that the chirp wrote in that slice. A clear packet that
+  arrives while the chirp is open cancels this raise, so a chirp never
+  marks as primed a bin that was written before the packet.
 
 A chirp whose last pair holds only bin ``2k`` (an odd ``CHIRP_BINS``, or an
 early end) writes bin ``2k`` when the chirp ends. That pair is not whole and
@@ -255,25 +261,31 @@ enables, discard count, the overrun and dropped bits and, from release
 4.2 Read-out
 ------------
 
-The read-out of a chirp starts after the chirp's last beat has passed the
-merge and its last mask word has been written. The mask of chirp ``n`` is
-read from one half of the mask memory while chirp ``n+1`` is written to
-the other. A word presented on the port is held, with ``msk_last``, until it
-is accepted. Mask writes have priority over read-out reads. The read-out
-issues no read in a write cycle, while the words that it has already read
-wait in three capture slots ahead of the port, so a chirp's 133 words
-take at most 152 cycles while ``msk_ready`` stays high.
+The read-out of a chirp starts in cycle T+1 (section 5.1), or in the
+second cycle after the one in which the previous status word is accepted,
+whichever is later. Its first word is presented four cycles after the
+start, or five where a mask write takes the cycle of its read. The mask of
+chirp ``n`` is read from one half of the mask memory while chirp ``n+1``
+is written to the other. A word presented on the port is held, with
+``msk_last``, until it is accepted. Mask writes have priority over
+read-out reads. The read-out issues no read in a write cycle, while the
+words that it has already read wait in three capture slots ahead of the
+port. From its first word to the acceptance of its status word, a chirp's
+133 words take at most 152 cycles while ``msk_ready`` stays high.
 
 4.3 Overrun and dropped chirps
 ------------------------------
 
-When chirp ``n+1`` ends before chirp ``n`` has presented its status word,
-chirp ``n`` is cut short. The word that is presented stays presented
-until it is accepted, no further mask or counter word of chirp ``n`` is
-sent, and chirp ``n``'s status word follows with the overrun bit set.
-The received words of a cut chirp are therefore a prefix of its 132 mask
-and counter words, followed by its status word. A cut read-out may already have
-read up to three mask words ahead of the port, which are then not sent.
+When chirp ``n+1`` ends at the merge (cycle T, section 5.1) in or after
+the cycle in which chirp ``n``'s read-out starts (section 4.2), and chirp
+``n``'s status word is not presented in that cycle, chirp ``n`` is cut
+short, possibly before its first word. The word that is presented stays
+presented until it is accepted, no further mask or counter word of chirp
+``n`` is sent, and chirp ``n``'s status word follows with the overrun bit
+set. The received words of a cut chirp are therefore a prefix of its 132
+mask and counter words, followed by its status word. A cut read-out may
+already have read up to three mask words ahead of the port, which are then
+not sent.
 
 The counter words and the status word that a cut chirp sends are its own.
 A counter word takes its counts from the read-out set (section 5.1) when
@@ -284,12 +296,12 @@ therefore taken before it. The status word of a cut chirp carries its own
 alarm bit, also when none of its counter words was sent, and never that
 of the chirp that cut it.
 
-When a chirp ends while an older ended chirp has not started its read-out,
-the older chirp is dropped without any word, and the newer chirp's status
-word has the dropped bit set. The dropped chirp's alarm is lost with its
-words. The sequence numbers in the status words show which chirps were
-dropped. No stall of the mask port ever reaches the FFT stream or the
-cleaned output.
+When a chirp ends at the merge before the read-out of an older ended chirp
+has started, the older chirp is dropped without any word, and the newer
+chirp's status word has the dropped bit set. The dropped chirp's alarm is
+lost with its words. The sequence numbers in the status words show which
+chirps were dropped. No stall of the mask port ever reaches the FFT stream
+or the cleaned output.
 
 5 Counters and alarm
 ====================
@@ -379,8 +391,11 @@ one                                        second end cuts, drops or promotes th
 First chirp after a clear packet, a core   Its bins are priming bins in the slices concerned
 reset or a slice enable                    (section 2.9), which raise no flag, so those channels
                                            never set the bit.
-Chirp after a chirp of fewer than 16 bins  Its first 16 bins' flags are not specified (section
-                                           1.2), so neither are its counts and alarm bit.
+Chirp after a chirp of fewer than 16 bins  The flags of bins 0 to 15, and of bin 2k+1 where the
+                                           chirp before the short one ended with bin 2k alone in
+                                           its last pair, are not specified until those bins prime
+                                           again (section 1.2), so neither are the counts and alarm
+                                           bits of those chirps.
 Core reset mid-chirp                       The open chirp sends no word. The limit returns to 512,
                                            and chirps after the reset run with it until a write.
 Core reset mid-read-out                    The read-out stops without a status word, so the alarm
@@ -464,6 +479,11 @@ Core         core_clk    1.000 ns  10 ns     30 ps, 8 ps      core_rst_n
 Cube fabric  cube_clk    1.250 ns  10 ns     38 ps, 8 ps      cube_rst_n
 ===========  ==========  ========  ========  ===============  ==========
 
+Either clock may stop, low, while its domain has no work under way (the
+core domain idle as in section 9, the pass-through empty) or its reset is
+held, and the other domain runs on unchanged.
+
+
 8.2 Resets
 ----------
 
@@ -477,8 +497,9 @@ reset reaches every flop.
 The minimum reset length is 16 cycles of the domain's clock. It covers the
 two synchronizer stages, the reset register at each slice boundary, the
 gate enable flops and the deepest pipeline. The minimum applies to the
-power-up reset as well, and the clock must run through the whole reset,
-because every flop but the synchronizers takes its reset at a clock edge.
+power-up reset as well, and the clock must run for that minimum length
+before the reset is released, because every flop but the synchronizers
+takes its reset at a clock edge.
 
 A core reset takes effect at the first rising edge of ``core_clk`` after
 ``core_rst_n`` falls. At that edge every register of the top's core domain
