@@ -37,7 +37,8 @@ with no part in the change, who worked concrete cases through the
 scripts, their settings and the trials' clock tables and hold classes,
 and from the trials' clock checks. Findings 60 to 67 were found by the
 trials V to AT of run 107 and the sign-off runs 108 to 111 of the
-scripted layouts.
+scripted layouts. Finding 68 was found by reasoning on the lanes' write-back
+after the specification was frozen.
 
 Findings 30 to 42 concern the interference alarm of release 1.2
 (specification, sections 5.2 and 5.3). Findings 30 to 33 were found in the
@@ -419,6 +420,12 @@ No.  Failing case                                 Severity   Fix                
      at the changed top against +11.7 and +11.8              insertion, and read it again at sign-off.
      ps, more than the 5 ps that the change may
      give up.
+68   A chirp of fewer than 16 bins after a        minor      The specification, section 1.2, and the         Open, not tested: forbidden input, which no
+     chirp whose last pair held bin 2k alone                 interface description, section 5, leave bin     requirement covers; a clear packet after
+     reloads the lane's keep register before                 2k+1 unspecified with bins 0 to 15 until they   such a chirp primes those bins again. No
+     that chirp's write-back, which then puts                prime again. The RTL is kept.                   bench run holds the case.
+     bin 1's state into bin 2k+1. Found by
+     reasoning on the lane's write-back.
 ===  ===========================================  =========  ==============================================  ==============================================
 
 2 Fault patches
@@ -459,4 +466,5 @@ to 29 lie in the clock tree steps and the specification, not in the
 RTL, so they have no patch either. The patches of findings 30 and 31 lie
 in ``eco/alarm/faults`` and are applied to the alarm copy by the
 ``orthosie-alarm`` configuration. Findings 32 and 33 concern the ECO, and
-34 to 42 the specification and the bench, so they have none.
+34 to 42 the specification and the bench, so they have none. Finding 68
+is met by the specification's text, with the RTL kept, so it has none.
