@@ -366,7 +366,7 @@ File                     Content
 ``orthosie.v``           netlist without fill, decap and tap cells
 ``orthosie_physical.v``  netlist with fill, decap and tap cells and supply connections
 ``orthosie.spef``        parasitics of the routed level
-``orthosie_func.sdc``    constraints of the functional mode, as signed off
+``orthosie_func.sdc``    constraints of the functional mode, as signed off (section 8.4)
 ``orthosie_shift.sdc``   constraints of the scan shift mode, as signed off
 =======================  ===============================================================
 
@@ -477,10 +477,19 @@ and tap cells and their supplies. The slices stand in the top's netlists
 as four ``orthosie_slice`` instances, and flat timing reads the slice's
 netlist and parasitics once for each (``read_spef -path``). The kit's
 extraction rules hold a single corner, so each level has one SPEF, which
-serves every timing corner. The SDC files are those of sign-off. They
-source the sign-off tool's SDC procedures, which refer each port delay
-to the register nearest the clock tree's mean arrival in the design that
-is loaded. Note that the register is chosen again in a different
+serves every timing corner. The SDC files are those of sign-off. Each
+functional SDC is written from the level's constraint file with the mode
+of sign-off selected in its own text, for any reader and environment:
+``scan_en`` is held at 0, and the layout flow's branches (input delays on
+``scan_en``, the asynchronous group of ``core_clk`` and ``cube_clk``, the
+false setup paths from ``scan_en``, and the hold margin and input lead
+that the flow sets) are not read. ``make check-handoff`` reads each copy
+without sign-off's environment and with the flow's margins set, and fails
+unless the constraints that the timer then holds equal those of the source
+file read as sign-off reads it. The shift SDC files are copied unchanged.
+They source the sign-off tool's SDC procedures, which refer each port
+delay to the register nearest the clock tree's mean arrival in the design
+that is loaded. Note that the register is chosen again in a different
 design, so flat timing of both levels refers the top's ports to a slice
 register.
 

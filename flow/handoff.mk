@@ -58,7 +58,12 @@ $(HANDOFF_SLICE)/orthosie_slice_%_clock.txt: $(HANDOFF_SLICE_DB) | $(SLICE_STAGE
 $(HANDOFF_SLICE)/orthosie_slice.spef: $(HANDOFF_SLICE_DB) | $(SLICE_STAGE) $(HANDOFF_SLICE)
 	cp $(SLICE_RESULTS)/6_final.spef $@
 
-$(HANDOFF_SLICE)/slice_%.sdc: $(ROOT)/constraints/slice_%.sdc | $(HANDOFF_SLICE)
+# The functional SDC with the mode of sign-off selected in its own text
+# (scripts/handoff_sdc.py), the shift SDC as it is
+$(HANDOFF_SLICE)/slice_func.sdc: $(ROOT)/constraints/slice_func.sdc $(ROOT)/scripts/handoff_sdc.py | $(HANDOFF_SLICE)
+	$(HANDOFF_PYTHON) $(ROOT)/scripts/handoff_sdc.py $< $@
+
+$(HANDOFF_SLICE)/slice_shift.sdc: $(ROOT)/constraints/slice_shift.sdc | $(HANDOFF_SLICE)
 	cp $< $@
 
 $(HANDOFF_SLICE)/orthosie_slice.gds: $(HANDOFF_SLICE_DB) $(ROOT)/scripts/check_gds_merge.py | $(SLICE_STAGE) $(HANDOFF_SLICE) $(HANDOFF_WORK)
@@ -79,7 +84,10 @@ $(HANDOFF_SLICE)/orthosie_slice.v $(HANDOFF_SLICE)/orthosie_slice_physical.v &: 
 $(HANDOFF_TOP)/orthosie.spef: $(HANDOFF_TOP_DB) | $(TOP_STAGE) $(HANDOFF_TOP)
 	cp $(TOP_RESULTS)/6_final.spef $@
 
-$(HANDOFF_TOP)/orthosie_%.sdc: $(ROOT)/constraints/orthosie_%.sdc | $(HANDOFF_TOP)
+$(HANDOFF_TOP)/orthosie_func.sdc: $(ROOT)/constraints/orthosie_func.sdc $(ROOT)/scripts/handoff_sdc.py | $(HANDOFF_TOP)
+	$(HANDOFF_PYTHON) $(ROOT)/scripts/handoff_sdc.py $< $@
+
+$(HANDOFF_TOP)/orthosie_shift.sdc: $(ROOT)/constraints/orthosie_shift.sdc | $(HANDOFF_TOP)
 	cp $< $@
 
 $(HANDOFF_TOP)/orthosie.gds: $(HANDOFF_TOP_DB) $(ROOT)/scripts/check_gds_merge.py | $(TOP_STAGE) $(HANDOFF_TOP) $(HANDOFF_WORK)
@@ -124,7 +132,10 @@ $(HANDOFF_TOP)/orthosie_%.lib: $(HANDOFF_WORK)/top_%_libs.txt $(HANDOFF_WORK)/or
 # ===========================================================================
 # Flat timing of both levels and the top on the slice's views, in the
 # sign-off reading of the functional mode, then the top's own ports in the
-# reading that its views were written from, at each corner.
+# reading that its views were written from, at each corner. Then each
+# level's hand-off functional SDC, read without SIGNOFF_MODE and with the
+# flow's margins in the environment, against the source SDC read as
+# sign-off reads it: the timer's constraints must be equal line by line.
 HANDOFF_COMPARE := $(HANDOFF_DIR)/compare
 
 check-handoff: handoff
@@ -142,6 +153,31 @@ check-handoff: handoff
 	    $(call handoff_session,$(ROOT)/scripts/abstract_timing.tcl,$(HANDOFF_COMPARE)/abstract_$$corner.txt) || true; \
 	  env $$common ABSTRACT_VIEW=ports ABSTRACT_LIBS=$$libs ABSTRACT_SDC=$(HANDOFF_WORK)/orthosie_views.sdc \
 	    $(call handoff_session,$(ROOT)/scripts/abstract_timing.tcl,$(HANDOFF_COMPARE)/ports_$$corner.txt) || true; \
+	done
+	@for level in slice top; do \
+	  if [ $$level = slice ]; then \
+	    libs=$(HANDOFF_COMPARE)/flat_tt_libs.txt; netlist=$(HANDOFF_SLICE)/orthosie_slice.v; top=orthosie_slice; \
+	    source=$(ROOT)/constraints/slice_func.sdc; copy=$(HANDOFF_SLICE)/slice_func.sdc; \
+	  else \
+	    libs=$(HANDOFF_WORK)/top_tt_libs.txt; netlist=$(HANDOFF_TOP)/orthosie.v; top=orthosie; \
+	    source=$(ROOT)/constraints/orthosie_func.sdc; copy=$(HANDOFF_TOP)/orthosie_func.sdc; \
+	  fi; \
+	  common="SDC_READING_LIBS=$$libs SDC_READING_NETLIST=$$netlist SDC_READING_TOP=$$top"; \
+	  env -u FLOW_HOLD_MARGIN -u FLOW_INPUT_LEAD $$common SIGNOFF_MODE=func SDC_READING_SDC=$$source \
+	    SDC_READING_OUT=$(HANDOFF_COMPARE)/$${level}_sdc_signoff.sdc \
+	    $(call handoff_session,$(ROOT)/scripts/sdc_reading.tcl,$(HANDOFF_COMPARE)/$${level}_sdc_signoff.log) \
+	    || { tail -20 $(HANDOFF_COMPARE)/$${level}_sdc_signoff.log; exit 1; }; \
+	  env -u SIGNOFF_MODE $$common FLOW_HOLD_MARGIN=10 FLOW_INPUT_LEAD=10 SDC_READING_SDC=$$copy \
+	    SDC_READING_OUT=$(HANDOFF_COMPARE)/$${level}_sdc_handoff.sdc \
+	    $(call handoff_session,$(ROOT)/scripts/sdc_reading.tcl,$(HANDOFF_COMPARE)/$${level}_sdc_handoff.log) \
+	    || { tail -20 $(HANDOFF_COMPARE)/$${level}_sdc_handoff.log; exit 1; }; \
+	  if diff $(HANDOFF_COMPARE)/$${level}_sdc_signoff.sdc $(HANDOFF_COMPARE)/$${level}_sdc_handoff.sdc \
+	      > $(HANDOFF_COMPARE)/$${level}_sdc.diff; then \
+	    echo "hand-off SDC of the $$level: read without SIGNOFF_MODE and with the flow's margins set, equal to sign-off's reading"; \
+	  else \
+	    echo "HAND-OFF SDC FAIL: the $$level's copy differs from sign-off's reading ($(HANDOFF_COMPARE)/$${level}_sdc.diff)"; \
+	    exit 1; \
+	  fi; \
 	done
 	python3 $(ROOT)/scripts/compare_abstracts.py \
 	  $(foreach corner,ss tt ff,--slice $(HANDOFF_CORNER_$(corner)) $(HANDOFF_COMPARE)/flat_$(corner).txt $(HANDOFF_COMPARE)/abstract_$(corner).txt) \
