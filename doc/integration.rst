@@ -533,10 +533,13 @@ had 13 rows too, with the slice's scan pins at up to 38.4 ps.
 
 Release 1.2's changed top gives its views by ``make alarm-handoff``, which
 runs the same steps on the ECO's database. On run 102 it lists 12 rows
-over 3 ps, all of the pins and causes of the table above: the slice's
-scan pins (up to 31.2 ps of setup and 26.5 ps of hold at SS), one slice
+over 3 ps, all of the pins and causes of the table above: the slice's scan
+pins (up to 31.2 ps of setup and 26.5 ps of hold at SS), one slice
 ``out_data`` row of 3.2 ps at SS and the reset ports. The new logic adds
-no port and no arc to the views.
+no port and no arc to the views. At ``71714ab``, on release 1.1's top and
+the changed top rebuilt in an empty build folder, ``make check-handoff``
+and ``make alarm-handoff`` list the same 13 and 12 rows, and each level's
+functional SDC copy equals the source read as sign-off reads it.
 
 8.6 Not in the views
 --------------------

@@ -133,6 +133,9 @@ No.  Level    Sources                       Stage        WNS (ps)      TNS (ns) 
 109  top      e075dd3, trial AT             routed       +29.4         0           +4.8        -         -      2,372.9     ``clock_levels_by_script.rst``
 110  top      e075dd3, ECO on run 109       ECO          +28.4         0           +4.9        -         0      2,463.2     ``clock_levels_by_script.rst``
 111  top      b588676, trial AT, ECO        ECO          +34.0         -           +5.0        -         -      -           ``clock_levels_by_script.rst``
+112  slice    a8536e8, size check           synthesis    -             -           -           -         -      -           size check, notes below
+113  top      a8536e8, size check           synthesis    -             -           -           -         -      -           size check, notes below
+114  top      a8536e8, size check, ECO      synthesis    -             -           -           -         -      -           size check, notes below
 ===  =======  ============================  ===========  ============  ==========  ==========  ========  =====  ==========  =====================================
 
 Run 105 is the series of trials of the clock levels built by script,
@@ -261,3 +264,13 @@ signed off again, and the changed top (102), whose routed DEF equals run
 99's. Runs 103 and 104 are release 1.2's release runs on the layouts of
 runs 100 and 102, in the same checkout.
 
+Runs 112 to 114 are sign-off runs of the size and lock checks alone
+(``signoff run ... --only size,lock``) at ``a8536e8``, which sets the
+planned sizes of 25,000 cells for the slice and 14,000 for the top, so
+that the size check bars a synthesized slice above 37,500 cells and a
+top above 21,000. They read the synthesized netlists of the slice (112),
+the top (113) and the changed top of release 1.2 (114), rebuilt in an
+empty build folder, and pass with 21,544, 8,355 and 8,882 cells, buffers
+and ties aside (21,548, 8,360 and 8,887 synthesized cells, as in
+``runs/signoff.csv``). Sign-off runs before run 112 judged the size
+against bars of 75,000 cells for the slice and 42,000 for the top.

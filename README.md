@@ -57,7 +57,9 @@ margin of release 1.1 holds within 5 ps (core_clk setup +20.6 ps against
 1.0 commit `044bbb7` (runs 51 to 54); a clone carries no tags, so the
 documents name releases by their commits. The figures below come from
 runs 100 and 102 unless the table names another, and the figures of this
-README from commit `23cbc1b` and its runs; release 1.1's and 1.0's are in
+README from commit `23cbc1b` and its runs, but for the size check at the
+planned sizes (runs 112 to 114, commit `a8536e8`) and the hand-off SDC
+check (commit `71714ab`); release 1.1's and 1.0's are in
 `doc/release_notes.rst`.
 
 **Clock levels built by script (in trial).** The clock levels of both
@@ -212,11 +214,16 @@ Which tool runs each step, and the tools' versions, are in
 
 - Release 1.2, the interference alarm: the specification and interface description for it, reviewed with findings 30 to 42 of the design review; the patch set on a copy of the sources with five new bench runs (17 of 17 pass in both simulators and at one lane); the netlist comparison (133 new registers, one changed register, one changed clock-gate enable); the scripted ECO on the routed release 1.1 top, proved equal to the patched RTL, its frozen check passing with 575 cells added, 4 removed, 14 resized, none moved and 942 nets rerouted against goals of 1,000, 20, 20, 0 and 3,000; one clean `make signoff` at `23cbc1b` (runs 100 to 102) and the release runs 103 and 104, SIGNOFF PASS, with every project script passing on the changed top and every release 1.1 margin held within 5 ps.
 
+- The size check at the planned sizes of 25,000 cells for a slice and 14,000 for the top, which bar a synthesized slice above 37,500 cells and a top above 21,000: the slice passes with 21,544 cells, release 1.1's top with 8,355 and release 1.2's changed top with 8,882, buffers and ties aside (runs 112 to 114 at `a8536e8`, `signoff run ... --only size,lock`).
+- The hand-off's functional SDC of each level selects the signed-off mode in its own text, whatever the reader's environment holds (integration notes, section 8.4). `make check-handoff` and `make alarm-handoff` at `71714ab`, on release 1.1's top and release 1.2's changed top rebuilt in an empty build folder, find each copy equal, constraint by constraint, to the source read as sign-off reads it, and list 13 and 12 rows over 3 ps, as on runs 94 and 102.
+- The specification and the interface description state, as the design behaves: the read-out's first cycle and the span of its 152 cycles, cut and drop decided at the merge, status bit 37 as the drop since the previous status word, what enables a slice, the flags while valid is low, runs of starts of chirp, clocks that stop, and what a chirp of fewer than 16 bins leaves unspecified.
+
 ## Open
 
 - Hold buffers stay above a tenth of each level's flops: 749 for 6,230 registers (12.0%) in a slice (runs 93 and 100), 1,537 for 3,375 registers (45.5%) at release 1.1's top (run 94) and 1,556 for 3,508 (44.4%) at release 1.2's changed top (run 102), where the ECO added 19 on its new logic. In the slice, holding release 1.0's sign-off hold of +9.7 ps takes a routed repair margin of 10 ps: with 3 ps the slice needed 218 buffers but signed off at +4.4 ps (run 79), and 512 of its 628 chains hold one buffer, so the kit's delay cells gave it no fewer (run 90). At the top, 1,020 of them mend inputs that the specification lets change 0 ps after the mean clock arrival, one or two delay cells on each of 744 chains, on an insertion of 485 to 568 ps at SS; clocking the input registers early within the port register band (runs 59 to 71) moved the whole tree, and a lead set at SS is worth only half at FF, where these paths bind. This stands in `signoff/pending` as the project's own row.
 - The clock insertion stays 100 to 130 ps over the budget of the specification, section 13.5, at both levels with the tree builder's trees: the tree builder moved clock gates placed at their loads back to the middle of the slice, and asking it for early registers made the rest later (runs 55 and 57). Levels built by script bring it to 256.5 ps in the slice, 425.6 ps at the top's core_clk and 324.8 ps at its cube_clk at SS (trial AT, run 107), still over the budget (245, 385 and 250 ps), because the balanced trunk's branches of some 50 um take 45 to 60 ps a stage (design review, finding 48). They pass the project's clock check with 1.1 ps of the port register band to spare, but draw 4.6 mW of clock cells in a slice against 2.7 mW, take more hold cells (825 and 1,815 against 749 and 1,537) and leave the tops' sign-off hold 6.8 to 6.9 ps lower, so they are not the default (findings 65 to 67). Their sign-off runs 108 to 111 ran in the development build without `--record`, so the record and level checks fail on them; no clean `make signoff` was run with them.
 - The top's clock check passes in runs 94 and 102 (+26.2 and +25.8 ps against 30 ps), but its draw is narrow: each routed top of runs 72 to 82 failed it at one corner at least, the misses being a slice chain end up to 35.6 ps early at FF and tree pins up to 80 ps of slew at TT. How the two levels' clock paths scale from SS to FF, through delay cells that shrink more than the trunk buffers, is the cause found so far. Run 91, whose slice took delay cells, failed it too (a slice register +38.8 ps from the mean at SS).
+- A chirp of fewer than 16 bins after a chirp whose last pair held bin 2k alone puts bin 1's state into bin 2k+1 (design review, finding 68). Such chirps are forbidden input, and the specification leaves those bins unspecified until they prime again; no bench run holds the case.
 - Mutants 3, 98 and 108 survive the sign-off mutation check, because its testbench may not reach inside the design; the project's checks catch them. Mutants 101 and 103 change nothing at any port or enable (`tests/README.rst`, section 7).
 - The limits' macro power is added on top of each macro's Liberty power, so the drop analysis charges a 256x128 macro 8.8 mW where the specification's section 12 gives 6 mW. This errs on the safe side.
 - Release 1.2's sign-off bench takes twelve runs, so five release 1.1 runs of the alarm copy count in the sign-off only for coverage and mutants, and not at a release; all 17 runs pass by make. The bench has no mark for words that the specification leaves open (design review, finding 39), and no status bit tells the host that a dropped chirp's alarm was lost (finding 40).
